@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. A second review of the
+plan followed and added cases C1 to C5. Each row gives the failing case, its severity, the fix now in the specification, and
+the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A (port 0, S1) and B (port 1, S2) share a bank. If only slot 1 waits, the next cycle pairs the retried B with a later
+       C (port 0, S2), and S2 takes C before B.
+     - high
+     - Events are paired by arrival cycle with bubbles. A pair is granted or stalled whole, and a pair whose keys differ in one
+       bank is split into (A, bubble) then (bubble, B).
+     - ``test=ordering`` (R1 sequence, checked by debug reads); update pipeline model
+   * - R2
+     - An update skips its read on a history hit after the older update to the same signature has aged out of the history, and
+       adjusts an empty entry.
+     - high
+     - A read is skipped only while an older update to the same key is still in the pipe, and then it must be skipped.
+     - ``test=ordering`` (one key at every spacing from 0 to 12 cycles); update pipeline model
+   * - R3
+     - Two steady signatures on one bank, or one signature on both ports, send two write-backs a cycle into a single-port
+       bank. The write buffer overflows and the walkers starve.
+     - high
+     - The split rule covers writes. A same-key pair writes only slot 1's result, a write to a buffered row replaces it, and
+       walker reads go ahead of writes unless the buffer is full. A pair that could overflow a buffer is stalled.
+     - ``test=conflict`` (both ports on +1 streams; two keys on one bank at 0.5 events a cycle)
+   * - R4
+     - From a random start state, a gated register group whose enable stays low through reset keeps garbage.
+     - high
+     - Every clock gate's enable includes its unit's reset. The minimum reset length counts the gate's latch.
+     - gate-level runs from random starts (sign-off gatesim); four-state simulation with no unknown control output after reset
+   * - R5
+     - ``rst_n`` falls while ``ev0_valid`` is high, and ready stays high for several cycles while the logic behind it is
+       already in reset.
+     - high
+     - The ready outputs and ``req_valid`` are cleared by the first register of the reset tree. A word taken at the edge where
+       reset is first sampled is discarded.
+     - ``test=reset``
+   * - R6
+     - Two debug reads each see a free response slot while ``req_ready`` is low, and the second response has nowhere to go.
+     - high
+     - A packet leaves port 0 only while buffered and in-flight responses number fewer than two.
+     - ``test=config`` (back-to-back reads with ``req_ready`` low)
+   * - R7
+     - A candidate is recorded by the filter and then dropped at the full queue, so the page is never requested.
+     - medium
+     - The filter records a page only when it is enqueued.
+     - ``test=stall``
+   * - R8
+     - The bank rows draw about 3.4 W/mm2 over a 50 um bump cell, above the 3% drop limit at the stock grid, and adding the full
+       macro estimate to the Liberty power double counts.
+     - medium
+     - Straps over the bank rows sized for 4 W/mm2. ``power.macro_mw`` is the estimate less the Liberty power. A drop run at the
+       floorplan before the outline is frozen.
+     - drop run at the floorplan; sign-off ir at the final layout
+   * - R9
+     - A 14 um pair channel holds about 290 um2 of bank registers and hold buffers, 69% of its rows at synthesis.
+     - medium
+     - Pair channels of about 20 um. Region and filter memories at the ends of the central band.
+     - the floorplan check reports each channel's placement density at every placed run
+   * - C1
+     - A configuration packet waits at port 0 for a credit while port 1 keeps going, so a later port 1 event with the same
+       signature updates it before an earlier port 0 event.
+     - high
+     - The two port buffers advance together as arrival pairs, bubbles included, so a waiting packet holds both ports.
+     - ``test=config`` (packet waiting for a credit, then A on port 0 and B on port 1 with one signature)
+   * - C2
+     - A single full-rate stream keeps its key's bank busy with update reads, and the walkers are locked out of the bank they
+       need.
+     - medium
+     - The update read is skipped whenever an older update to the same key is still in the pipe, which frees the bank.
+     - ``test=single_stream``
+   * - C3
+     - Splitting the region tracker by port gives a region two histories, so a stream spread over both links is not learned,
+       and one link reaches only half the entries.
+     - high
+     - The four region memories are interleaved by region bits 1:0 and both ports reach all of them. Per-memory queues absorb
+       conflicts, and a reorder buffer restores pair order.
+     - ``test=ordering`` (pages 10 to 15 of one region over both links)
+   * - C4
+     - With fewer than 16 banks two signatures share an entry, but forwarding matches on the signature, so an update is lost.
+     - high
+     - Pairing, forwarding, history and read skipping match on the key (bank, row).
+     - update pipeline model with two signatures on one key
+   * - C5
+     - The sustained workload settles on eight signatures, so it measures neither spread bank conflicts nor full write buffers.
+     - medium
+     - Each stream repeats a short sequence of strides, and the bench checks that updates reach every bank.
+     - ``test=workload``
