@@ -1,0 +1,78 @@
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# DESIGN
+export DESIGN_NAME = needlefish
+export PLATFORM    = asap7
+
+# The netlist and constraints come from the project's synthesis step, which
+# writes 1_2_yosys.v and 1_2_yosys.sdc into RESULTS_DIR itself.
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE      = $(NEEDLEFISH_SDC)
+
+# LIBRARIES
+# LVT is the base; SLVT is loaded so that repair can swap a cell where it
+# needs the speed.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
+MACRO_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS  = $(MACRO_LEFS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# DFFHQx4 has no scan twin, so every register must map to a DFFHQN cell that
+# the scan swap can replace. SDF* and ICG* stay out of repair; the swap and the
+# RTL place them. The platform assigns this list outright, hence the override.
+export override DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# SYNTHESIS
+export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 50
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export PAIR_CHANNEL_WIDTH    = 20.0
+export REGION_CHANNEL_WIDTH  = 10.8
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+
+export BAND_PITCH            = 24.0
+export PRE_PDN_TCL           = $(FLOW_DIR)/bands.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/check_grid.tcl
+
+# Chip grid and bumps, each rail on a 50 um pitch
+export BUMP_PITCH            = 50.0
+export BUMP_PAD_SIZE         = 16.0
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/channels.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
+export SCAN_CHAINS                   = 16
+export CHANNEL_MAX_DENSITY           = 60
+
+# Global placement packs cells to at most 62% in any bin, which leaves room
+# in the band for the clock tree, repair and hold buffers.
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

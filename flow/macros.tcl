@@ -1,0 +1,129 @@
+# MACROS BY QUERY
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set banks [dict create]
+set regions [dict create]
+set filters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  set master_name [$master getName]
+  if { $master_name == "fakeram_256x64"
+       && [regexp {gen_bank\\?\[(\d+)\\?\]} $name -> index] && [string match *u_bank* $name] } {
+    dict set banks $index $inst
+  } elseif { $master_name == "fakeregfile_128x64"
+             && [regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index] && [string match *u_region* $name] } {
+    dict set regions $index $inst
+  } elseif { $master_name == "fakeregfile_128x64"
+             && [regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index] && [string match *u_filter* $name] } {
+    dict set filters $index $inst
+  } else {
+    utl::error FLW 920 "Macro $name ($master_name) has no place in the floorplan."
+  }
+}
+foreach {kind found expected} [list banks $banks 16 regions $regions 4 filters $filters 2] {
+  for {set i 0} {$i < $expected} {incr i} {
+    if { ![dict exists $found $i] } {
+      utl::error FLW 921 "Macro $i of the $kind is missing."
+    }
+  }
+  if { [dict size $found] != $expected } {
+    utl::error FLW 922 "Found [dict size $found] $kind, expected $expected."
+  }
+}
+
+# GEOMETRY
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc master_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size [dict get $banks 0]] bank_width bank_height
+lassign [master_size [dict get $regions 0]] memory_width memory_height
+
+# Macro origins go on a 0.432 um grid, which is whole sites and whole M5
+# tracks; heights are already on the 0.048 um M4 grid of the macro pins.
+proc snap { value } {
+  return [expr {0.432 * round($value / 0.432)}]
+}
+
+proc place_fixed { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# PATTERN BANKS
+# Two rows of eight, flush with the north and south core edges. Each pair
+# (2k, 2k+1) faces a channel: the left bank is mirrored (MY) so that its pins
+# on the left edge face east, the right bank stays R0 with pins facing west.
+# Neighbouring pairs stand back to back, and what width is left over goes to
+# the west and east strips that hold the port registers. The pair width is
+# rounded up to the grid, so a channel is never narrower than asked.
+set pair_width [expr {0.432 * ceil((2 * $bank_width + $::env(PAIR_CHANNEL_WIDTH)) / 0.432)}]
+set channel_width [expr {$pair_width - 2 * $bank_width}]
+set strip_width [expr {($core_right - $core_left - 4 * $pair_width) / 2}]
+if { $strip_width < 10.0 } {
+  utl::error FLW 923 [format "Core too narrow for the bank rows: strips of %.2f um." $strip_width]
+}
+set rows_left [snap [expr {$core_left + $strip_width}]]
+
+# The right bank of a pair abuts the next pair's left bank, so only the left
+# banks sit on the grid.
+for {set bank 0} {$bank < 16} {incr bank} {
+  set column [expr {$bank % 8}]
+  set pair_left [expr {$rows_left + ($column / 2) * $pair_width}]
+  if { $bank < 8 } {
+    set y [expr {$core_top - $bank_height}]
+  } else {
+    set y $core_bottom
+  }
+  if { $column % 2 == 0 } {
+    place_fixed [dict get $banks $bank] $pair_left $y MY
+  } else {
+    set x [expr {$pair_left + $pair_width - $bank_width}]
+    place_fixed [dict get $banks $bank] $x $y R0
+  }
+}
+
+# REGION AND FILTER MEMORIES
+# Both sit in the central band, stacked back to back about its middle. The
+# region memories stand at the west core edge as two facing pairs, each pair
+# around a channel of its own. The filter memories keep their pins west,
+# towards the walkers, and stand under the east end of the bank rows, so the
+# east strip stays free for the request queue and its port.
+set band_bottom [expr {$core_bottom + $bank_height}]
+set band_top [expr {$core_top - $bank_height}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+if { $band_top - $band_bottom < 2 * ($memory_height + $halo) } {
+  utl::error FLW 924 [format "Central band of %.2f um cannot hold two memories of %.2f um." \
+    [expr {$band_top - $band_bottom}] $memory_height]
+}
+set middle [expr {0.048 * round(($band_bottom + $band_top) / 2 / 0.048)}]
+
+set region_channel $::env(REGION_CHANNEL_WIDTH)
+for {set index 0} {$index < 4} {incr index} {
+  set lane [expr {$index / 2}]
+  set y [expr {$lane == 0 ? $middle : $middle - $memory_height}]
+  if { $index % 2 == 0 } {
+    place_fixed [dict get $regions $index] [snap $core_left] $y MY
+  } else {
+    place_fixed [dict get $regions $index] [snap [expr {$core_left + $memory_width + $region_channel}]] $y R0
+  }
+}
+
+set filter_x [snap [expr {$rows_left + 4 * $pair_width - $memory_width}]]
+place_fixed [dict get $filters 0] $filter_x $middle R0
+place_fixed [dict get $filters 1] $filter_x [expr {$middle - $memory_height}] R0
+
+utl::info FLW 925 [format "Macros placed: strips %.2f um, pair channels %.2f um, band %.2f um." \
+  $strip_width $channel_width [expr {$band_top - $band_bottom}]]

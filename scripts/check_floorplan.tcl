@@ -1,0 +1,541 @@
+# SETTINGS
+# The flow's own settings are read from its configuration (FLOW_CONFIG); the
+# layout is DEF_FILE, read with the kit's views from PLATFORM_DIR.
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+
+set failures 0
+proc judge { item ok detail } {
+  global failures
+  if { $ok } {
+    puts "pass  $item: $detail"
+  } else {
+    puts "FAIL  $item: $detail"
+    incr failures
+  }
+}
+
+proc setting { name } {
+  global settings
+  if { ![dict exists $settings $name] } {
+    judge "settings/$name" 0 "missing from the flow configuration"
+    return ""
+  }
+  return [dict get $settings $name]
+}
+
+judge settings/top_layer [expr {[setting MAX_ROUTING_LAYER] == "M7"}] "MAX_ROUTING_LAYER = [setting MAX_ROUTING_LAYER]"
+judge settings/utilization [expr {[setting FLOORPLAN_UTILIZATION] == 50}] "FLOORPLAN_UTILIZATION = [setting FLOORPLAN_UTILIZATION]"
+judge settings/aspect [expr {[setting FLOORPLAN_ASPECT] == 1.6}] "FLOORPLAN_ASPECT = [setting FLOORPLAN_ASPECT]"
+judge settings/chains [expr {[setting SCAN_CHAINS] == 16}] "SCAN_CHAINS = [setting SCAN_CHAINS]"
+
+# LAYOUT
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef] {
+  read_lef $lef
+}
+if { [catch {read_def $::env(DEF_FILE)} message] } {
+  puts "FAIL  layout: $message"
+  exit 1
+}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um { value } {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# UTILIZATION AND OUTLINE
+# Cells and macros over the core, taps left out, as the floorplan sized it.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if { [$master isBlock] } {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif { ![string match TAPCELL* [$master getName]] && ![$master isFiller] } {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+judge floorplan/utilization [expr {abs($utilization - 50.0) <= 3.0}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
+    $utilization $cell_area $macro_area $core_width $core_height]
+set fast_cells 0
+foreach inst $cells {
+  if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+    incr fast_cells
+  }
+}
+set fast_share [expr {100.0 * $fast_cells / max(1, [llength $cells])}]
+judge floorplan/slvt [expr {$fast_share <= 35.0}] [format "%d of %d cells SLVT (%.1f%%, at most 35%%)" $fast_cells [llength $cells] $fast_share]
+set aspect [expr {$core_width / $core_height}]
+judge floorplan/aspect [expr {abs($aspect - 1.6) <= 0.016}] [format "width over height %.3f" $aspect]
+
+# MACROS
+set banks [dict create]
+set regions [dict create]
+set filters [dict create]
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { $master == "fakeram_256x64" && [regexp {gen_bank\\?\[(\d+)\\?\]} $name -> index] && [string match *u_bank* $name] } {
+    dict set banks $index $inst
+  } elseif { $master == "fakeregfile_128x64" && [regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index] && [string match *u_region* $name] } {
+    dict set regions $index $inst
+  } elseif { $master == "fakeregfile_128x64" && [regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index] && [string match *u_filter* $name] } {
+    dict set filters $index $inst
+  } else {
+    judge macros/known 0 "$name ($master) is no bank, region or filter memory"
+  }
+}
+judge macros/count [expr {[dict size $banks] == 16 && [dict size $regions] == 4 && [dict size $filters] == 2}] \
+  "[dict size $banks] banks, [dict size $regions] region and [dict size $filters] filter memories"
+
+proc box_um { inst } {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+foreach inst $macros {
+  judge "macros/fixed/[$inst getName]" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+}
+
+# Banks 0-7 form the north row and 8-15 the south row, west to east; the
+# even bank of each pair is mirrored so both face the pair channel.
+set channels {}
+dict for {index inst} $banks {
+  lassign [box_um $inst] left bottom right top
+  set north [expr {$index < 8}]
+  if { $north } {
+    judge "macros/bank_row/$index" [expr {abs($top - $core_top) < 0.05}] [format "top edge %.3f, core %.3f" $top $core_top]
+  } else {
+    judge "macros/bank_row/$index" [expr {abs($bottom - $core_bottom) < 0.05}] [format "bottom edge %.3f, core %.3f" $bottom $core_bottom]
+  }
+  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  judge "macros/orientation/bank$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
+  set next [expr {$index + 1}]
+  if { $index % 8 != 7 && [dict exists $banks $next] } {
+    set next_left [lindex [box_um [dict get $banks $next]] 0]
+    judge "macros/order/bank$index" [expr {$next_left >= $right - 0.001}] \
+      [format "bank %d starts at %.3f, this one ends at %.3f" $next $next_left $right]
+    if { $index % 2 == 0 } {
+      set channel [expr {$next_left - $right}]
+      judge "macros/pair_channel/bank$index" [expr {$channel >= [setting PAIR_CHANNEL_WIDTH] - 0.5}] \
+        [format "%.2f um to bank %d" $channel $next]
+      lappend channels [list "$index-$next" $right $bottom $next_left $top]
+    }
+  }
+}
+
+# Region memories at the west end of the central band, filter memories at
+# its east end with their pins to the west.
+set band_bottom [expr {$core_bottom + 42.0}]
+set band_top [expr {$core_top - 42.0}]
+dict for {index inst} $regions {
+  lassign [box_um $inst] left bottom right top
+  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  judge "macros/orientation/region$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
+  judge "macros/place/region$index" \
+    [expr {$bottom >= $band_bottom && $top <= $band_top && $left < $core_left + 0.2 * $core_width}] \
+    [format "at (%.2f %.2f)" $left $bottom]
+}
+dict for {index inst} $filters {
+  lassign [box_um $inst] left bottom right top
+  judge "macros/orientation/filter$index" [expr {[$inst getOrient] == "R0"}] "[$inst getOrient], expected R0"
+  judge "macros/place/filter$index" \
+    [expr {$bottom >= $band_bottom && $top <= $band_top && $right > $core_right - 0.2 * $core_width}] \
+    [format "at (%.2f %.2f)" $left $bottom]
+}
+
+# KEEP-OUTS
+# No row and no cell may come within the row halo of a macro.
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+proc near_macro { left bottom right top macro } {
+  global halo_x halo_y
+  lassign [box_um $macro] macro_left macro_bottom macro_right macro_top
+  return [expr {$left < $macro_right + $halo_x - 0.001 && $right > $macro_left - $halo_x + 0.001
+                && $bottom < $macro_top + $halo_y - 0.001 && $top > $macro_bottom - $halo_y + 0.001}]
+}
+set intrusions 0
+set example ""
+foreach macro $macros {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [near_macro [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $macro] } {
+      incr intrusions
+      set example ", such as row [$row getName] by [$macro getName]"
+    }
+  }
+}
+foreach inst $cells {
+  if { ![$inst isPlaced] } {
+    continue
+  }
+  lassign [box_um $inst] left bottom right top
+  foreach macro $macros {
+    if { [near_macro $left $bottom $right $top $macro] } {
+      incr intrusions
+      set example ", such as [$inst getName] by [$macro getName]"
+    }
+  }
+}
+judge macros/keepout [expr {$intrusions == 0}] "$intrusions rows or cells inside a halo of $halo_x x $halo_y um$example"
+
+# PINS
+# West: reset and both event ports. East: the request port. South: scan and
+# the clock, which may also stand on the west edge.
+proc bus_bits { name width } {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "${name}\[$i\]"
+  }
+  return $bits
+}
+set sides [dict create]
+foreach name [concat rst_n ev0_valid ev0_ready ev1_valid ev1_ready [bus_bits ev0_data 48] [bus_bits ev1_data 48]] {
+  dict set sides $name west
+}
+foreach name [concat req_valid req_ready [bus_bits req_data 48]] {
+  dict set sides $name east
+}
+foreach name [concat scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]] {
+  dict set sides $name south
+}
+dict set sides clk {south west}
+
+set positions [dict create]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if { [$port getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pins [$port getBPins]
+  if { [llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED} } {
+    judge "pins/placed/$name" 0 "not placed"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set layer [$box getTechLayer]
+  if { abs([um [$box xMin]] - [um [$die xMin]]) < 0.05 } {
+    set side west
+  } elseif { abs([um [$box xMax]] - [um [$die xMax]]) < 0.05 } {
+    set side east
+  } elseif { abs([um [$box yMin]] - [um [$die yMin]]) < 0.05 } {
+    set side south
+  } else {
+    set side north
+  }
+  dict set positions $name [list $x $y]
+  if { ![dict exists $sides $name] } {
+    judge "pins/known/$name" 0 "no such port in the plan"
+    continue
+  }
+  if { $side ni [dict get $sides $name] || [$layer getRoutingLevel] > 7 } {
+    judge "pins/side/$name" 0 "on the $side edge on [$layer getName], expected [dict get $sides $name] at or below M7"
+  }
+}
+judge pins/count [expr {[dict size $positions] == [dict size $sides]}] "[dict size $positions] of [dict size $sides] ports placed"
+
+proc monotonic { values } {
+  set rising 1
+  set falling 1
+  for {set i 1} {$i < [llength $values]} {incr i} {
+    if { [lindex $values $i] <= [lindex $values [expr {$i - 1}]] } { set rising 0 }
+    if { [lindex $values $i] >= [lindex $values [expr {$i - 1}]] } { set falling 0 }
+  }
+  return [expr {$rising || $falling}]
+}
+foreach {bus width axis} {ev0_data 48 1 ev1_data 48 1 req_data 48 1 scan_in 16 0 scan_out 16 0} {
+  set values {}
+  foreach bit [bus_bits $bus $width] {
+    if { [dict exists $positions $bit] } {
+      lappend values [lindex [dict get $positions $bit] $axis]
+    }
+  }
+  judge "pins/order/$bus" [expr {[llength $values] == $width && [monotonic $values]}] "bits in index order along the edge"
+}
+if { [dict exists $positions scan_in\[0\]] && [dict exists $positions scan_in\[15\]] } {
+  judge pins/order/scan [expr {[lindex [dict get $positions scan_in\[0\]] 0] < [lindex [dict get $positions scan_in\[15\]] 0]}] \
+    "chain 0 west of chain 15"
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[i] through SI and QN of the scan flops,
+# and through the buffers and inverters that placement and repair put on the
+# way, to scan_out[i].
+proc scan_loads { net end_net depth } {
+  set loads {}
+  if { $net == $end_net } {
+    lappend loads port
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SI" } {
+      lappend loads $inst
+    } elseif { $depth < 8 && [regexp {^(BUF|HB|INV)} $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          set loads [concat $loads [scan_loads [$output getNet] $end_net [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if { [string match SDFH* $master] } {
+    incr scan_flops
+  } elseif { [regexp {^(DFF|SDF)} $master] } {
+    incr plain_flops
+  }
+}
+judge scan/flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops outside scan"
+
+set chained 0
+set lengths {}
+set seen [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set first_port [$block findBTerm "scan_in\[$chain\]"]
+  set last_port [$block findBTerm "scan_out\[$chain\]"]
+  if { $first_port == "NULL" || $last_port == "NULL" || [$first_port getNet] == "NULL" || [$last_port getNet] == "NULL" } {
+    judge "scan/chain$chain" 0 "scan_in or scan_out missing or unconnected"
+    continue
+  }
+  set last_net [$last_port getNet]
+  set net [$first_port getNet]
+  set length 0
+  set reached 0
+  while { 1 } {
+    set loads [scan_loads $net $last_net 0]
+    if { $loads == "port" } {
+      set reached 1
+      break
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set flop [lindex $loads 0]
+    if { [dict exists $seen [$flop getName]] } {
+      break
+    }
+    dict set seen [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if { $net == "NULL" } {
+      break
+    }
+  }
+  if { $reached } {
+    judge "scan/chain$chain" [expr {$length > 0}] "$length flops"
+  } else {
+    judge "scan/chain$chain" 0 "breaks after $length flops, short of scan_out\[$chain\]"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+judge scan/coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in the chains"
+if { [llength $lengths] == 16 && [tcl::mathfunc::min {*}$lengths] > 0 } {
+  set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
+  judge scan/balance [expr {$spread <= 1.05}] [format "longest over shortest %.3f" $spread]
+}
+
+# ROUTING LAYERS
+# Signal wires stay at or below M7; only the supplies use M8 and M9. Shapes
+# are taken as {routing level, x min, x max}, vias once for each layer.
+proc via_levels { via } {
+  set levels {}
+  foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+    if { [$layer getRoutingLevel] > 0 } {
+      lappend levels [$layer getRoutingLevel]
+    }
+  }
+  return $levels
+}
+proc net_shapes { net } {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        foreach via_box [$box getViaBoxes] {
+          lappend shapes [list [[$via_box getTechLayer] getRoutingLevel] [$via_box xMin] [$via_box xMax]]
+        }
+      } else {
+        lappend shapes [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    set walker [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walker begin $wire
+    while { [$walker next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        foreach level [via_levels $via] {
+          lappend shapes [list $level [$shape xMin] [$shape xMax]]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set high 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach shape [net_shapes $net] {
+    if { [lindex $shape 0] > 7 } {
+      incr high
+    }
+  }
+}
+judge routing/top_layer [expr {$high == 0}] "$high signal shapes above M7"
+
+# M7 BANDS
+# A third of the M7 tracks, in evenly spaced bands over the full die height,
+# with nothing of the block drawn in them.
+set m7 [$tech findLayer M7]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] == $m7 } {
+    lappend bands [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+set grid [$block findTrackGrid $m7]
+if { $grid == "NULL" || [llength $bands] == 0 } {
+  judge bands/present 0 "[llength $bands] M7 bands, track grid [expr {$grid == "NULL" ? "missing" : "present"}]"
+} else {
+  set tracks 0
+  set reserved 0
+  foreach x [$grid getGridX] {
+    if { $x <= [$die xMin] || $x >= [$die xMax] } {
+      continue
+    }
+    incr tracks
+    foreach band $bands {
+      if { $x > [lindex $band 0] && $x < [lindex $band 1] } {
+        incr reserved
+        break
+      }
+    }
+  }
+  set share [expr {100.0 * $reserved / $tracks}]
+  judge bands/share [expr {abs($share - 100.0 / 3) <= 1.0}] \
+    [format "%d bands hold %d of %d M7 tracks (%.1f%%)" [llength $bands] $reserved $tracks $share]
+
+  set full 1
+  foreach band $bands {
+    if { [lindex $band 2] > [$die yMin] || [lindex $band 3] < [$die yMax] } {
+      set full 0
+    }
+  }
+  judge bands/height $full "every band spans the die height"
+
+  set pitch [expr {[um [expr {[$die xMax] - [$die xMin]}]] / [llength $bands]}]
+  set uneven 0.0
+  for {set i 0} {$i < [llength $bands]} {incr i} {
+    set band [lindex $bands $i]
+    set centre [um [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]]
+    set ideal [expr {[um [$die xMin]] + ($i + 0.5) * $pitch}]
+    set uneven [expr {max($uneven, abs($centre - $ideal))}]
+  }
+  judge bands/spacing [expr {$uneven <= 0.2}] [format "pitch %.2f um, largest offset %.3f um" $pitch $uneven]
+
+  set drawn 0
+  set example ""
+  foreach net [$block getNets] {
+    foreach shape [net_shapes $net] {
+      lassign $shape level left right
+      if { $level != [$m7 getRoutingLevel] } {
+        continue
+      }
+      foreach band $bands {
+        if { $left < [lindex $band 1] && $right > [lindex $band 0] } {
+          incr drawn
+          set example ", such as on [$net getName]"
+        }
+      }
+    }
+  }
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if { [$box getTechLayer] == $m7 } {
+          incr drawn
+          set example ", such as pin [$port getName]"
+        }
+      }
+    }
+  }
+  judge bands/empty [expr {$drawn == 0}] "$drawn M7 shapes inside the bands$example"
+}
+
+# PAIR CHANNELS
+# Cell area over the row area between two facing banks, halos left out.
+set limit [setting CHANNEL_MAX_DENSITY]
+foreach channel $channels {
+  lassign $channel name left bottom right top
+  set inner_left [expr {$left + $halo_x}]
+  set inner_right [expr {$right - $halo_x}]
+  set area [expr {($inner_right - $inner_left) * ($top - $bottom)}]
+  set used 0.0
+  foreach inst $cells {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    lassign [box_um $inst] cell_left cell_bottom cell_right cell_top
+    set width [expr {min($cell_right, $inner_right) - max($cell_left, $inner_left)}]
+    set height [expr {min($cell_top, $top) - max($cell_bottom, $bottom)}]
+    if { $width > 0 && $height > 0 } {
+      set used [expr {$used + $width * $height}]
+    }
+  }
+  set density [expr {$area > 0 ? 100.0 * $used / $area : 100.0}]
+  judge "channels/density/$name" [expr {$density <= $limit}] [format "%.1f%% of %.0f um2 (limit %s%%)" $density $area $limit]
+}
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures > 0}]
