@@ -113,6 +113,11 @@ Address  Name            Access  Reset       Meaning
 RW registers take bits 15:0 of the write data, and only their listed bits are kept. Counters (RC) are 32 bits and wrap.
 Any write to a counter clears it, and the response then reads 0. Unused register bits read as 0.
 
+Counters count where their events happen (EVENTS0 and EVENTS1 at the port, the others at the walkers, the filter and the
+request port), while a packet is executed only as it leaves the update pipes. A counter read therefore includes every event
+taken before the packet, and may also include those taken until the packet is executed, which is before its response is
+offered. A clear likewise may or may not remove the events of that window. Table debug reads are exact (see Event order).
+
 Debug reads return one half of a table entry:
 
 =================  ==================================================================================
@@ -213,15 +218,36 @@ whose steady signatures have different keys in one bank split every pair, and bo
 Region entries are interleaved over four memories by region bits 1:0, and each memory serves one event a cycle behind a
 short queue, so region lookups cost a cycle only when more than a few events in a row fall on one memory.
 
+Latency
+-------
+
+Without contention, the stages take these numbers of cycles (each from the edge that ends the earlier stage):
+
+=====================================================  ======
+Stage                                                  Cycles
+=====================================================  ======
+event taken at its port to the walker's trigger        14
+trigger to the walker's first lookup request           1
+lookup: walker request register to data at the walker  5
+data at the walker to the candidate                    1
+candidate to the queue (filter)                        2
+queue to ``req_valid``                                 2
+=====================================================  ======
+
+So the first request of a walk is offered 25 cycles after its event is taken, of which 20 lie outside the lookup. Each
+further step of a walk takes the lookup plus one cycle, so consecutive requests of one walk are 6 cycles apart. The lookup
+takes 5 cycles at every bank, the farthest included, against the limit of 6. Contention at a bank, a stall of the update pipes
+or a busy queue can only add cycles.
+
 Reset
 -----
 
 ``rst_n`` must be held low for at least 8 cycles. It is sampled at the rising edge.
 
-- From the first edge at which ``rst_n`` is sampled low, ``ev0_ready``, ``ev1_ready`` and ``req_valid`` are low one cycle
-  later (they are cleared by the first register of the reset tree).
-- A word taken at the edge where ``rst_n`` is first sampled low is discarded. So is every word, request and response inside
-  the block at that time.
+- ``ev0_ready``, ``ev1_ready`` and ``req_valid`` are registers at the head of the reset tree. They are cleared at the
+  first edge at which ``rst_n`` is sampled low, and stay low while reset lasts.
+- A word taken at that edge is discarded. So is every word, request and response inside the block at that time. A request or
+  response transferred on the request port at that edge has been sent.
 - After ``rst_n`` is sampled high, every table is cleared in one sweep of 256 cycles. The event ports stay not ready until
   the sweep ends, and ``ev0_ready`` rises no later than 264 cycles after the first edge at which ``rst_n`` is sampled high.
 - Registers take their reset values, and the counters read 0.
