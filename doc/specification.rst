@@ -1,0 +1,199 @@
+Needlefish-PFE design specification
+===================================
+
+Needlefish-PFE is the page-delta prefetch engine of a flash-backed CXL memory expander. It watches the page accesses of
+the two CXL links, learns which page deltas follow which within a 2 MB region, and asks the media scheduler for the pages
+that it expects next, ahead of demand. There is one engine a chip. It is one flat block in ASAP7, clocked at 850 MHz from one
+clock, with 22 SRAM macros placed around a bank crossbar. The level, the top module and the sign-off configuration are all
+named ``needlefish``.
+
+What is seen at the ports and registers is in the interface note. This document covers the structure behind it, the
+floorplan and clocking, and the sizes and margins derived from the requirements.
+
+Units
+-----
+
+=====================  ==========================  ======================================================================
+Unit                   Module                      Contents
+=====================  ==========================  ======================================================================
+event ports            ``event_port`` x2           two-entry buffer a port, advancing as pairs; packet decode on port 0
+reset                  ``reset_tree``              reset input register, pipelined tree, memory sweep counter
+region tracker         ``region_tracker``          four 128x64 two-port memories interleaved by region, queues, reorder buffer
+update pipes           ``update_pipes``            two pipes in lock step: pairing, split rule, forwarding, one-cycle adjust
+pattern banks          ``pattern_bank`` x N        arbiter, request register, write buffer, 256x64 macro, read-data register
+crossbar               ``bank_crossbar``           8:1 return mux for each bank row and requester, 2:1 at the requester
+walkers                ``lookahead_walker`` x2     four walk contexts, one lookup issued a cycle
+filter                 ``page_filter``             512 page tags in two 256x32 two-port memories
+request queue          ``request_queue``           32 prefetch entries, two-entry response buffer, request port register
+configuration          ``config_regs``             control registers, counters, responses
+=====================  ==========================  ======================================================================
+
+Memories, clock gates and the reset input sit behind wrappers (``sram_1p_256x64``, ``sram_2p_128x64``, ``sram_2p_256x32``,
+``clock_gate``). ASAP7 has no 256x32 two-port macro, so each filter memory is a 128x64 two-port macro whose bit-write
+mask stores 256 words of 32 bits.
+
+Data flow
+---------
+
+Both ports take one word a cycle. Every cycle in which either port takes a word, each port buffer takes an entry (a bubble
+where its port was idle), so the two buffers always hold the same number of entries and leave together as a pair. A
+configuration packet waiting for a response credit therefore holds both ports, and no event can overtake an older one.
+
+The region tracker interleaves its four memories by region bits 1:0. Each memory has a short queue and serves one event a
+cycle. Events to one region always reach the same memory in order, and a read of a row whose write is still in the memory's
+pipeline takes the newest value by forwarding. A reorder buffer restores pair order before the update pipes. Both ports
+therefore share one history for each region, which a stream spread over both links needs.
+
+The update pipes take pairs in order. Each update reads the pattern entry of its old signature, adjusts it in one cycle, and
+writes it back through the bank's write buffer. The key of an entry is its (bank, row). Pairing, forwarding and read skipping
+match on the key, so two signatures that share an entry (with fewer than 16 banks) are still updated in order.
+
+Each update gives a trigger to the walker of its pipe. A walker follows the most confident delta for up to DEPTH steps, and
+sends each predicted page through the filter to the queue.
+
+Update ordering
+---------------
+
+Slot 0 of a pair is older than slot 1, and each pair is older than every later pair. A pair is granted or stalled whole
+before either slot passes its bank. The rules below keep updates to one key strictly in arrival order.
+
+- A pair whose two keys fall in one bank is split into (slot 0, bubble) and (bubble, slot 1).
+- A pair whose two slots share a key reads once. Slot 1 adjusts slot 0's result in the same cycle, and only slot 1's result
+  is written back.
+- Each slot's adjust input is the newest of slot 0's result (slot 1 only), the results still between the bank read and the
+  write buffer (the history), the write buffer's entry, and the bank's data.
+- The read is skipped whenever an older update to the same key is still in the pipe, because forwarding then brings the
+  newest value. It is made in every other case. The skip frees the bank for the walkers under a steady stream.
+- A write to a row already in the write buffer replaces that entry. A bank grants the update pair first, then walker reads in
+  round robin, then buffered writes. A full buffer goes ahead of walker reads. A pair that could overflow a buffer is stalled.
+
+These rules were model-checked before the update unit was written (see Model checking).
+
+Configuration packets
+---------------------
+
+A configuration packet travels as slot 0 of its pair through the region tracker and the update pipes. A region debug read
+takes the region entry on the way, and a pattern debug read takes the pattern entry through the update pipes' forwarding, so
+each sees exactly the events taken before it. The packet is executed as it leaves the update pipes, where register writes
+take effect. A packet leaves port 0 only while the responses buffered and in flight number fewer than the response buffer's
+two entries.
+
+Clocking and reset
+------------------
+
+One clock, ``clk``, has two modes:
+
+=========  ==========  ==============  ===============================
+Mode       Period      ``scan_en``     Use
+=========  ==========  ==============  ===============================
+func       1,176 ps    0               functional operation
+shift      10 ns       1               scan shift through 16 chains
+=========  ==========  ==============  ===============================
+
+Every unit gates its register groups through its own clock gates, with the test enable on ``scan_en``. Each gate's enable
+includes the unit's reset, so that every register group is clocked while reset is asserted. Macro clock pins hang on the
+register tree.
+
+The reset is synchronous. ``rst_n`` is registered once at the top, and that first register clears the ready outputs and
+``req_valid`` directly, so no port takes a transfer while the logic behind it is in reset. A pipelined tree then carries the
+reset to each unit.
+
+Scan
+----
+
+Full scan uses 16 chains of muxed scan flops (ASAP7 ``SDFH``, whose inverted output the chains allow for). Flops are swapped
+after the floorplan and stitched by location after the first global placement. ``scan_en`` gets its own buffer tree.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is high, at 50% starting utilization, counting the cells after scan and the
+macros over the core. It is fixed at RTL freeze.
+
+=========================  ==========================  =====  ============  ============================================
+Macro                      Kit cell                    Count  Size (um)     Place
+=========================  ==========================  =====  ============  ============================================
+pattern bank               fakeram_256x64              16     16.72 x 42.0  north and south rows of eight, in facing pairs
+region memory              fakeregfile_128x64          4      8.36 x 33.6   west end of the central band
+filter memory              fakeregfile_128x64          2      8.36 x 33.6   east end of the central band, pins facing west
+=========================  ==========================  =====  ============  ============================================
+
+The macros take 16 x 702.2 + 6 x 280.9 = 12,921 um2. Data flows from west to east: event ports and region tracker, then the
+update pipes and return muxes in the central band between the bank rows, then the walkers, the filter and the queue.
+
+The top level reserves a third of the M7 tracks in vertical bands across the whole outline. Each band carries a routing
+blockage in the block, and nothing of the block, power included, is drawn in a band. Signals use M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7 straps between the reserved bands, and M8
+and M9 straps at the chip grid's pitch. The block is fed from the chip's bumps at a 50 um pitch for each rail, each taken as the
+M9 strap points under a 16 um pad.
+
+Sizes and margins
+-----------------
+
+These figures follow from the requirements and from the first synthesis. The run that gave each measured figure is named in
+runs/.
+
+Outline
+    The first synthesis gave 44,635 cells at 16 pattern banks, and 8,257 um2 of cells after the scan swap (the swap adds
+    1,026 um2). The macros take 12,921 um2. At 50% starting utilization the core needs 42,356 um2, and at a width of 1.6
+    times the height that is 260.3 x 162.7 um. Rounded to whole rows and sites, the core is 259.2 x 162.0 um (50.4%), and the
+    die 263.52 x 166.32 um with a margin of 2.16 um.
+
+Bank rows and channels
+    Each pair of banks with its channel takes 2 x 16.72 + 20 um, rounded up to the 0.432 um placement grid, so four pairs take
+    214.3 um and leave 22.5 um strips at the west and east ends. The channels are 20.1 um wide. A channel holds its two banks'
+    request, write-buffer and read-data registers (about 310 registers a bank). The first placement shows the channels at 21 to
+    26% density, under the plan's estimate of 45%.
+
+Central band
+    The bank rows are 42 um high, so the band between them is 162.0 - 2 x 42.0 = 78.0 um. It holds two region memories or two
+    filter memories stacked (2 x 33.6 um) at each end, and the update pipes, crossbar return muxes and walkers between them.
+
+Pattern banks
+    Each bank brings about 830 cells of its own (trial synthesis of the unit), besides its share of the crossbar, so fewer
+    banks would only move the count further from the planned 50,000 cells. We keep 16 banks, the upper end of the accepted
+    range. The design is about 11% short of the estimate before clock tree and repair buffers, and no function was added.
+
+Lookup pipeline
+    The walker request register, the bank request register, the macro's address edge, the bank read-data register, the row
+    return register and the walker data register are six edges, so a lookup takes 5 cycles at every bank. The farthest bank
+    sees the same edges, because every bank's request and read-data registers sit in its own channel and the row return
+    register sits in the middle of its row. A sixth cycle is held in reserve.
+
+Update pipeline and history
+    A pair is accepted at edge 0, issued at edge 1, reaches the bank request register at edge 2 and the macro at edge 3. Its
+    data returns at edge 6, the adjust ends at edge 7 with the result and the triggers, and the write enters the bank's write
+    buffer at edge 8. A read at edge 3 therefore sees every write that entered the buffer before it, which covers pairs issued
+    five or more cycles earlier. The four pairs issued after that forward from the result register and three history
+    registers, so the history depth H is 4. A read is skipped exactly when a writer of the same key sits in those four ages.
+
+Write buffers
+    Two entries a bank suffice because a same-key pair writes once and a write to a buffered row replaces it. The update pipes
+    track each bank's buffer level from registered copies two edges old, carried forward with the reads and writes that the
+    pipes issued, so the estimate can only be high. A pair whose write could find a full buffer is stalled.
+
+Walker staleness
+    A walker lookup sees every update whose result left the adjust stage at or before the edge at which the lookup entered the
+    bank request register, one cycle before the macro read. The interface note allows 9 cycles.
+
+Reset
+    The tree has three register stages: the input register, a middle stage and one leaf a unit. A leaf's clock gates open at
+    the edge after the leaf asserts, because their enables include it. The registers behind them are therefore cleared within
+    four cycles of the first low sample. The minimum length of 8 cycles doubles that. The memory sweep starts as the leaves
+    release and takes 256 cycles, so the ports are ready 259 cycles after ``rst_n`` is first sampled high, within the
+    stated 264.
+
+Throughput
+    A pair splits when its two keys differ but share a bank, which is 1 in 16 pairs for spread keys, so each port can take
+    1 / (1 + 1/16) = 0.94 events a cycle. Stalls for full write buffers cost about 1% more. The region tracker's per-memory
+    queues (four entries each) and its eight-pair reorder buffer hold the region lookups at 0.99 with random regions.
+
+Model checking
+--------------
+
+The update ordering was checked in Murphi before the update unit's RTL was written. The models, what they leave out and what
+they found are described with them, and each counterexample is a bench case.
