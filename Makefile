@@ -3,13 +3,13 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench sim model synth floorplan place layout picture check-floorplan early signoff help
+.PHONY: all ci bench sim synth floorplan place picture check-floorplan
 
 all: place
 
 include flow/flow.mk
 include tools/sim.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include model/model.mk
 
 # FUNCTION
@@ -26,11 +26,6 @@ floorplan: flow-floorplan
 place: flow-place
 picture: flow-picture
 check-floorplan: flow-check
-
-# EARLY SIGN-OFF
-# Constraints and taps of the placed design, in every mode and corner.
-early: flow-place
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early
 
 # CI
 # What every landing runs: the bench, the flow through placement with its checks, equivalence of the placed netlist, and
