@@ -29,22 +29,23 @@ package needlefish_model_pkg;
   localparam bit [31:0] RESET_DEPTH = 32'h0000_0004;
 
   // RESPONSE KINDS
-  // Counters fed by the walkers, filter and request port depend on internal timing, so the
-  // model leaves their values to the testbench, which bounds them from what it observed.
+  // Counters count where their events happen, not in event order, so the model leaves their
+  // values to the testbench, which bounds them from what it saw at the ports.
   typedef enum int {
     RESPONSE_EXACT,
     RESPONSE_ERROR_ANY_DATA,
     RESPONSE_ID_PROBE,
-    RESPONSE_REQUESTS,
-    RESPONSE_DROP_COUNTER,
+    RESPONSE_COUNTER,
     RESPONSE_COUNTER_CLEAR
   } response_kind_t;
+
+  localparam int COUNTERS = 6;   // EVENTS0 to FILTER_HITS, by address less ADDRESS_EVENTS0
 
   typedef struct {
     response_kind_t kind;
     bit [31:0] rdata;
     bit error;
-    int counter;                 // 0 REQUESTS, 1 TRIGGER_DROPS, 2 QUEUE_DROPS, 3 FILTER_HITS
+    int counter;
   } response_t;
 
   typedef bit [39:0] page_list_t[$];
@@ -167,8 +168,6 @@ package needlefish_model_pkg;
     bit enable;
     bit [3:0] threshold;
     bit [2:0] depth;
-    int unsigned events0;
-    int unsigned events1;
     int unsigned bank_updates[MAX_BANKS];
     int unsigned updates;
     bit touched[MAX_BANKS][ROWS];
@@ -191,8 +190,6 @@ package needlefish_model_pkg;
       enable = RESET_CONTROL[0];
       threshold = RESET_THRESHOLD[3:0];
       depth = RESET_DEPTH[2:0];
-      events0 = 0;
-      events1 = 0;
       updates = 0;
       clear_statistics();
       trigger_valid = 0;
@@ -286,8 +283,6 @@ package needlefish_model_pkg;
       int delta;
       trigger_valid = 0;
       if (word[47:41] == CONFIG_HOST) return;
-      if (port == 0) events0++;
-      else events1++;
       page = word[39:0];
       index = page[17:9];
       offset = page[8:0];
@@ -345,19 +340,10 @@ package needlefish_model_pkg;
           if (banks == 0) response.kind = RESPONSE_ID_PROBE;
           else response.rdata = id_value();
         end
-        ADDRESS_EVENTS0: begin
-          if (write) events0 = 0;
-          response.rdata = events0;
-        end
-        ADDRESS_EVENTS1: begin
-          if (write) events1 = 0;
-          response.rdata = events1;
-        end
-        ADDRESS_REQUESTS, ADDRESS_TRIGGER_DROPS, ADDRESS_QUEUE_DROPS, ADDRESS_FILTER_HITS: begin
-          response.counter = int'(address - ADDRESS_REQUESTS);
-          if (write) response.kind = RESPONSE_COUNTER_CLEAR;
-          else if (address == ADDRESS_REQUESTS) response.kind = RESPONSE_REQUESTS;
-          else response.kind = RESPONSE_DROP_COUNTER;
+        ADDRESS_EVENTS0, ADDRESS_EVENTS1, ADDRESS_REQUESTS, ADDRESS_TRIGGER_DROPS, ADDRESS_QUEUE_DROPS,
+        ADDRESS_FILTER_HITS: begin
+          response.counter = int'(address - ADDRESS_EVENTS0);
+          response.kind = write ? RESPONSE_COUNTER_CLEAR : RESPONSE_COUNTER;
         end
         default: begin
           if (address >= REGION_DEBUG_BASE && address < REGION_DEBUG_BASE + 16'h0400) begin

@@ -4,11 +4,12 @@ module needlefish_tb;
   import needlefish_model_pkg::*;
 
   // LATENCY
-  // Both constants are those of Needlefish-PFE interface, Latency. The lookup is measured as
-  // event taken to request valid less LATENCY_OUTSIDE_LOOKUP, and as the spacing of two
-  // requests of one walk less STEP_OVERHEAD.
+  // Cycles from Needlefish-PFE interface, Latency. The lookup is measured as event taken to
+  // request valid less LATENCY_OUTSIDE_LOOKUP, and as the spacing of two requests of one walk
+  // less STEP_OVERHEAD. Without contention both must give LOOKUP_CYCLES.
   localparam int LATENCY_OUTSIDE_LOOKUP = 20;
   localparam int STEP_OVERHEAD = 1;
+  localparam int LOOKUP_CYCLES = 5;
   localparam int LOOKUP_LIMIT = 6;
 
   // LIMITS
@@ -74,6 +75,7 @@ module needlefish_tb;
   int error_count = 0;
   int unsigned watchdog_limit = 50000;
   int req_ready_percent = 100;
+  bit inputs_unknown = 0;
 
   // MONITOR STATE
   // The monitor samples at the falling edge, where every input and output holds the value
@@ -90,7 +92,6 @@ module needlefish_tb;
 
   // request port
   int unsigned requests_seen = 0;
-  int unsigned requests_before[3];
   bit [127:0] region_hosts[bit [30:0]];
   bit [39:0] filter_page[512];
   bit filter_valid[512];
@@ -107,19 +108,30 @@ module needlefish_tb;
     response_t expected;
     bit [15:0] address;
     bit write;
-    int unsigned requests_low;
-    int unsigned base_min;
-    int base_max;
-    int epoch;
+    bit offered;
+    int unsigned seen_low;       // counted events before the packet
+    int unsigned seen_high;      // counted events before the edge that offers the response
+    int clear;                   // latest clear of the counter, -1 for reset
   } outstanding_t;
   outstanding_t outstanding[bit [7:0]];
   bit [32:0] responses[bit [7:0]];
   bit [7:0] next_tag = 8'd0;
-  int unsigned requests_base_min = 0;
-  int requests_base_max = 0;
-  int drop_epoch[4];
-  bit [31:0] drop_floor[4];
-  int drop_floor_epoch[4];
+
+  // counters
+  // EVENTS0, EVENTS1 and REQUESTS are bounded from the words seen at the ports. The drop
+  // counters can only be held to never going back between clears.
+  localparam int SEEN_COUNTERS = 3;
+  typedef struct {
+    int unsigned taken;
+    int unsigned offered;
+    bit answered;
+  } clear_record_t;
+  clear_record_t clears[$];
+  int last_clear[COUNTERS];
+  bit [31:0] counter_floor[COUNTERS];
+  int counter_floor_clear[COUNTERS];
+  int unsigned seen_now[SEEN_COUNTERS];
+  int unsigned seen_last[SEEN_COUNTERS];
 
   // events
   int unsigned events_taken[2];
@@ -139,6 +151,11 @@ module needlefish_tb;
   } stream_record_t;
   bit stride_check = 0;
   stream_record_t stream_regions[bit [30:0]];
+
+  // regions steered onto a signature
+  int steer_offset[bit [30:0]];
+  bit [6:0] steer_host[bit [30:0]];
+  bit [30:0] next_case_region = 31'h0012_0000;
 
   // REPORTING
   function automatic void fail(string message);
@@ -173,13 +190,15 @@ module needlefish_tb;
     foreach (filter_valid[index]) filter_valid[index] = 0;
     outstanding.delete();
     requests_seen = 0;
-    foreach (requests_before[index]) requests_before[index] = 0;
-    requests_base_min = 0;
-    requests_base_max = 0;
-    foreach (drop_epoch[index]) begin
-      drop_epoch[index] = 0;
-      drop_floor[index] = 0;
-      drop_floor_epoch[index] = 0;
+    clears.delete();
+    foreach (last_clear[index]) begin
+      last_clear[index] = -1;
+      counter_floor[index] = 0;
+      counter_floor_clear[index] = -1;
+    end
+    foreach (seen_now[index]) begin
+      seen_now[index] = 0;
+      seen_last[index] = 0;
     end
     stream_regions.delete();
     events_taken[0] = 0;
@@ -190,9 +209,6 @@ module needlefish_tb;
     bit take0;
     bit take1;
     sample++;
-    requests_before[2] = requests_before[1];
-    requests_before[1] = requests_before[0];
-    requests_before[0] = requests_seen;
     if (sample > watchdog_limit) begin
       fail($sformatf("watchdog: %s still running after %0d cycles; last words taken at cycles %0d and %0d, ev0_ready %b, req_valid %b, %0d packets waiting",
                      test_name, watchdog_limit, last_accept_sample[0], last_accept_sample[1], ev0_ready, req_valid, outstanding.num()));
@@ -215,6 +231,8 @@ module needlefish_tb;
       return;
     end
     if (!reset_acted) return;
+    seen_last = seen_now;
+    seen_now = '{events_taken[0], events_taken[1], requests_seen};
     if (in_reset) begin
       in_reset = 0;
       waiting_ready = 1;
@@ -251,6 +269,7 @@ module needlefish_tb;
                        outstanding[req_data[39:32]].address, req_data));
       else fail($sformatf("req_data unknown while valid: %h", req_data));
     end
+    if (req_valid && req_data[47:41] == CONFIG_HOST) mark_offered(req_data[39:32]);
     if (req_valid && req_ready) take_request(req_data);
 
     // event ports
@@ -299,31 +318,80 @@ module needlefish_tb;
     stream_regions[region] = record;
   endfunction
 
+  // A counter read covers every event taken before its packet, and may cover those taken up to
+  // the edge that offers its response. A clear takes effect somewhere in the same window.
   function automatic void take_packet(bit [47:0] word);
     outstanding_t entry;
+    clear_record_t record;
     bit [7:0] tag;
+    int counter;
     tag = word[39:32];
     entry.expected = model.apply_packet(word);
     entry.address = word[31:16];
     entry.write = word[40];
-    entry.requests_low = requests_before[1];
-    entry.base_min = requests_base_min;
-    entry.base_max = requests_base_max;
-    entry.epoch = 0;
-    if (entry.expected.counter > 0) entry.epoch = drop_epoch[entry.expected.counter];
-    if (entry.expected.kind == RESPONSE_COUNTER_CLEAR) begin
-      if (entry.expected.counter == 0) begin
-        requests_base_min = requests_before[1];
-        requests_base_max = -1;
-      end else begin
-        drop_epoch[entry.expected.counter]++;
-        drop_floor[entry.expected.counter] = 0;
-        drop_floor_epoch[entry.expected.counter] = drop_epoch[entry.expected.counter];
+    entry.offered = 0;
+    entry.seen_low = 0;
+    entry.seen_high = 0;
+    entry.clear = -1;
+    counter = entry.expected.counter;
+    if (counter >= 0) begin
+      if (counter < SEEN_COUNTERS) entry.seen_low = seen_now[counter];
+      if (entry.expected.kind == RESPONSE_COUNTER_CLEAR) begin
+        record.taken = entry.seen_low;
+        record.offered = 0;
+        record.answered = 0;
+        clears.push_back(record);
+        last_clear[counter] = clears.size() - 1;
+        counter_floor[counter] = 0;
+        counter_floor_clear[counter] = last_clear[counter];
       end
+      entry.clear = last_clear[counter];
     end
     if (outstanding.exists(tag)) fail($sformatf("bench reused tag %h while it was outstanding", tag));
     outstanding[tag] = entry;
     packets_taken++;
+  endfunction
+
+  function automatic void mark_offered(bit [7:0] tag);
+    int counter;
+    if (!outstanding.exists(tag) || outstanding[tag].offered) return;
+    outstanding[tag].offered = 1;
+    counter = outstanding[tag].expected.counter;
+    if (counter < 0 || counter >= SEEN_COUNTERS) return;
+    outstanding[tag].seen_high = seen_last[counter];
+    if (outstanding[tag].expected.kind == RESPONSE_COUNTER_CLEAR) begin
+      clears[outstanding[tag].clear].offered = seen_last[counter];
+      clears[outstanding[tag].clear].answered = 1;
+    end
+  endfunction
+
+  function automatic void check_counter(outstanding_t entry, bit [31:0] data, bit error);
+    int counter;
+    int unsigned clear_taken;
+    int unsigned clear_offered;
+    int unsigned low;
+    int unsigned high;
+    counter = entry.expected.counter;
+    if (error !== 1'b0) fail($sformatf("counter %h read with the error bit", entry.address));
+    if (counter < SEEN_COUNTERS) begin
+      clear_taken = 0;
+      clear_offered = 0;
+      if (entry.clear >= 0) begin
+        clear_taken = clears[entry.clear].taken;
+        clear_offered = clears[entry.clear].answered ? clears[entry.clear].offered : seen_now[counter];
+      end
+      low = (entry.seen_low > clear_offered) ? entry.seen_low - clear_offered : 0;
+      high = entry.seen_high - clear_taken;
+      if (data < low || data > high)
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d from the words seen at the ports",
+                       entry.address, data, low, high));
+    end
+    if (counter_floor_clear[counter] == entry.clear && data < counter_floor[counter])
+      fail($sformatf("counter %h went back from %0d to %0d without a clear", entry.address, counter_floor[counter], data));
+    if (entry.clear == last_clear[counter] && data > counter_floor[counter]) begin
+      counter_floor[counter] = data;
+      counter_floor_clear[counter] = entry.clear;
+    end
   endfunction
 
   function automatic void take_request(bit [47:0] word);
@@ -412,32 +480,10 @@ module needlefish_tb;
           fail($sformatf("ID reads %h error %b, expected 4E46_nn_01 with nn from 12 to 16", data, error));
         else model.banks = int'(data[15:8]);
       end
-      RESPONSE_REQUESTS: begin
-        int unsigned base_max;
-        int unsigned low;
-        int unsigned high;
-        base_max = (entry.base_max < 0) ? requests_seen : entry.base_max;
-        low = (entry.requests_low > base_max) ? entry.requests_low - base_max : 0;
-        high = requests_seen - entry.base_min;
-        if (error !== 1'b0 || data < low || data > high)
-          fail($sformatf("REQUESTS reads %0d error %b, expected %0d to %0d from the requests seen",
-                         data, error, low, high));
-      end
-      RESPONSE_DROP_COUNTER: begin
-        int counter;
-        counter = entry.expected.counter;
-        if (error !== 1'b0) fail($sformatf("counter %h read with the error bit", entry.address));
-        if (drop_floor_epoch[counter] == entry.epoch && data < drop_floor[counter])
-          fail($sformatf("counter %h went back from %0d to %0d without a clear", entry.address, drop_floor[counter], data));
-        if (entry.epoch == drop_epoch[counter] && data > drop_floor[counter]) begin
-          drop_floor[counter] = data;
-          drop_floor_epoch[counter] = entry.epoch;
-        end
-      end
+      RESPONSE_COUNTER: check_counter(entry, data, error);
       RESPONSE_COUNTER_CLEAR: begin
         if (data !== 32'd0 || error !== 1'b0)
           fail($sformatf("clear of counter %h answers %h error %b, expected 0", entry.address, data, error));
-        if (entry.expected.counter == 0 && requests_base_max < 0) requests_base_max = requests_seen;
       end
       default: fail("bench: unknown response kind");
     endcase
@@ -453,7 +499,8 @@ module needlefish_tb;
     @(posedge clk);
     forever begin
       #(period_ns / 4.0);
-      if (req_ready_percent >= 100) req_ready = 1'b1;
+      if (inputs_unknown) req_ready = 1'bx;
+      else if (req_ready_percent >= 100) req_ready = 1'b1;
       else if (req_ready_percent <= 0) req_ready = 1'b0;
       else req_ready = ready_source.percent(req_ready_percent);
       @(posedge clk);
@@ -935,13 +982,163 @@ module needlefish_tb;
     end
     $display("FIGURE lookup_cycles_max %0d", worst);
     if (worst > LOOKUP_LIMIT) fail($sformatf("lookup takes %0d cycles, above %0d", worst, LOOKUP_LIMIT));
+    for (int bank = 0; bank < model.banks; bank++)
+      if (first_lookup[bank] >= 0 && (first_lookup[bank] != LOOKUP_CYCLES || step_lookup[bank] != LOOKUP_CYCLES))
+        fail($sformatf("bank %0d: first request %0d cycles after its event and the next %0d after it, expected %0d and %0d",
+                       bank, first_lookup[bank] + LATENCY_OUTSIDE_LOOKUP, step_lookup[bank] + STEP_OVERHEAD,
+                       LATENCY_OUTSIDE_LOOKUP + LOOKUP_CYCLES, LOOKUP_CYCLES + STEP_OVERHEAD));
     if (worst < 1) fail("no lookup was measured");
 
     expect_register(ADDRESS_TRIGGER_DROPS, 0);
     expect_register(ADDRESS_QUEUE_DROPS, 0);
     expect_register(ADDRESS_FILTER_HITS, 0);
     expect_register(ADDRESS_REQUESTS, 32'(2 * model.banks));
+
+    concurrent_walks(plans, 0);
+    expect_register(ADDRESS_TRIGGER_DROPS, 0);
+    expect_register(ADDRESS_QUEUE_DROPS, 0);
+    expect_register(ADDRESS_FILTER_HITS, 0);
+    concurrent_walks(plans, 1);
+    expect_register(ADDRESS_QUEUE_DROPS, 0);
+    expect_register(ADDRESS_FILTER_HITS, 0);
     check_counters();
+  endtask
+
+  // Up to four walks on each walker at once, all into one bank, so that the contexts and both
+  // walkers meet at that bank. Each walk follows its bank's plan from a region of its own with a
+  // host of its own, and the requests must be exactly the planned pages. The split of walks
+  // between the walkers changes from bank to bank, so that idle contexts see the returns of busy
+  // ones. With 'loaded' set, each walker takes four walks, and updates of twelve other rows of
+  // the bank follow the triggers. Their own walks start from untrained signatures and so request
+  // nothing.
+  task automatic concurrent_walks(latency_plan_t plans[MAX_BANKS], bit loaded);
+    for (int bank = 0; bank < model.banks; bank++) begin
+      bit [30:0] base;
+      bit [30:0] regions[2][4];
+      bit [6:0] hosts[2][4];
+      bit [39:0] pages[2][4][2];
+      bit matched[2][4][2];
+      bit [30:0] load_regions[12];
+      bit [11:0] load_signatures[12];
+      int load_deltas[12];
+      int trigger_offset;
+      int walks[2];
+      int cycles[$];
+      int ports[$];
+      bit [47:0] words[$];
+      cycles.delete();
+      ports.delete();
+      words.delete();
+      base = loaded ? 31'h0006_0000 + 31'(bank << 9) : 31'h0004_0000 + 31'(8 * bank);
+      trigger_offset = 20 + plans[bank].lead + plans[bank].link;
+      walks = loaded ? '{4, 4} : '{4 - bank % 3, 2 + bank % 3};
+      for (int port = 0; port < 2; port++) begin
+        for (int walk = 0; walk < 4; walk++) begin
+          regions[port][walk] = base + 31'(8'h40 + 4 * port + walk);
+          hosts[port][walk] = 7'(40 + 4 * port + walk);
+          pages[port][walk][0] = make_page(regions[port][walk], trigger_offset + plans[bank].second);
+          pages[port][walk][1] = make_page(regions[port][walk], trigger_offset + plans[bank].second + plans[bank].third);
+          matched[port][walk] = '{walk >= walks[port], walk >= walks[port]};
+        end
+      end
+      if (loaded) load_plan(bank, plans[bank], base, load_regions, load_signatures, load_deltas);
+
+      // regions brought to their signatures with the walkers off
+      write_register(ADDRESS_CONTROL, 16'h0);
+      for (int walk = 0; walk < 4; walk++) begin
+        offer_pair(walk < walks[0], event_word(make_page(regions[0][walk], 20), hosts[0][walk], 1'b0),
+                   walk < walks[1], event_word(make_page(regions[1][walk], 20), hosts[1][walk], 1'b0));
+        offer_pair(walk < walks[0], event_word(make_page(regions[0][walk], 20 + plans[bank].lead), hosts[0][walk], 1'b0),
+                   walk < walks[1], event_word(make_page(regions[1][walk], 20 + plans[bank].lead), hosts[1][walk], 1'b0));
+      end
+      if (loaded) foreach (load_regions[index]) steer(load_regions[index], 0, load_signatures[index], index % 2);
+      settle();
+      write_register(ADDRESS_CONTROL, 16'h1);
+
+      // triggers in consecutive pairs, then the updates one a cycle
+      for (int walk = 0; walk < 4; walk++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (walk >= walks[port]) continue;
+          cycles.push_back(walk);
+          ports.push_back(port);
+          words.push_back(event_word(make_page(regions[port][walk], trigger_offset), hosts[port][walk], 1'b0));
+        end
+      end
+      if (loaded) begin
+        foreach (load_regions[index]) begin
+          cycles.push_back(4 + index);
+          ports.push_back(index % 2);
+          words.push_back(step_word(load_regions[index], load_deltas[index]));
+        end
+      end
+      request_log.delete();
+      play(cycles, ports, words);
+      settle();
+
+      foreach (request_log[index]) begin
+        bit found;
+        found = 0;
+        for (int port = 0; port < 2; port++)
+          for (int walk = 0; walk < 4; walk++)
+            for (int step = 0; step < 2; step++)
+              if (!found && !matched[port][walk][step] && request_log[index].page == pages[port][walk][step] &&
+                  request_log[index].host == hosts[port][walk]) begin
+                matched[port][walk][step] = 1;
+                found = 1;
+              end
+        if (!found)
+          fail($sformatf("bank %0d: request for page %h (host %0d) is none of the concurrent walks' pages", bank,
+                         request_log[index].page, request_log[index].host));
+      end
+      for (int port = 0; port < 2; port++)
+        for (int walk = 0; walk < 4; walk++)
+          for (int step = 0; step < 2; step++)
+            if (!matched[port][walk][step])
+              fail($sformatf("bank %0d: walk %0d of walker %0d never requested page %h (step %0d)", bank, walk, port,
+                             pages[port][walk][step], step + 1));
+      if (loaded) begin
+        foreach (load_signatures[index]) read_pattern_entry(load_signatures[index]);
+        read_pattern_entry(12'(plans[bank].target));
+        settle();
+      end
+    end
+  endtask
+
+  // Twelve signatures on the plan's bank in rows of their own, and for each a delta that takes it
+  // to a signature whose entry has never been trained
+  task automatic load_plan(int bank, latency_plan_t plan, bit [30:0] base, output bit [30:0] regions[12],
+                           output bit [11:0] signatures[12], output int deltas[12]);
+    bit [11:0] target;
+    bit [11:0] successor;
+    int count;
+    target = 12'(plan.target);
+    successor = next_signature(target, plan.second[9:0]);
+    count = 0;
+    for (int value = 17; value <= 400 && count < 12; value++) begin
+      bit shared;
+      if (key_bank(12'(value), model.banks) != bank || same_key(12'(value), target) || same_key(12'(value), successor))
+        continue;
+      shared = 0;
+      for (int index = 0; index < count; index++) if (same_key(signatures[index], 12'(value))) shared = 1;
+      if (shared) continue;
+      signatures[count] = 12'(value);
+      count++;
+    end
+    if (count < 12) fail($sformatf("bench found no twelve rows to load bank %0d", bank));
+    for (int index = 0; index < 12; index++) begin
+      regions[index] = base + 31'(8'h60 + index);
+      steer_host[regions[index]] = 7'(60 + index);
+      deltas[index] = 0;
+      for (int delta = 1; delta < 64 && deltas[index] == 0; delta++) begin
+        bit [11:0] next;
+        bit clash;
+        next = next_signature(signatures[index], delta[9:0]);
+        clash = model.touched[key_bank(next, model.banks)][key_row(next)] || same_key(next, target) || same_key(next, successor);
+        for (int other = 0; other < 12; other++) if (same_key(next, signatures[other])) clash = 1;
+        if (!clash && 20 + int'(signatures[index]) + delta <= 511) deltas[index] = delta;
+      end
+      if (deltas[index] == 0) fail($sformatf("bench found no untrained successor for signature %h", signatures[index]));
+    end
   endtask
 
   // TEST: CONFIG
@@ -1019,7 +1216,7 @@ module needlefish_tb;
     read_register(ADDRESS_TRIGGER_DROPS, data);
     read_register(ADDRESS_QUEUE_DROPS, data);
 
-    // event counters read between events on both ports; each read sees exactly the events before it
+    // event counters read between events on both ports
     for (int step = 0; step < 24; step++) begin
       bit [7:0] counter_tag;
       offer_pair(1, event_word(make_page(region_b, 200 + step), 7'd7, 1'b0), 1, event_word(make_page(region_a, 300 + step), 7'd8, 1'b0));
@@ -1047,7 +1244,7 @@ module needlefish_tb;
     // counters clear on any write
     expect_access(1, ADDRESS_EVENTS0, 16'hFFFF, 32'h0, 0);
     expect_register(ADDRESS_EVENTS0, 0);
-    expect_register(ADDRESS_EVENTS1, 32'd4);
+    expect_register(ADDRESS_EVENTS1, events_taken[1]);
     for (int address = ADDRESS_EVENTS1; address <= ADDRESS_FILTER_HITS; address++) begin
       expect_access(1, 16'(address), 16'(address), 32'h0, 0);
       expect_register(16'(address), 0);
@@ -1433,6 +1630,7 @@ module needlefish_tb;
 
     ordering_pipe_cases();
     ordering_region_queue();
+    model_cases();
     read_touched_keys(256);
     check_counters();
   endtask
@@ -1510,6 +1708,385 @@ module needlefish_tb;
     read_pattern_entry(steady_signature(2));
     read_pattern_entry(steady_signature(6));
     for (int index = 0; index < 6; index++) read_region_entry(regions[index][8:0]);
+    settle();
+  endtask
+
+  // CASES OF THE UPDATE ORDERING MODELS
+  // Each case of Update ordering models, Cases for the testbench, steers its regions onto the
+  // named signatures, plays its events at fixed cycles, and reads the named entries back, which
+  // the monitor compares with the model.
+  function automatic bit [30:0] case_region(bit [6:0] host);
+    bit [30:0] region;
+    region = next_case_region;
+    next_case_region = next_case_region + 31'h1;
+    steer_host[region] = host;
+    return region;
+  endfunction
+
+  // A stride warms the region onto its steady signature in five events. Stride 0 primes it onto
+  // 'signature' with a single delta instead, which reaches any signature up to 491.
+  task automatic steer(bit [30:0] region, int stride, bit [11:0] signature, int port);
+    int offset;
+    if (stride != 0) begin
+      offset = (stride > 0) ? 40 : 470;
+      for (int step = 0; step < 5; step++) begin
+        send_event(port, make_page(region, offset), steer_host[region]);
+        offset += stride;
+      end
+      offset -= stride;
+    end else begin
+      send_event(port, make_page(region, 20), steer_host[region]);
+      offset = 20 + int'(signature);
+      send_event(port, make_page(region, offset), steer_host[region]);
+    end
+    steer_offset[region] = offset;
+    if (model.region_entry(make_page(region, 0)) != {20'd0, signature, offset[8:0], region[30:9], 1'b1})
+      fail($sformatf("bench could not steer region %h onto signature %h", region, signature));
+  endtask
+
+  function automatic bit [47:0] step_word(bit [30:0] region, int delta);
+    steer_offset[region] += delta;
+    return event_word(make_page(region, steer_offset[region]), steer_host[region], 1'b0);
+  endfunction
+
+  // A delta that no filled way of the entry holds and that keeps the region's next page inside it
+  function automatic int new_delta(bit [11:0] signature, bit [30:0] region, int avoid);
+    bit [63:0] entry;
+    entry = model.pattern_entry(signature);
+    for (int magnitude = 2; magnitude < 64; magnitude++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        int delta;
+        int offset;
+        bit present;
+        delta = sign ? -magnitude : magnitude;
+        offset = steer_offset[region] + delta;
+        if (delta == avoid || offset < 0 || offset > 511) continue;
+        present = 0;
+        for (int way = 0; way < WAYS; way++)
+          if (way_count(entry, way) != 0 && way_delta(entry, way) == delta[9:0]) present = 1;
+        if (!present) return delta;
+      end
+    end
+    fail($sformatf("bench found no new delta for signature %h", signature));
+    return 1;
+  endfunction
+
+  // Offers each word so that its port takes it the given number of cycles after the start, or
+  // as soon after as the port is ready. The words of one port are listed in cycle order.
+  task automatic play(int cycles[$], int ports[$], bit [47:0] words[$]);
+    int unsigned start;
+    start = sample + 1;
+    fork
+      play_port(0, start, cycles, ports, words);
+      play_port(1, start, cycles, ports, words);
+    join
+  endtask
+
+  task automatic play_port(int port, int unsigned start, int cycles[$], int ports[$], bit [47:0] words[$]);
+    foreach (words[index]) begin
+      if (ports[index] != port) continue;
+      while (sample + 1 < start + cycles[index]) drive_point();
+      offer_port(port, words[index]);
+      if (last_accept_sample[port] != start + cycles[index])
+        note($sformatf("port %0d took the word of cycle %0d at cycle %0d", port, cycles[index],
+                       int'(last_accept_sample[port] - start)));
+    end
+  endtask
+
+  // Four strides whose steady signatures fall on one bank in different rows
+  function automatic bit one_bank_strides(output int strides[4]);
+    int found[MAX_BANKS][$];
+    for (int magnitude = 1; magnitude <= 16; magnitude++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        int stride;
+        int bank;
+        bit shared;
+        stride = sign ? -magnitude : magnitude;
+        bank = key_bank(steady_signature(stride), model.banks);
+        shared = 0;
+        for (int index = 0; index < found[bank].size(); index++)
+          if (same_key(steady_signature(found[bank][index]), steady_signature(stride))) shared = 1;
+        if (!shared) found[bank].push_back(stride);
+        if (found[bank].size() == 4) begin
+          foreach (strides[index]) strides[index] = found[bank][index];
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Four signatures on one bank in different rows, reached by priming
+  function automatic void bank_signatures(int bank, output bit [11:0] signatures[4]);
+    int count;
+    count = 0;
+    for (int value = 17; value <= 400 && count < 4; value++) begin
+      bit shared;
+      if (key_bank(12'(value), model.banks) != bank) continue;
+      shared = 0;
+      for (int index = 0; index < count; index++) if (key_row(signatures[index]) == key_row(12'(value))) shared = 1;
+      if (shared) continue;
+      signatures[count] = 12'(value);
+      count++;
+    end
+    if (count < 4) fail($sformatf("bench found no four primed signatures on bank %0d", bank));
+  endfunction
+
+  task automatic model_cases();
+    int strides[4];
+    bit [11:0] signatures[4];
+    int none[4];
+    if (!one_bank_strides(strides)) begin
+      fail("bench found no four strides whose steady signatures share a bank");
+      return;
+    end
+    foreach (strides[index]) signatures[index] = steady_signature(strides[index]);
+    note($sformatf("model cases on strides %0d, %0d, %0d and %0d, signatures %h, %h, %h and %h", strides[0], strides[1],
+                   strides[2], strides[3], signatures[0], signatures[1], signatures[2], signatures[3]));
+    case_split_pair(strides, signatures);
+    case_split_refill(strides, signatures);
+    case_shared_key();
+    case_every_spacing(strides[0], signatures[0]);
+    case_writes_in_flight(strides, signatures);
+    case_longest_hold(strides, signatures);
+    case_walker_behind();
+    for (int second = 1; second <= 3; second++) case_draining_row(strides, signatures, second, 0);
+    case_draining_row(strides, signatures, 1, 1);
+
+    // the buffer cases again on every bank, from primed signatures
+    none = '{0, 0, 0, 0};
+    for (int bank = 0; bank < model.banks; bank++) begin
+      bank_signatures(bank, signatures);
+      case_writes_in_flight(none, signatures);
+      case_longest_hold(none, signatures);
+      case_draining_row(none, signatures, 1, 1);
+    end
+  endtask
+
+  // Strides keep a steady region on its signature; primed regions take small deltas instead.
+  function automatic int case_delta(int strides[4], int index);
+    return (strides[index] != 0) ? strides[index] : 3 + index;
+  endfunction
+
+  // TB-1: a pair on one bank with two keys
+  task automatic case_split_pair(int strides[4], bit [11:0] signatures[4]);
+    bit [30:0] region_a;
+    bit [30:0] region_b;
+    region_a = case_region(7'd100);
+    region_b = case_region(7'd101);
+    steer(region_a, strides[0], signatures[0], 0);
+    steer(region_b, strides[1], signatures[1], 1);
+    settle();
+    play('{0, 0}, '{0, 1}, '{step_word(region_a, strides[0]), step_word(region_b, strides[1])});
+    settle();
+    read_pattern_entry(signatures[0]);
+    read_pattern_entry(signatures[1]);
+    settle();
+  endtask
+
+  // TB-2: a split pair, then a refill of port 0 with an update of the held key. Both updates of
+  // Sb carry deltas new to its entry, so their ways show the order.
+  task automatic case_split_refill(int strides[4], bit [11:0] signatures[4]);
+    bit [30:0] region_a;
+    bit [30:0] region_b;
+    bit [30:0] region_c;
+    int delta_b;
+    int delta_c;
+    region_a = case_region(7'd100);
+    region_b = case_region(7'd101);
+    region_c = case_region(7'd102);
+    steer(region_a, strides[0], signatures[0], 0);
+    steer(region_b, strides[1], signatures[1], 1);
+    steer(region_c, strides[1], signatures[1], 0);
+    settle();
+    delta_b = new_delta(signatures[1], region_b, 0);
+    delta_c = new_delta(signatures[1], region_c, delta_b);
+    play('{0, 0, 1}, '{0, 1, 0}, '{step_word(region_a, strides[0]), step_word(region_b, delta_b), step_word(region_c, delta_c)});
+    settle();
+    read_pattern_entry(signatures[0]);
+    read_pattern_entry(signatures[1]);
+    settle();
+  endtask
+
+  // TB-3: two signatures on one key, at every spacing and from both ports. Only fewer than
+  // 16 banks give such a pair.
+  task automatic case_shared_key();
+    int first;
+    int second;
+    first = 0;
+    second = 0;
+    for (int one = -16; one <= 16 && first == 0; one++) begin
+      for (int other = -16; other <= 16 && first == 0; other++) begin
+        if (one == 0 || other == 0 || steady_signature(one) == steady_signature(other)) continue;
+        if (same_key(steady_signature(one), steady_signature(other))) begin
+          first = one;
+          second = other;
+        end
+      end
+    end
+    if (first == 0) begin
+      note($sformatf("no two steady signatures share a key with %0d banks, so the shared-key case has nothing to run",
+                     model.banks));
+      return;
+    end
+    for (int port = 1; port >= 0; port--) begin
+      for (int spacing = (port == 1) ? 1 : 0; spacing <= 7; spacing++) begin
+        bit [30:0] region_b;
+        bit [30:0] region_d;
+        int delta_b;
+        int delta_d;
+        region_b = case_region(7'd103);
+        region_d = case_region(7'd104);
+        steer(region_b, first, steady_signature(first), 1);
+        steer(region_d, second, steady_signature(second), port);
+        settle();
+        delta_b = new_delta(steady_signature(first), region_b, 0);
+        delta_d = new_delta(steady_signature(first), region_d, delta_b);
+        play('{0, spacing}, '{1, port}, '{step_word(region_b, delta_b), step_word(region_d, delta_d)});
+        settle();
+        read_pattern_entry(steady_signature(first));
+        settle();
+      end
+    end
+  endtask
+
+  // TB-4: one signature from port 0 and then port 1 at every spacing from 0 to 8 cycles
+  task automatic case_every_spacing(int stride, bit [11:0] signature);
+    for (int spacing = 0; spacing <= 8; spacing++) begin
+      bit [30:0] region_a;
+      bit [30:0] region_e;
+      region_a = case_region(7'd100);
+      region_e = case_region(7'd105);
+      steer(region_a, stride, signature, 0);
+      steer(region_e, stride, signature, 1);
+      settle();
+      play('{0, spacing}, '{0, 1}, '{step_word(region_a, stride), step_word(region_e, stride)});
+      settle();
+      read_pattern_entry(signature);
+      settle();
+    end
+  endtask
+
+  // TB-5: four rows of one bank from port 1, the last two reads keeping the bank busy while an
+  // earlier write waits for the buffer
+  task automatic case_writes_in_flight(int strides[4], bit [11:0] signatures[4]);
+    bit [30:0] regions[5];
+    int lanes[5];
+    lanes = '{0, 1, 2, 3, 0};
+    foreach (regions[index]) begin
+      regions[index] = case_region(7'(106 + index));
+      steer(regions[index], strides[lanes[index]], signatures[lanes[index]], 1);
+    end
+    settle();
+    play('{0, 1, 2, 7, 8}, '{1, 1, 1, 1, 1},
+         '{step_word(regions[0], case_delta(strides, 0)), step_word(regions[1], case_delta(strides, 1)),
+           step_word(regions[2], case_delta(strides, 2)), step_word(regions[3], case_delta(strides, 3)),
+           step_word(regions[4], case_delta(strides, 0))});
+    settle();
+    foreach (signatures[index]) read_pattern_entry(signatures[index]);
+    settle();
+  endtask
+
+  // TB-6: three rows of one bank in consecutive cycles, the third held for a buffer entry
+  task automatic case_longest_hold(int strides[4], bit [11:0] signatures[4]);
+    bit [30:0] regions[3];
+    foreach (regions[index]) begin
+      regions[index] = case_region(7'(106 + index));
+      steer(regions[index], strides[index], signatures[index], 1);
+    end
+    settle();
+    play('{0, 1, 2}, '{1, 1, 1}, '{step_word(regions[0], case_delta(strides, 0)),
+                                  step_word(regions[1], case_delta(strides, 1)),
+                                  step_word(regions[2], case_delta(strides, 2))});
+    settle();
+    for (int index = 0; index < 3; index++) read_pattern_entry(signatures[index]);
+    settle();
+  endtask
+
+  // TB-7: a walk that reads its signature just after the update that raises its counter to the
+  // threshold. The lookup may miss that update, so the walk gives either no request or all of
+  // its pages.
+  task automatic case_walker_behind();
+    int stride;
+    bit [11:0] signature;
+    bit [30:0] region;
+    bit [39:0] pages[$];
+    bit [39:0] seen[$];
+    bit [63:0] entry;
+    int offset;
+    stride = 0;
+    for (int magnitude = 1; magnitude <= 16 && stride == 0; magnitude++) begin
+      for (int sign = 0; sign < 2 && stride == 0; sign++) begin
+        bit [11:0] candidate;
+        candidate = steady_signature(sign ? -magnitude : magnitude);
+        if (!model.touched[key_bank(candidate, model.banks)][key_row(candidate)]) stride = sign ? -magnitude : magnitude;
+      end
+    end
+    if (stride == 0) begin
+      fail("bench found no untrained steady signature for the walker case");
+      return;
+    end
+    signature = steady_signature(stride);
+    region = case_region(7'd110);
+
+    // counter one below the threshold, trained with the walkers off
+    write_register(ADDRESS_CONTROL, 16'h0);
+    write_register(ADDRESS_THRESHOLD, 16'h4);
+    write_register(ADDRESS_DEPTH, 16'h4);
+    steer(region, stride, signature, 0);
+    for (int step = 0; step < 3; step++) offer_port(0, step_word(region, stride));
+    settle();
+    entry = model.pattern_entry(signature);
+    if (way_delta(entry, best_way(entry)) != stride[9:0] || way_count(entry, best_way(entry)) != 4'd3)
+      fail($sformatf("bench: entry of %h is %h, expected the stride %0d with counter 3", signature, entry, stride));
+    write_register(ADDRESS_CONTROL, 16'h1);
+
+    request_log.delete();
+    play('{0}, '{0}, '{step_word(region, stride)});
+    offset = steer_offset[region];
+    settle();
+    for (int step = 1; step <= MAX_DEPTH; step++) begin
+      offset += stride;
+      if (offset < 0 || offset > 511) break;
+      pages.push_back(make_page(region, offset));
+    end
+    foreach (request_log[index]) if (request_log[index].page[39:9] == region) seen.push_back(request_log[index].page);
+    if (seen.size() != 0 && seen != pages)
+      fail($sformatf("walk just behind its update requested %p, expected nothing or %p", seen, pages));
+    note($sformatf("walk just behind its update: %0d requests", seen.size()));
+    read_pattern_entry(signature);
+    settle();
+  endtask
+
+  // TB-8 and TB-9: a second update of Sa reaching the buffer as the first one drains, then with
+  // two more rows of the bank behind it
+  task automatic case_draining_row(int strides[4], bit [11:0] signatures[4], int second, bit more_rows);
+    bit [30:0] region_a;
+    bit [30:0] region_e;
+    bit [30:0] region_b;
+    bit [30:0] region_f;
+    region_a = case_region(7'd100);
+    region_e = case_region(7'd105);
+    steer(region_a, strides[0], signatures[0], 0);
+    steer(region_e, strides[0], signatures[0], 1);
+    if (more_rows) begin
+      region_b = case_region(7'd101);
+      region_f = case_region(7'd111);
+      steer(region_b, strides[1], signatures[1], 1);
+      steer(region_f, strides[2], signatures[2], 0);
+    end
+    settle();
+    if (more_rows)
+      play('{0, second, 2, 3}, '{0, 1, 1, 0}, '{step_word(region_a, case_delta(strides, 0)), step_word(region_e, case_delta(strides, 0)),
+                                              step_word(region_b, case_delta(strides, 1)), step_word(region_f, case_delta(strides, 2))});
+    else
+      play('{0, second}, '{0, 1}, '{step_word(region_a, case_delta(strides, 0)), step_word(region_e, case_delta(strides, 0))});
+    settle();
+    read_pattern_entry(signatures[0]);
+    if (more_rows) begin
+      read_pattern_entry(signatures[1]);
+      read_pattern_entry(signatures[2]);
+    end
     settle();
   endtask
 
@@ -1721,6 +2298,33 @@ module needlefish_tb;
     read_pattern_entry(steady_signature(1));
     read_region_entry(region[8:0]);
     check_counters();
+
+    // every counter cleared by a write, then by a reset
+    fill_counters(31'h000D_0200);
+    for (int address = ADDRESS_EVENTS0; address <= ADDRESS_FILTER_HITS; address++) begin
+      expect_access(1, 16'(address), 16'h0, 32'h0, 0);
+      expect_register(16'(address), 0);
+    end
+    fill_counters(31'h000D_0300);
+    apply_reset(RESET_MIN_CYCLES);
+    wait_ready();
+    for (int address = ADDRESS_EVENTS0; address <= ADDRESS_FILTER_HITS; address++) expect_register(16'(address), 0);
+  endtask
+
+  // A +1 stream on each port for 150 cycles with the request port stopped, which moves every
+  // counter: the walks overlap (filter hits), outnumber the contexts (trigger drops) and
+  // overflow the queue (queue drops).
+  task automatic fill_counters(bit [30:0] first_region);
+    bit [31:0] data;
+    req_ready_percent = 0;
+    for (int offset = 0; offset < 150; offset++)
+      offer_pair(1, event_word(make_page(first_region, offset), 7'd34, 1'b0),
+                 1, event_word(make_page(first_region + 31'h1, offset), 7'd35, 1'b0));
+    settle();
+    for (int address = ADDRESS_EVENTS0; address <= ADDRESS_FILTER_HITS; address++) begin
+      read_register(16'(address), data);
+      if (data == 0) fail($sformatf("counter %h holds no count after a stalled stream on both ports", address));
+    end
   endtask
 
   // TEST: SINGLE STREAM
@@ -1845,6 +2449,52 @@ module needlefish_tb;
     check_counters();
   endtask
 
+  // TEST: XCHECK
+  // A short run for the four-state simulator, from unknown or random register contents. The
+  // inputs are unknown for the whole first reset, because the block must discard every word
+  // taken while rst_n is low. scan_in stays unknown, since functional mode ignores it.
+  task automatic test_xcheck();
+    bit [30:0] pool[8];
+    watchdog_limit = 8000;
+    scan_in = 'x;
+    inputs_unknown = 1;
+    ev0_valid = 1'bx;
+    ev1_valid = 1'bx;
+    ev0_data = 'x;
+    ev1_data = 'x;
+    rst_n = 1'b0;
+    repeat (RESET_MIN_CYCLES) drive_point();
+    ev0_valid = 1'b0;
+    ev1_valid = 1'b0;
+    inputs_unknown = 0;
+    rst_n = 1'b1;
+    wait_ready();
+    probe_banks();
+
+    // traffic, then a minimum reset in traffic
+    make_pool(pool);
+    write_register(ADDRESS_THRESHOLD, 16'h1);
+    req_ready_percent = 70;
+    stream_stop = 0;
+    random_traffic(600, 6, pool);
+    fork
+      random_traffic(2000, 6, pool);
+      begin
+        wait_cycles(200);
+        apply_reset(RESET_MIN_CYCLES);
+        stream_stop = 1;
+      end
+    join
+    wait_ready();
+    stream_stop = 0;
+    req_ready_percent = 70;
+    random_traffic(600, 6, pool);
+    settle();
+    for (int index = 0; index < 8; index++) read_region_entry(pool[index][8:0]);
+    read_touched_keys(16);
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1868,6 +2518,7 @@ module needlefish_tb;
       "stall": test_stall();
       "single_stream": test_single_stream();
       "random": test_random();
+      "xcheck": test_xcheck();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
