@@ -6,7 +6,8 @@ SIM_BUILD ?= build/tb
 SIM_PERIOD_NS ?= 1.1765
 SIM_SEED ?= 1
 
-SIM_RTL = rtl/needlefish_pkg.sv $(filter-out rtl/needlefish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL_DIR ?= rtl
+SIM_RTL = $(SIM_RTL_DIR)/needlefish_pkg.sv $(filter-out $(SIM_RTL_DIR)/needlefish_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
 SIM_BENCH = tb/needlefish_model.sv tb/needlefish_tb.sv
 SIM_CELLS = $(SIM_BUILD)/cells/asap7_seq_L.v
@@ -23,7 +24,7 @@ sim_verdict = if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(gr
 	  grep '^FIGURE' $$log || true
 sim_seconds = seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }')
 
-.PHONY: bench bench-verilator bench-sim
+.PHONY: bench bench-verilator bench-sim xcheck xcheck-bad
 
 # KIT CELLS
 # The clock gates instantiate the kit's LVT gate cell, whose kit ships Verilog for the RVT
@@ -69,3 +70,35 @@ bench-sim: $(SIM_BUILD)/files.f
 	  $(sim_seconds); \
 	  $(call sim_verdict,sim); \
 	done; exit $$failed
+
+# FOUR-STATE CHECK
+# The xcheck run of the bench from unknown register contents, then with the design in two
+# states from random contents. The bench fails on any unknown control output after reset.
+XCHECK_STARTS ?= unknown random-1 random-2
+XCHECK_BUILD ?= $(SIM_BUILD)/xcheck
+XCHECK_PATCH = tests/cases/xcheck_port_count_reset.patch
+
+$(XCHECK_BUILD)/files.f: $(SIM_SOURCES) $(SIM_CELLS)
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(SIM_SOURCES) $(SIM_CELLS) > $@
+
+xcheck: $(XCHECK_BUILD)/files.f
+	mkdir -p $(XCHECK_BUILD)/logs $(SIM_BUILD)/sim-cache
+	@failed=0; for run in $(XCHECK_STARTS); do \
+	  log=$(XCHECK_BUILD)/logs/xcheck-$$run.log; \
+	  case $$run in random-*) state="--two-state=random:$${run#random-} --two-state-module needlefish";; *) state="";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_EXE) sim -f $(XCHECK_BUILD)/files.f --top needlefish_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/sim-cache $$state +test=xcheck \
+	    +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(sim_seconds); \
+	  $(call sim_verdict,xcheck); \
+	done; exit $$failed
+
+# A copy of the RTL whose port buffer count has lost its reset must fail with an unknown output.
+xcheck-bad: $(SIM_CELLS)
+	rm -rf $(SIM_BUILD)/xcheck-bad && mkdir -p $(SIM_BUILD)/xcheck-bad && cp -r $(SIM_RTL_DIR) $(SIM_BUILD)/xcheck-bad/rtl
+	patch -s -p1 -d $(SIM_BUILD)/xcheck-bad < $(XCHECK_PATCH)
+	! $(MAKE) -f tools/sim.mk xcheck SIM_BUILD=$(SIM_BUILD) SIM_RTL_DIR=$(SIM_BUILD)/xcheck-bad/rtl XCHECK_BUILD=$(SIM_BUILD)/xcheck-bad XCHECK_STARTS=unknown
+	grep -q '^ERROR .*unknown control output' $(SIM_BUILD)/xcheck-bad/logs/xcheck-unknown.log
+	@echo "xcheck-bad: the copy without the reset failed as expected"
