@@ -44,6 +44,7 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export PAIR_CHANNEL_WIDTH    = 20.0
 export REGION_CHANNEL_WIDTH  = 10.8
+export REGION_WEST_STRIP     = 8.64
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
@@ -75,4 +76,41 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
+
+# CLOCK TREE
+# The tree's own targets (ps): skew across the registers, and slew at every
+# pin of the tree at the typical corner.
+export CLOCK_SKEW_TARGET      = 30
+export CLOCK_SLEW_TARGET      = 60
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_ENABLE_MAX_FANOUT = 64
+
+# The memories are clocked this far (ps) ahead of the mean register latency.
+export MEMORY_CLOCK_LEAD      = 100
+
+# REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, both in
+# every step after the tree. The hold margin (ps) covers the gap between the
+# flow's estimates and extracted timing.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+export SLVT_MAX_SHARE     = 35
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a route without overflow and with setup
+# within GRT_SETUP_FLOOR (ps) of met.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+export GRT_SETUP_FLOOR       = -25
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_again.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# Options of the layout tool itself
+include $(FLOW_DIR)/../tools/layout.mk

@@ -4,6 +4,9 @@ include $(TOOLS_DIR)/tools.mk
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/needlefish
+# The DEF step runs from inside the build folder, so a relative FLOW_BUILD
+# (build/verify) is made absolute here.
+override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 FLOW_DESIGN = $(PROJECT_DIR)/flow/config.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RESULTS     = $(FLOW_BUILD)/results/asap7/needlefish/base
@@ -121,9 +124,142 @@ flow-sources: $(STAMPS)/place.done
 	env $(CHECK_VARS) DEF_FILE=$(RESULTS)/3_place.def SOURCES_FILE=$(FLOW_BUILD)/power_sources.toml \
 	  $(PNR_CMD) $(PROJECT_DIR)/scripts/power_sources.tcl
 
+# EARLY SIGN-OFF
+.PHONY: early
+EARLY_OUT ?= $(PROJECT_DIR)/build/signoff-early
+
+early: $(STAMPS)/place.done
+	cd $(PROJECT_DIR) && signoff run signoff/needlefish.toml --early $(RESULTS)/3_place.def --out $(EARLY_OUT) -j $(TOOL_THREADS)
+
 # A stage runs again, with all after it, once its sums are gone.
 flow-redo-%:
 	rm -f $(STAMPS)/$*.sums
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# CLOCK TREE
+# The tree hooks disconnect the memory clock pins, build the tree, hang the
+# memories on it, read the constraints again and repair both corners.
+.PHONY: flow-cts flow-grt flow-route flow-final flow-eco
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_prepare.tcl cts_repair.tcl scan_enable.tcl) \
+              $(FLOW_DESIGN) $(TOOLS_DIR)/layout.mk
+
+$(STAMPS)/cts.sums: $(STAMPS)/place.done FORCE
+	$(call input_sums,$(RESULTS)/3_place.odb $(NEEDLEFISH_SDC) $(CTS_SCRIPTS),$(PNR_MAKE_VARS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sums
+	$(ORFS) do-cts
+	$(call write_def,4_cts)
+	@touch $@
+
+flow-cts: $(STAMPS)/cts.done
+
+# GLOBAL ROUTE
+# Judged before any detailed route: the summary must find setup within the
+# floor set in the configuration, and no more gcell edges over capacity than
+# GRT_OVERFLOW_LIMIT. Raise the limit only on the command line, for one run,
+# once the congestion report and the picture show that the router has room.
+GRT_OVERFLOW_LIMIT ?= 0
+GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_report.tcl scan_enable.tcl congestion_picture.tcl) $(FLOW_DESIGN)
+
+$(STAMPS)/grt.sums: $(STAMPS)/cts.done FORCE
+	$(call input_sums,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(PNR_MAKE_VARS))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sums
+	$(ORFS) do-5_1_grt
+	$(call write_def,5_1_grt)
+	env $(CHECK_VARS) DEF_FILE=$(RESULTS)/5_1_grt.def \
+	  IMAGE_FILE=$(REPORTS)/5_1_grt_congestion.png $(VIEWER_CMD) $(PROJECT_DIR)/flow/congestion_picture.tcl \
+	  > $(LOGS)/5_1_grt_picture.log 2>&1
+	@test -f $(REPORTS)/congestion_post_recover_power.rpt
+	@echo "overflow_edges $$(grep -c '^violation type' $(REPORTS)/congestion_post_recover_power.rpt)" >> $(REPORTS)/grt_summary.txt
+	@cat $(REPORTS)/grt_summary.txt
+	@grep -q '^route_ready yes' $(REPORTS)/grt_summary.txt
+	@awk '/^overflow_edges/ { exit $$2 > $(GRT_OVERFLOW_LIMIT) }' $(REPORTS)/grt_summary.txt
+	@touch $@
+
+flow-grt: $(STAMPS)/grt.done
+
+# DETAILED ROUTE
+# Routing, antenna repair and fill cells; the stage passes only when the
+# router's last report holds no violation.
+$(STAMPS)/route.sums: $(STAMPS)/grt.done FORCE
+	$(call input_sums,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROJECT_DIR)/flow/route_again.tcl $(FLOW_DESIGN),$(PNR_MAKE_VARS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.sums
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+	@test -f $(REPORTS)/5_route_drc.rpt
+	@echo "router_violations $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt)"
+	@! grep -q '^violation type' $(REPORTS)/5_route_drc.rpt
+	@touch $@
+
+flow-route: $(STAMPS)/route.done
+
+# FINISH
+# Final report with extraction, drop analysis and timing by corner, then the
+# GDS merge.
+FINAL_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_prepare.tcl final_timing.tcl) $(FLOW_DESIGN)
+
+$(STAMPS)/final.sums: $(STAMPS)/route.done FORCE
+	$(call input_sums,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(NEEDLEFISH_SDC) $(FINAL_SCRIPTS),$(PNR_MAKE_VARS))
+
+$(STAMPS)/final.done: $(STAMPS)/final.sums
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@cat $(REPORTS)/final_summary.txt
+	@touch $@
+
+flow-final: $(STAMPS)/final.done
+
+# ECO
+# A scripted round on the routed database: parasitics from the final report,
+# repair of what is left, incremental global route, the touched nets routed
+# again, fill. Its results form the eco variant, which is finished and
+# streamed like the base run.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/needlefish/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/needlefish/eco
+ECO_ORFS    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+$(STAMPS)/eco.sums: $(STAMPS)/final.done FORCE
+	$(call input_sums,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/eco.tcl \
+	  $(FINAL_SCRIPTS),$(PNR_MAKE_VARS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sums
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_route.odb
+	env ECO_SOURCE=$(RESULTS) $(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -f $(ECO_RESULTS)/5_route.odb
+	cd $(FLOW_BUILD) && DB_FILE=$(ECO_RESULTS)/5_route.odb DEF_FILE=$(ECO_RESULTS)/5_route.def \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/write_def.tcl > $(FLOW_BUILD)/logs/asap7/needlefish/eco/5_route_def.log 2>&1
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	@cat $(ECO_REPORTS)/final_summary.txt
+	@touch $@
+
+flow-eco: $(STAMPS)/eco.done
+
+# CHECKS ON THE FINAL LAYOUT
+# Clock tree against its skew and slew targets at the typical corner, the
+# M7 bands on the routed DEF (the final DEF no longer carries them), and the
+# Vt mix of the final netlist. They judge the eco variant unless
+# CHECK_RESULTS names another folder.
+.PHONY: flow-check-clock flow-check-bands flow-check-vt check-clock-bad check-bands-bad check-vt-bad
+CHECK_RESULTS ?= $(ECO_RESULTS)
+CHECK_BAD      = $(FLOW_BUILD)/bad
+CHECK_CLOCK    = env $(CHECK_VARS) $(PNR_CMD) $(PROJECT_DIR)/scripts/check_clock.tcl
+CHECK_BANDS    = env $(CHECK_VARS) $(PNR_CMD) $(PROJECT_DIR)/scripts/check_bands.tcl
+CHECK_VT       = env $(CHECK_VARS) $(PNR_CMD) $(PROJECT_DIR)/scripts/check_vt.tcl
+CHECK_REFUSED  = awk '/^FAIL/ {print} /^check_[a-z]*: [1-9][0-9]* failed$$/ {print; found = 1} END {exit !found}'
+
+flow-check-clock: ; DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_FILE=$(CHECK_RESULTS)/6_final.spef $(CHECK_CLOCK)
+flow-check-bands: ; DEF_FILE=$(CHECK_RESULTS)/5_route.def $(CHECK_BANDS)
+flow-check-vt: ; NETLIST_FILE=$(CHECK_RESULTS)/6_final.v $(CHECK_VT)
+
+# Each bad input is made from the final layout and must be refused: every
+# buffer shrunk to BUFx2, the bands moved half a pitch onto the M7 straps,
+# and every LVT cell made SLVT.
+check-clock-bad: ; mkdir -p $(CHECK_BAD) && sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|SL) / BUFx2_ASAP7_75t_L /' $(CHECK_RESULTS)/6_final.def > $(CHECK_BAD)/clock.def && DEF_FILE=$(CHECK_BAD)/clock.def SPEF_FILE=$(CHECK_RESULTS)/6_final.spef $(CHECK_CLOCK) | $(CHECK_REFUSED)
+check-bands-bad: ; mkdir -p $(CHECK_BAD) && awk '/^ *- LAYER M7 RECT/ { $$6 += 12000; $$10 += 12000 } { print }' $(CHECK_RESULTS)/5_route.def > $(CHECK_BAD)/bands.def && DEF_FILE=$(CHECK_BAD)/bands.def $(CHECK_BANDS) | $(CHECK_REFUSED)
+check-vt-bad: ; mkdir -p $(CHECK_BAD) && sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_RESULTS)/6_final.v > $(CHECK_BAD)/vt.v && NETLIST_FILE=$(CHECK_BAD)/vt.v $(CHECK_VT) | $(CHECK_REFUSED)

@@ -96,11 +96,16 @@ for {set bank 0} {$bank < 16} {incr bank} {
 }
 
 # REGION AND FILTER MEMORIES
-# Both sit in the central band, stacked back to back about its middle. The
-# region memories stand at the west core edge as two facing pairs, each pair
-# around a channel of its own. The filter memories keep their pins west,
-# towards the walkers, and stand under the east end of the bank rows, so the
-# east strip stays free for the request queue and its port.
+# The region memories stand at the west end of the central band as two facing
+# pairs, one against the north bank row and one against the south row, each
+# around a channel of its own. The gap left between the pairs at mid-height is
+# where the event pins enter and where the tracker's results leave eastward on
+# the lower layers; with the pairs back to back at the middle, that traffic
+# had to cross the east memories on M6 and overflowed. A west strip between
+# the core edge and the memories holds the port registers.
+# The filter memories keep their pins west, towards the walkers, and stand
+# under the east end of the bank rows, so the east strip stays free for the
+# request queue and its port.
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
@@ -109,19 +114,29 @@ if { $band_top - $band_bottom < 2 * ($memory_height + $halo) } {
     [expr {$band_top - $band_bottom}] $memory_height]
 }
 set middle [expr {0.048 * round(($band_bottom + $band_top) / 2 / 0.048)}]
+set upper_y [expr {0.048 * floor(($band_top - $halo - $memory_height) / 0.048)}]
+set lower_y [expr {0.048 * ceil(($band_bottom + $halo) / 0.048)}]
 
+# An R0 memory's pins on its west edge are 24 nm squares, and at the 0.432 um
+# grid an M5 track runs through the middle of each, where the router stacks
+# vias on neighbouring pins and never closes (1,413 markers). A 24 nm shift
+# centres each pin between two M5 tracks, so it is reached on M4.
+set pin_shift 0.024
+
+set region_left [snap [expr {$core_left + $::env(REGION_WEST_STRIP)}]]
 set region_channel $::env(REGION_CHANNEL_WIDTH)
 for {set index 0} {$index < 4} {incr index} {
   set lane [expr {$index / 2}]
-  set y [expr {$lane == 0 ? $middle : $middle - $memory_height}]
+  set y [expr {$lane == 0 ? $upper_y : $lower_y}]
   if { $index % 2 == 0 } {
-    place_fixed [dict get $regions $index] [snap $core_left] $y MY
+    place_fixed [dict get $regions $index] $region_left $y MY
   } else {
-    place_fixed [dict get $regions $index] [snap [expr {$core_left + $memory_width + $region_channel}]] $y R0
+    set x [expr {[snap [expr {$region_left + $memory_width + $region_channel}]] + $pin_shift}]
+    place_fixed [dict get $regions $index] $x $y R0
   }
 }
 
-set filter_x [snap [expr {$rows_left + 4 * $pair_width - $memory_width}]]
+set filter_x [expr {[snap [expr {$rows_left + 4 * $pair_width - $memory_width}]] + $pin_shift}]
 place_fixed [dict get $filters 0] $filter_x $middle R0
 place_fixed [dict get $filters 1] $filter_x [expr {$middle - $memory_height}] R0
 

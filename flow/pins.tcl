@@ -79,8 +79,13 @@ foreach inst [$block getInsts] {
 }
 
 # WEST EDGE
-# Event port 0 and the reset above the region memories, event port 1 below,
-# each bus in bit order from the band outwards.
+# Event port 0 and the reset above the middle of the central band, event port 1
+# below it, each bus in bit order from the middle outwards. A memory standing
+# at the west edge pushes them past its ends.
+if { $west_low > $west_high } {
+  set west_low [expr {($core_bottom + $core_top) / 2}]
+  set west_high $west_low
+}
 set north_names [concat rst_n ev0_valid ev0_ready [bus ev0_data 48]]
 set south_names [lreverse [concat ev1_valid ev1_ready [bus ev1_data 48]]]
 place_along $north_names west M4 [list [list [expr {$west_high + $keepout}] [expr {$core_top - $keepout}]]]
