@@ -3,7 +3,7 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench sim synth floorplan place picture check-floorplan
+.PHONY: all ci bench function sim synth floorplan place picture check-floorplan
 
 all: place
 
@@ -13,9 +13,12 @@ include tools/sim.mk
 -include model/model.mk
 
 # FUNCTION
-# The testbench on the RTL, as sign-off runs it.
+# The testbench on the RTL, as sign-off runs it; function adds coverage and mutants.
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(TOOL_THREADS)
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(TOOL_THREADS)
 
 # Both simulators, every run.
 sim: bench-verilator bench-sim
@@ -28,6 +31,6 @@ picture: flow-picture
 check-floorplan: flow-check
 
 # CI
-# What every landing runs: the bench, the flow through placement with its checks, equivalence of the placed netlist, and
+# What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and
 # the early sign-off run.
-ci: bench place flow-check check-floorplan-bad equiv-place early
+ci: function place flow-check check-floorplan-bad equiv-place early
