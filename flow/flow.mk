@@ -263,3 +263,80 @@ flow-check-vt: ; NETLIST_FILE=$(CHECK_RESULTS)/6_final.v $(CHECK_VT)
 check-clock-bad: ; mkdir -p $(CHECK_BAD) && sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(L|SL) / BUFx2_ASAP7_75t_L /' $(CHECK_RESULTS)/6_final.def > $(CHECK_BAD)/clock.def && DEF_FILE=$(CHECK_BAD)/clock.def SPEF_FILE=$(CHECK_RESULTS)/6_final.spef $(CHECK_CLOCK) | $(CHECK_REFUSED)
 check-bands-bad: ; mkdir -p $(CHECK_BAD) && awk '/^ *- LAYER M7 RECT/ { $$6 += 12000; $$10 += 12000 } { print }' $(CHECK_RESULTS)/5_route.def > $(CHECK_BAD)/bands.def && DEF_FILE=$(CHECK_BAD)/bands.def $(CHECK_BANDS) | $(CHECK_REFUSED)
 check-vt-bad: ; mkdir -p $(CHECK_BAD) && sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_RESULTS)/6_final.v > $(CHECK_BAD)/vt.v && NETLIST_FILE=$(CHECK_BAD)/vt.v $(CHECK_VT) | $(CHECK_REFUSED)
+
+# HAND-OFF VIEWS
+# Views of the final layout for chip integration: GDS, netlist, functional
+# constraints, an abstract with the M7 bands open, and a timing view for each
+# corner with the parasitics beside it. Every timing view is written in a
+# session of its own, from the constraints without set_driving_cell. The
+# abstract is then read back and held to the layout, the pin order and the
+# views.
+.PHONY: handoff check-abstract-bad
+HANDOFF        = $(FLOW_BUILD)/handoff
+HANDOFF_WORK   = $(FLOW_BUILD)/objects/asap7/needlefish/handoff
+HANDOFF_LOGS   = $(FLOW_BUILD)/logs/asap7/needlefish/eco
+HANDOFF_LIBS   = $(addprefix $(HANDOFF)/needlefish_,ss.lib ff.lib tt.lib)
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/needlefish,.gds .v .sdc .lef _slow.spef _fast.spef) $(HANDOFF_LIBS)
+HANDOFF_TIMING = $(PROJECT_DIR)/flow/handoff_timing.tcl
+CHECK_ABSTRACT = env DB_FILE=$(ECO_RESULTS)/6_final.odb LIBERTY_FILES="$(HANDOFF_LIBS)" \
+                   $(PNR_CMD) $(PROJECT_DIR)/flow/check_abstract.tcl
+
+# Runs one session in the eco variant's environment, which names each
+# corner's libraries. The arguments are the script, the output, the log name
+# and the session's settings.
+define handoff_session
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	rm -f $(2)
+	env $(4) $(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=handoff_$(3) run > /dev/null
+	@test -s $(2) || (tail -20 $(HANDOFF_LOGS)/handoff_$(3).log; exit 1)
+endef
+
+$(HANDOFF_WORK)/views.sdc: $(NEEDLEFISH_SDC)
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(HANDOFF)/needlefish.gds: $(STAMPS)/eco.done
+	@mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/needlefish.v: $(STAMPS)/eco.done
+	@mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(HANDOFF)/needlefish.lef: $(STAMPS)/eco.done $(PROJECT_DIR)/flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	rm -f $@
+	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_LEF=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/handoff_abstract.tcl \
+	  > $(HANDOFF_LOGS)/handoff_abstract.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1)
+
+$(HANDOFF)/needlefish_ss.lib $(HANDOFF)/needlefish_slow.spef &: $(STAMPS)/eco.done $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
+	$(call handoff_session,handoff_timing.tcl,$(HANDOFF)/needlefish_ss.lib,ss,HANDOFF_CORNER=slow HANDOFF_LIBRARY=needlefish_ss \
+	  HANDOFF_LIBERTY=$(HANDOFF)/needlefish_ss.lib HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
+	  HANDOFF_SPEF_OUT=$(HANDOFF)/needlefish_slow.spef)
+
+$(HANDOFF)/needlefish_ff.lib $(HANDOFF)/needlefish_fast.spef &: $(STAMPS)/eco.done $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
+	$(call handoff_session,handoff_timing.tcl,$(HANDOFF)/needlefish_ff.lib,ff,HANDOFF_CORNER=fast HANDOFF_LIBRARY=needlefish_ff \
+	  HANDOFF_LIBERTY=$(HANDOFF)/needlefish_ff.lib HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
+	  HANDOFF_SPEF_OUT=$(HANDOFF)/needlefish_fast.spef)
+
+# The kit has no typical extraction rules, so the typical view is timed with
+# the slow corner's parasitics, which are the same values.
+$(HANDOFF)/needlefish_tt.lib: $(HANDOFF)/needlefish_slow.spef $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
+	$(call handoff_session,handoff_timing.tcl,$@,tt,HANDOFF_CORNER=typical HANDOFF_LIBRARY=needlefish_tt \
+	  HANDOFF_LIBERTY=$@ HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF_IN=$(HANDOFF)/needlefish_slow.spef)
+
+$(HANDOFF)/needlefish.sdc: $(HANDOFF)/needlefish_slow.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/handoff_sdc.tcl
+	$(call handoff_session,handoff_sdc.tcl,$@,sdc,HANDOFF_SPEF_IN=$(HANDOFF)/needlefish_slow.spef HANDOFF_SDC_OUT=$@)
+
+handoff: $(HANDOFF_VIEWS)
+	LEF_FILE=$(HANDOFF)/needlefish.lef $(CHECK_ABSTRACT)
+
+# The bad abstract closes the first M7 band and swaps two pins of event
+# port 0, and the check must refuse it.
+check-abstract-bad: $(HANDOFF_VIEWS)
+	mkdir -p $(CHECK_BAD)
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER M7 ;/ { m7 = 1 } m7 && /RECT/ && !done { $$4 = sprintf("%.3f", $$4 + 10); done = 1 } { print }' \
+	  $(HANDOFF)/needlefish.lef | sed 's/ev0_data\[0\]$$/SWAP/; s/ev0_data\[1\]$$/ev0_data[0]/; s/SWAP$$/ev0_data[1]/' \
+	  > $(CHECK_BAD)/needlefish.lef
+	LEF_FILE=$(CHECK_BAD)/needlefish.lef $(CHECK_ABSTRACT) | $(CHECK_REFUSED)
