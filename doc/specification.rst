@@ -196,4 +196,15 @@ Model checking
 --------------
 
 The update ordering was checked in Murphi before the update unit's RTL was written. The models, what they leave out and what
-they found are described with them, and each counterexample is a bench case.
+they found are described with them (``make model``), and each counterexample is a case of the bench's ``test=ordering`` run.
+
+- The pipeline model writes its rules in stage names and was checked exhaustively only for short pipelines (read, adjust and
+  write-buffer stages at 1, 2, 3, and per fold at 1, 3, 4). The RTL's deeper pipeline was not model-checked at its own depth.
+  There the bench's cases at every spacing from 0 to 12 cycles stand in.
+- A read is skipped exactly when an older update to the same key is past its read and not yet in the write buffer. Skipping on
+  any history hit fails one cycle after the history ends.
+- A write-buffer row stays reserved while it holds an entry or has a write in flight, and a pair is admitted only if the
+  reserved rows and its own fit in two entries. Ignoring writes in flight overflows the buffer.
+- A buffer entry is freed when its drain is granted, or a write landing during the drain is lost.
+- A walker's wait at a bank is unbounded under sustained update traffic to that bank, so the lookup limit of 6 cycles holds
+  without contention, as the requirements state it.

@@ -1,0 +1,100 @@
+# SETTINGS
+
+MODEL_DIR := model
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+
+# CONFIGURATIONS
+# A run is a model file with some constants replaced, written NAME=VALUE.
+
+update_pipeline.source := update_pipeline
+update_pipeline.constants :=
+
+update_pipeline_one_entry.source := update_pipeline
+update_pipeline_one_entry.constants := BUFFER_ENTRIES=1
+
+bank_access.source := bank_access
+bank_access.constants :=
+
+bank_access_two_walkers.source := bank_access
+bank_access_two_walkers.constants := ROWS=2 ENTRIES=1 WALKERS=2
+
+MODEL_RUNS := update_pipeline update_pipeline_one_entry bank_access bank_access_two_walkers
+
+# FAULTS AND BOUNDS
+# Each of these must end in a counterexample. The two bounds are lowered by
+# one cycle to show that the stated values are the least that hold.
+
+no_split.source := update_pipeline
+no_split.constants := FAULT_NO_SPLIT=1
+
+match_signature.source := update_pipeline
+match_signature.constants := FAULT_MATCH_SIGNATURE=1
+
+skip_on_history.source := update_pipeline
+skip_on_history.constants := FAULT_SKIP_ON_HISTORY=1
+
+slot_grant.source := update_pipeline
+slot_grant.constants := FAULT_SLOT_GRANT=1
+
+uncounted_writes.source := update_pipeline
+uncounted_writes.constants := BUFFER_ENTRIES=1 FAULT_UNCOUNTED_WRITES=1
+
+walker_age_bound.source := update_pipeline
+walker_age_bound.constants := WALKER_AGE_LIMIT=BUFFER_STAGE-ADJUST_STAGE-1
+
+stall_bound.source := update_pipeline
+stall_bound.constants := BUFFER_ENTRIES=1 STALL_LIMIT=BUFFER_STAGE
+
+free_at_completion.source := bank_access
+free_at_completion.constants := FAULT_FREE_AT_COMPLETION=1
+
+early_landing.source := bank_access
+early_landing.constants := FAULT_EARLY_LANDING=1
+
+MODEL_FAULTS := no_split match_signature skip_on_history slot_grant uncounted_writes \
+  walker_age_bound stall_bound free_at_completion early_landing
+
+# RULES
+
+model_name = $(firstword $(subst =, ,$(1)))
+model_value = $(lastword $(subst =, ,$(1)))
+set_constant = sed -i -E 's/^(  $(call model_name,$(1)): )[^;]*;/\1$(call model_value,$(1));/' $(2) \
+  && grep -q '^  $(call model_name,$(1)): $(call model_value,$(1));' $(2)
+
+.PHONY: model model-faults
+.NOTPARALLEL: model model-faults
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+
+model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.fault)
+
+$(MODEL_BUILD)/rumur.found:
+	mkdir -p $(@D)
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	rumur --version > $@
+
+$(MODEL_BUILD)/%.m: $(MODEL_DIR)/update_pipeline.m $(MODEL_DIR)/bank_access.m $(MODEL_DIR)/model.mk
+	mkdir -p $(@D)
+	cp $(MODEL_DIR)/$($*.source).m $@
+	$(foreach constant,$($*.constants),$(call set_constant,$(constant),$@) &&) true
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/rumur.found
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
+	timeout $(MODEL_TIME_LIMIT) $< > $@.run 2>&1 || { tail -n 60 $@.run; echo '$*: failed, see $@.run'; exit 1; }
+	grep -q 'No error found' $@.run
+	grep -E 'states, .* rules fired' $@.run | sed 's/^[[:space:]]*/$*: /'
+	mv $@.run $@
+
+$(MODEL_BUILD)/%.fault: $(MODEL_BUILD)/%
+	if timeout $(MODEL_TIME_LIMIT) $< > $@.run 2>&1; then echo '$*: no counterexample'; exit 1; fi
+	grep -q 'error(s) found' $@.run
+	grep -E 'Assertion failed|invariant .* failed|liveness .* violated' $@.run | sed 's/^[[:space:]]*/$*: /'
+	mv $@.run $@
