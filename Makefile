@@ -3,7 +3,7 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench function sim synth floorplan place picture check-floorplan
+.PHONY: all ci bench function sim synth floorplan place picture check-floorplan layout signoff
 
 all: place
 
@@ -34,3 +34,12 @@ check-floorplan: flow-check
 # What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and
 # the early sign-off run.
 ci: function place flow-check check-floorplan-bad equiv-place early
+
+# SIGN-OFF
+# Rebuilds the level from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
+# layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain), then
+# the sign-off command.
+layout: flow-eco handoff
+
+signoff: layout flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)

@@ -37,5 +37,31 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - n/a
      - 49,172 with taps
      - 50.4% at floorplan
+   * - 003 first routed layout, full sign-off
+     - dec810e
+     - GDS, ECO, sign-off
+     - +137.8 (sign-off, func SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 3 edges
+     - 0 (81,925 stock markers)
+     - 61,856
+     - 54.6%
 
 Each run has a short record beside this table, under its number and title.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e71da15, with PATTERN_BANKS at 16. The outline follows from the first synthesis at 50% starting
+utilization (cells after scan plus macros, over the core) and a width of 1.6 times the height:
+
+==================  ===========================
+Core                259.2 x 162.0 um, 41,990 um2
+Die                 263.52 x 166.32 um
+die_area_um2        43,829
+Starting            50.4% (8,257 um2 of cells after scan and 12,921 um2 of macros)
+==================  ===========================
+
+The sign-off configuration holds the die to these figures as goals. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
