@@ -13,21 +13,27 @@ memories at the west end of the central band, the filter memories at the east en
 
 ## Targets and results
 
-The block is **not signed off**. The layout has reached detailed placement; the clock tree, routing and the full sign-off
-run are still to come. Open items stand in `signoff/pending`.
+The block is **not signed off**. The routed layout of run 003 passes 27 of sign-off's checks, but the static drop on VSS
+is over its limit (4.08% with the macro estimates, against 3%). Open items stand in `signoff/pending`. The RTL is frozen at
+e71da15 (PATTERN_BANKS = 16); the outline is core 259.2 x 162.0 um, die 263.52 x 166.32 um (43,829 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional | 850 MHz (1,176 ps) | setup slack +144 ps at SS, ideal clock | 002, e71da15 |
-| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9285 and 0.9285 | bench `test=workload`, RTL e71da15 |
-| Lookup latency | at most 6 cycles at every bank | 5 at every bank | bench `test=latency`, RTL e71da15 |
-| Size | about 50,000 cells after scan | 44,635 at synthesis (16 banks) | 001, e71da15 |
-| Outline | 1.6:1 at 50% starting utilization | core 259.2 x 162.0 um, 50.4% | 002, e71da15 |
-| Reserved M7 tracks | a third, nothing drawn in them | 11 bands, 33.4% of the tracks, empty | 002, e71da15 |
-| Signal layers | M1 to M7 | M1 to M7 | 002, e71da15 |
-| SLVT share | at most 35% of cells | not measured on a final netlist | |
-| Static IR drop | 3% a rail | not measured on the design | |
-| Setup and hold, both modes, SS and FF | no violation | not run (no routed layout) | |
+| Setup, functional, SS with OCV | 1,176 ps, no violation | +137.8 ps | 003, sign-off |
+| Setup, scan shift, SS | 10 ns, no violation | +4.45 ns | 003, sign-off |
+| Hold, both modes, FF | no violation | +5.8 ps | 003, sign-off |
+| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9285 and 0.9285, on the RTL and on the final netlist | bench `test=workload`, 003 sign-off gatesim |
+| Lookup latency | at most 6 cycles at every bank | 5 at every bank, on the RTL and on the final netlist | bench `test=latency`, 003 sign-off gatesim |
+| Size | about 50,000 cells after scan | 44,613 synthesized, 61,856 placed with buffers | 003 |
+| Outline | 1.6:1 at 50% starting utilization | 50.4% at floorplan, 54.6% routed | 003 |
+| Reserved M7 tracks | a third, nothing drawn in them | 11 bands, 33.4% of the tracks, empty | 003, own check |
+| Signal layers | M1 to M7 | M1 to M7 | 003, sign-off |
+| SLVT share | at most 35% of cells | 0.5% | 003, own check |
+| Clock skew and slew at TT | 30 ps and 60 ps (plan) | 25.8 ps and 46.3 ps | 003, own check |
+| Static IR drop | 3% a rail | VSS 4.08%, VDD 2.4% (estimates) | 003, sign-off `ir` with `macro_mw` |
+| DRC, LVS, router markers | none beyond stock blocks | 0, pass, 0 | 003, sign-off |
+
+Figures that involve the SRAM macros rest on their abstract and typical-only models, so they are estimates.
 
 ## Use
 
@@ -45,6 +51,8 @@ of the placed netlist with the RTL, and the early sign-off run. Other targets:
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/needlefish` |
 | `make picture` | the layout picture of the placed design |
 | `make early` | the early sign-off run on the placed DEF |
+| `make layout` | the whole flow to GDS with the ECO stage and the hand-off views |
+| `make signoff` | `make layout`, the project's own checks on the final layout, and the sign-off command |
 | `make model` | the Murphi models of the update ordering (needs the Debian package rumur; outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes.
