@@ -102,3 +102,62 @@ xcheck-bad: $(SIM_CELLS)
 	! $(MAKE) -f tools/sim.mk xcheck SIM_BUILD=$(SIM_BUILD) SIM_RTL_DIR=$(SIM_BUILD)/xcheck-bad/rtl XCHECK_BUILD=$(SIM_BUILD)/xcheck-bad XCHECK_STARTS=unknown
 	grep -q '^ERROR .*unknown control output' $(SIM_BUILD)/xcheck-bad/logs/xcheck-unknown.log
 	@echo "xcheck-bad: the copy without the reset failed as expected"
+
+# SCAN SHIFT
+# Every chain of the final netlist flushed in four states with scan_en high. The chain
+# lengths come from the stitch report, through a generated include.
+FLOW_BUILD ?= build/needlefish
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_BUILD ?= build/scan
+SCAN_NETLIST ?= $(FLOW_BUILD)/results/asap7/needlefish/eco/6_final.v
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/asap7/needlefish/base/scan_chains.txt
+SCAN_BENCH = tb/scan_shift_tb.sv
+SCAN_TABLE = $(SCAN_BUILD)/scan_chain_lengths.svh
+SCAN_RUN ?= final
+SCAN_BAD_CHAIN ?= 7
+SCAN_BAD_POSITION ?= 400
+
+# The netlist holds LVT and SLVT cells, and the kit ships Verilog for RVT only, so each
+# RVT file gets a renamed run-time copy for either flavour.
+SCAN_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+SCAN_CELLS = $(foreach vt,L SL,$(addprefix $(SCAN_BUILD)/cells/,$(subst _RVT_,_$(vt)VT_,$(notdir $(SCAN_KIT_CELLS)))))
+
+.PHONY: scan-shift scan-shift-bad
+
+$(SCAN_CELLS) &: $(SCAN_KIT_CELLS)
+	@test -n "$(SCAN_KIT_CELLS)" || (echo "scan-shift: no cell models under $(FLOW_HOME)"; exit 1)
+	mkdir -p $(SCAN_BUILD)/cells
+	for file in $(SCAN_KIT_CELLS); do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCAN_BUILD)/cells/$$(basename $$file | sed "s/_RVT_/_$${vt}VT_/"); \
+	done; done
+
+$(SCAN_TABLE): $(SCAN_REPORT) scripts/scan_chain_table.tcl
+	mkdir -p $(SCAN_BUILD)
+	tclsh scripts/scan_chain_table.tcl $(SCAN_REPORT) $@
+
+# Runs the bench on netlist $(1), writing run folder $(2).
+define scan_shift_run
+	@test -f $(1) || (echo "scan-shift: no netlist $(1)"; exit 1)
+	mkdir -p $(2) $(SCAN_BUILD)/sim-cache
+	printf '%s\n' $(SCAN_CELLS) $(SIM_MODELS) $(1) $(SCAN_BENCH) > $(2)/files.f
+	@log=$(2)/scan_shift.log; run=shift; start=$$(date +%s.%N); \
+	$(SIM_EXE) sim -f $(2)/files.f +incdir+$(SCAN_BUILD) --top scan_shift_tb --seed $(SIM_SEED) -nospecify \
+	  --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SCAN_BUILD)/sim-cache \
+	  > $$log 2>&1; status=$$?; \
+	$(sim_seconds); \
+	grep -E '^(CHAIN|ERROR|BENCH)' $$log | head -n 60; \
+	failed=0; $(call sim_verdict,scan); exit $$failed
+endef
+
+scan-shift: $(SCAN_CELLS) $(SCAN_TABLE) $(SIM_MODELS) $(SCAN_BENCH)
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_BUILD)/$(SCAN_RUN))
+
+# Two neighbouring flops of one chain exchange their scan inputs in a copy of the netlist.
+# The bench must fail on that chain alone, and find it one flop short.
+scan-shift-bad: $(SCAN_CELLS) $(SCAN_TABLE) $(SIM_MODELS) $(SCAN_BENCH)
+	tclsh scripts/break_scan_chain.tcl $(SCAN_NETLIST) $(SCAN_BUILD)/bad/6_final.v $(SCAN_BAD_CHAIN) $(SCAN_BAD_POSITION)
+	! $(MAKE) --no-print-directory -f tools/sim.mk scan-shift SCAN_NETLIST=$(SCAN_BUILD)/bad/6_final.v \
+	  SCAN_BUILD=$(SCAN_BUILD) SCAN_REPORT=$(SCAN_REPORT) FLOW_HOME=$(FLOW_HOME) SCAN_RUN=bad
+	grep -q '^ERROR chain $(SCAN_BAD_CHAIN): shifts as ' $(SCAN_BUILD)/bad/scan_shift.log
+	test -z "$$(grep '^ERROR' $(SCAN_BUILD)/bad/scan_shift.log | grep -v -e '^ERROR chain $(SCAN_BAD_CHAIN):' -e '^ERROR: ')"
+	@echo "scan-shift-bad: chain $(SCAN_BAD_CHAIN) with two links exchanged failed as expected"
