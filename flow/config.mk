@@ -54,9 +54,12 @@ export PRE_PDN_TCL           = $(FLOW_DIR)/bands.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL          = $(FLOW_DIR)/check_grid.tcl
 
-# Chip grid and bumps, each rail on a 50 um pitch
+# Chip grid and bumps, each rail on a 50 um pitch. The power bumps and straps
+# lie BUMP_POWER_OFFSET (um) from the die corner in x and y, the ground ones
+# half a pitch further on. It follows where the chip places the block.
 export BUMP_PITCH            = 50.0
 export BUMP_PAD_SIZE         = 16.0
+export BUMP_POWER_OFFSET     = 25.0
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl

@@ -74,17 +74,40 @@ foreach gap $gaps {
 }
 
 # CHIP GRID ON M8 AND M9
-# M8 and M9 continue the chip grid, each rail on the bump pitch, counted from
-# the die corner. Power straps are centred at half a pitch, ground straps a
-# half pitch further on, and the bumps of each rail sit on the crossings of
-# its own straps.
+# M8 and M9 continue the chip grid, each rail on the bump pitch and counted
+# from the die corner. Power straps lie BUMP_POWER_OFFSET from the corner and
+# ground straps half a pitch further on, so the bumps of each rail sit on the
+# crossings of its own straps. The first strap set starts with the rail that
+# lies at least a quarter pitch in, so that no bundle runs off the die.
 set bump_pitch $::env(BUMP_PITCH)
-set chip_width 1.6
-set chip_spacing [expr {$bump_pitch / 2 - $chip_width}]
-add_pdn_stripe -grid core -layer M8 -width $chip_width -spacing $chip_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_pitch / 2 - ($core_bottom - $die_bottom)}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $chip_width -spacing $chip_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_pitch / 2 - ($core_left - $die_left)}] -extend_to_boundary
+set half_pitch [expr {$bump_pitch / 2}]
+set quarter_pitch [expr {$bump_pitch / 4}]
+set power_offset [expr {fmod($::env(BUMP_POWER_OFFSET), $bump_pitch)}]
+set ground_offset [expr {fmod($power_offset + $half_pitch, $bump_pitch)}]
+if { $power_offset >= $quarter_pitch && ($power_offset < $ground_offset || $ground_offset < $quarter_pitch) } {
+  set first_rail POWER
+  set first_offset $power_offset
+} else {
+  set first_rail GROUND
+  set first_offset $ground_offset
+}
+
+# Each strap is a bundle of fingers just under the 2 um width limit of M8 and
+# M9. A single strap carried the region memories' current 35 um to the
+# nearest bump and made half of their drop. pdngen drops a finger that comes
+# within 2 um of another of its net, hence the 2.48 um gaps.
+set finger_width 1.92
+set finger_pitch 4.4
+set fingers 5
+for {set finger 0} {$finger < $fingers} {incr finger} {
+  set shift [expr {($finger - ($fingers - 1) / 2.0) * $finger_pitch}]
+  add_pdn_stripe -grid core -layer M8 -width $finger_width -spacing [expr {$half_pitch - $finger_width}] \
+    -pitch $bump_pitch -offset [expr {$first_offset + $shift - ($core_bottom - $die_bottom)}] \
+    -starts_with $first_rail -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $finger_width -spacing [expr {$half_pitch - $finger_width}] \
+    -pitch $bump_pitch -offset [expr {$first_offset + $shift - ($core_left - $die_left)}] \
+    -starts_with $first_rail -extend_to_boundary
+}
 
 # VIAS
 # The via arrays between M6 and M7 and between M8 and M9 need wider cut
