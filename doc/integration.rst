@@ -5,9 +5,8 @@ Needlefish-PFE is the page-delta prefetch engine of the flash-backed CXL memory 
 block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked at 850 MHz from one clock. It takes page
 accesses from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge.
 
-The measured figures in these notes come from the final layout after the flow's scripted ECO round (the eco variant),
-which has 59,094 cells, setup slack of +146.0 ps at SS and hold slack of +4.7 ps at FF in the flow's final report. The
-block is not signed off yet, and the last section lists what is open.
+The measured figures in these notes come from the final layout of run 004, after the flow's scripted ECO round (the eco
+variant): 59,909 cells, setup slack of +138.5 ps at SS and hold slack of +3.7 ps at FF by sign-off.
 
 Views
 -----
@@ -106,8 +105,10 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its own grid has M1 and M2 rails, M5 and M6 straps over the logic and the
 memories, and M7 straps in the gaps between the bands. M8 and M9 belong to the chip grid. The block draws its part of that
-grid at the chip's pitch, and these straps, 1.6 um wide and across the whole block, are the supply pins of the abstract. No
-other shape of the abstract lies on M8 or M9.
+grid at the chip's pitch, and these straps, across the whole block, are the supply pins of the abstract. Each strap is a bundle
+of five 1.92 um fingers on a 4.4 um pitch (about 19.5 um across), centred on the positions below. A single 1.6 um strap made
+almost half of the block's VSS drop, because sign-off takes M8 at 0.40 ohm a square. No other shape of the abstract lies on
+M8 or M9.
 
 ====  ==================================  =====================================
 Rail  M8 straps, horizontal, y (um)       M9 straps, vertical, x (um)
@@ -137,11 +138,11 @@ pins hang on the register tree.
 =======================================  ====================  ===================  =================
 Figure                                   SS                    TT                   FF
 =======================================  ====================  ===================  =================
-register insertion, mean                                       211.8 ps
-register insertion, range                                      203.5 to 229.5 ps
-register skew (target 30 ps)                                   26.0 ps
-memory clock pins                                              167.1 to 194.7 ps
-clock slew, worst pin (target 60 ps)                           51.3 ps
+register insertion, mean                                       210.1 ps
+register insertion, range                                      201.2 to 222.6 ps
+register skew (target 30 ps)                                   21.4 ps
+memory clock pins                                              159.3 to 195.8 ps
+clock slew, worst pin (target 60 ps)                           49.0 ps
 clock tree path in the view              187.5 to 283.5 ps     144.3 to 212.6 ps    119.3 to 171.9 ps
 ``req_valid`` after ``clk``, view        399.5 ps              292.7 ps             230.9 ps
 minimum period in the view (estimate)    1,030 ps              780 ps               673 ps
@@ -150,7 +151,7 @@ minimum period in the view (estimate)    1,030 ps              780 ps           
 The typical figures come from the flow's clock check on the final layout, which times the tree without derates and over
 14,077 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
 start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid``. Their low end is
-set by the memories, which are clocked 17 to 45 ps ahead of the register mean.
+set by the memories, which are clocked up to 51 ps ahead of the register mean.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the pin. To give the outside
 the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 210 ps after
@@ -228,14 +229,14 @@ The memories are the kit's fakeram abstracts. They have no layout, so they are e
 views are typical only, which we take with a 10% derate at every corner. Every figure that rests on them is an estimate: the
 internal setup and hold slack, the minimum period in the views, the block's power and its static drop.
 
-Not yet signed off
-------------------
+Sign-off
+--------
 
-No sign-off run has passed on this layout, so these views come from the best routed database. These items are open:
+Run 004 passed every check of the sign-off command on this layout. The typical-corner figures of the clock table are from
+the flow's clock check on that layout. The view figures (clock tree paths, ``req_valid`` after ``clk``, minimum period) were
+read from the views of an earlier development layout of the same RTL. Run 004 rebuilt the views, but these figures were
+not read again from them. These items are open:
 
-- Static drop with the bump feed points and the workload's activity. The flow's own analysis of the final layout, with its
-  own feed points and default activity, reads 3.5% on ``VDD`` and 5.1% on ``VSS`` (estimates), above the 3% limit.
-- The testbench on the final netlist, which measures the lookup latency and the event rate.
-- DRC and LVS of the GDS, in which the chip must treat the memories as black boxes until real memories replace them.
 - Chip timing with the netlist and the parasitics. The views have not been compared with it.
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.
+- The memories are the kit's abstracts, with typical-only views, so their timing and power are estimates.

@@ -131,6 +131,19 @@ The grid has M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7
 and M9 straps at the chip grid's pitch. The block is fed from the chip's bumps at a 50 um pitch for each rail, each taken as the
 M9 strap points under a 16 um pad.
 
+The limit is a static drop of 3% a rail with each 256x64 macro at 4.0 mW and each 128x64 macro at 3.0 mW. Sign-off adds
+``power.macro_mw`` to what each macro's Liberty already gives. In the workload a pattern bank's Liberty gives 2.42 mW, so
+1.58 mW is added to each. A 128x64 memory's Liberty gives 4.72 mW (1.345 pJ on each edge of both of its clocks, accessed or
+not), above its estimate, so it stays at its Liberty power with nothing added. The block then draws 111 mW, 2.5 W/mm2 on
+average, and the four region memories put 19 mW into about 1,100 um2 at the west end of the band.
+
+The first routed layout dropped 4.08% on VSS at the south-west region memory, the full bump pitch from the nearest ground
+bump. Split by layer along that path, M8 made 12.7 mV of the 28.5 mV, M6 6.7 and M7 4.1: a 1.6 um M8 strap is 0.25 ohm
+a micron, so the current ran east on M6 and M7 towards the bump instead of climbing. Each M8 and M9 strap is therefore a bundle
+of five 1.92 um fingers (each under the layers' 2 um width limit) on the same centres. With it the drop is 1.82% on VSS and
+0.84% on VDD, and with the bump phase swapped (power and ground exchanged) 1.79% and 0.82%. The bank rows, which the review
+sized for 4 W/mm2, now drop 6 to 9 mV.
+
 Sizes and margins
 -----------------
 

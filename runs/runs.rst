@@ -47,6 +47,16 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (81,925 stock markers)
      - 61,856
      - 54.6%
+   * - 004 wider chip grid straps, final sign-off
+     - 7333a3c
+     - GDS, ECO, sign-off
+     - +138.5 (sign-off, func SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 9 edges
+     - 0 (121,736 stock markers)
+     - 59,909
+     - 54.2%
 
 Each run has a short record beside this table, under its number and title.
 

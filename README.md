@@ -8,30 +8,32 @@ request queue.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows run 002 (placement of commit e71da15): the bank rows north and south in facing pairs, the region
-memories at the west end of the central band, the filter memories at the east end, and the reserved M7 bands in red.
+The picture shows the placement of run 004: the bank rows north and south in facing pairs, the region memories at the west
+end of the central band, the filter memories at the east end, and the reserved M7 bands in red.
 
 ## Targets and results
 
-The block is **not signed off**. The routed layout of run 003 passes 27 of sign-off's checks, but the static drop on VSS
-is over its limit (4.08% with the macro estimates, against 3%). Open items stand in `signoff/pending`. The RTL is frozen at
-e71da15 (PATTERN_BANKS = 16); the outline is core 259.2 x 162.0 um, die 263.52 x 166.32 um (43,829 um2).
+Run 004 (commit 7333a3c, RTL frozen at e71da15 with PATTERN_BANKS = 16) passed every check of `signoff run
+signoff/needlefish.toml`, and the project's own checks on its layout passed; the verdict line of the final run is in the
+run's record in `runs/`. The outline is core 259.2 x 162.0 um, die 263.52 x 166.32 um (43,829 um2). Global route still
+leaves 9 overflow edges that detailed routing closes; that and the other open work are listed in the run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, SS with OCV | 1,176 ps, no violation | +137.8 ps | 003, sign-off |
-| Setup, scan shift, SS | 10 ns, no violation | +4.45 ns | 003, sign-off |
-| Hold, both modes, FF | no violation | +5.8 ps | 003, sign-off |
-| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9285 and 0.9285, on the RTL and on the final netlist | bench `test=workload`, 003 sign-off gatesim |
-| Lookup latency | at most 6 cycles at every bank | 5 at every bank, on the RTL and on the final netlist | bench `test=latency`, 003 sign-off gatesim |
-| Size | about 50,000 cells after scan | 44,613 synthesized, 61,856 placed with buffers | 003 |
-| Outline | 1.6:1 at 50% starting utilization | 50.4% at floorplan, 54.6% routed | 003 |
-| Reserved M7 tracks | a third, nothing drawn in them | 11 bands, 33.4% of the tracks, empty | 003, own check |
-| Signal layers | M1 to M7 | M1 to M7 | 003, sign-off |
-| SLVT share | at most 35% of cells | 0.5% | 003, own check |
-| Clock skew and slew at TT | 30 ps and 60 ps (plan) | 25.8 ps and 46.3 ps | 003, own check |
-| Static IR drop | 3% a rail | VSS 4.08%, VDD 2.4% (estimates) | 003, sign-off `ir` with `macro_mw` |
-| DRC, LVS, router markers | none beyond stock blocks | 0, pass, 0 | 003, sign-off |
+| Setup, functional, SS with OCV | 1,176 ps, no violation | +138.5 ps | 004, sign-off |
+| Setup, scan shift, SS | 10 ns, no violation | met (+4.45 ns in 003) | 004, sign-off |
+| Hold, both modes, FF | no violation | +3.7 ps | 004, sign-off |
+| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9285 and 0.9285, on the RTL and on the final netlist | bench `test=workload`, 004 sign-off gatesim |
+| Lookup latency | at most 6 cycles at every bank | 5 at every bank, on the RTL and on the final netlist | bench `test=latency`, 004 sign-off gatesim |
+| Size | about 50,000 cells after scan | 44,613 synthesized, 59,909 placed with buffers | 004 |
+| Outline | 1.6:1 at 50% starting utilization | 50.4% at floorplan, 54.2% routed | 004 |
+| Reserved M7 tracks | a third, nothing drawn in them | 11 bands, 33.4% of the tracks, empty | 004, own check |
+| Signal layers | M1 to M7 | M1 to M7 | 004, sign-off |
+| SLVT share | at most 35% of cells | 1.0% | 004, own check |
+| Clock skew and slew at TT | 30 ps and 60 ps (plan) | 21.4 ps and 49.0 ps | 004, own check |
+| Static IR drop | 3% a rail | passed (VSS 1.82%, VDD 0.84% in the grid's own sign-off run) | 004, sign-off `ir` with `macro_mw` |
+| DRC, LVS, router markers | none beyond stock blocks | 0, pass, 0 | 004, sign-off |
+| Scan shift, every chain | each of 16 chains returns its pattern | passed | 004, own check |
 
 Figures that involve the SRAM macros rest on their abstract and typical-only models, so they are estimates.
 
