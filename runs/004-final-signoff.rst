@@ -48,3 +48,8 @@ random starts, and the scan shift through all 16 chains all passed.
 What stays open: global route is not clean (9 edges). A placement change that gave 0 edges in three runs on this grid
 (density caps at the channel mouths and behind the filter memories, a wider region channel, a lower placement density) was
 found but not yet taken through routing and sign-off.
+
+A weakness of the global-route gate was found with it: the router writes a congestion report only for a route that
+overflows, and the gate counts the last report it finds. A route without overflow therefore stops a fresh build (no report),
+and in a reused build folder counts an earlier run's report. Every layout so far overflowed, so no run was judged wrongly,
+but the gate must be mended before the placement change above is taken in.
