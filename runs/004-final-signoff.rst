@@ -24,14 +24,22 @@ the current run 35 um east on M6 and M7 to the ground bump. With the wider strap
    SIGNOFF FAIL needlefish (not signed off): 27 passed; failed: ir, record
 
 Every check passed; the run failed only on the two pending rows that no longer covered a failure. The rows were removed and
-the command was run again on the same layout (see below).
+``signoff run signoff/needlefish.toml`` was run again on the same layout (25 minutes):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.82814 % (at most 3), 5.8 mV at u_region.gen_macro[1].u_memory.u_macro (34.012, 103.488)
+           drop/VSS 1.7874 % (at most 3), 12.5 mV at u_region.gen_macro[2].u_memory.u_macro (14.98, 62.736)
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS needlefish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ================================  =============  =============
 Figure                            Run 003        Run 004
 ================================  =============  =============
 setup slack, func SS              +137.8 ps      +138.5 ps
 hold slack, FF                    +5.8 ps        +3.7 ps
-VSS drop with the estimates       4.08%          1.82% (ir run on the same grid)
+VSS drop with the estimates       4.08%          1.79%
 power in the workload             111.3 mW       111.0 mW
 placed cells                      61,856         59,909
 SLVT share                        0.5%           1.0%

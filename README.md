@@ -13,9 +13,8 @@ end of the central band, the filter memories at the east end, and the reserved M
 
 ## Targets and results
 
-Run 004 (commit 7333a3c, RTL frozen at e71da15 with PATTERN_BANKS = 16) passed every check of `signoff run
-signoff/needlefish.toml`, and the project's own checks on its layout passed; the verdict line of the final run is in the
-run's record in `runs/`. The outline is core 259.2 x 162.0 um, die 263.52 x 166.32 um (43,829 um2). Global route still
+**SIGNOFF PASS.** Run 004 (commit 7333a3c, RTL frozen at e71da15 with PATTERN_BANKS = 16) gave `SIGNOFF PASS
+needlefish: 29 passed` from `signoff run signoff/needlefish.toml`, and the project's own checks on its layout passed. The outline is core 259.2 x 162.0 um, die 263.52 x 166.32 um (43,829 um2). Global route still
 leaves 9 overflow edges that detailed routing closes; that and the other open work are listed in the run record.
 
 | Target | Limit | Measured | Run |
@@ -31,7 +30,7 @@ leaves 9 overflow edges that detailed routing closes; that and the other open wo
 | Signal layers | M1 to M7 | M1 to M7 | 004, sign-off |
 | SLVT share | at most 35% of cells | 1.0% | 004, own check |
 | Clock skew and slew at TT | 30 ps and 60 ps (plan) | 21.4 ps and 49.0 ps | 004, own check |
-| Static IR drop | 3% a rail | passed (VSS 1.82%, VDD 0.84% in the grid's own sign-off run) | 004, sign-off `ir` with `macro_mw` |
+| Static IR drop | 3% a rail | VSS 1.79%, VDD 0.83% | 004, sign-off `ir` with `macro_mw` |
 | DRC, LVS, router markers | none beyond stock blocks | 0, pass, 0 | 004, sign-off |
 | Scan shift, every chain | each of 16 chains returns its pattern | passed | 004, own check |
 
