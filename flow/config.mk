@@ -105,6 +105,7 @@ export SLVT_MAX_SHARE     = 35
 # GLOBAL ROUTE
 # Detailed routing starts only from a route without overflow and with setup
 # within GRT_SETUP_FLOOR (ps) of met.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 export GRT_SETUP_FLOOR       = -25
 

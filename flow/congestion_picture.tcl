@@ -35,5 +35,5 @@ gui::show {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   gui::fit
-  save_image -resolution 0.2 $::env(IMAGE_FILE)
+  save_image -resolution 0.4 $::env(IMAGE_FILE)
 } false

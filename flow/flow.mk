@@ -156,29 +156,27 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sums
 flow-cts: $(STAMPS)/cts.done
 
 # GLOBAL ROUTE
-# Judged before any detailed route: the summary must find setup within the
-# floor set in the configuration, and no more gcell edges over capacity than
-# GRT_OVERFLOW_LIMIT. Every layout so far left 2 to 11 edges, each one track
-# over the derated capacity at a macro pin edge or a channel mouth, and the
-# detailed router closed every one of them without a marker. The limit stays
-# just above that, so that real congestion still stops the flow.
-GRT_OVERFLOW_LIMIT ?= 12
-GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_report.tcl scan_enable.tcl congestion_picture.tcl) $(FLOW_DESIGN)
+# Judged before any detailed route: this run's summary must find setup within
+# the floor set in the configuration and no gcell edge over capacity. The
+# summary is deleted first, so a run that writes none stops here.
+GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_prepare.tcl grt_report.tcl scan_enable.tcl congestion_picture.tcl) $(FLOW_DESIGN)
+GRT_SUMMARY = $(REPORTS)/grt_summary.txt
 
 $(STAMPS)/grt.sums: $(STAMPS)/cts.done FORCE
 	$(call input_sums,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(PNR_MAKE_VARS))
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sums
+	rm -f $(GRT_SUMMARY)
 	$(ORFS) do-5_1_grt
 	$(call write_def,5_1_grt)
 	env $(CHECK_VARS) DEF_FILE=$(RESULTS)/5_1_grt.def \
 	  IMAGE_FILE=$(REPORTS)/5_1_grt_congestion.png $(VIEWER_CMD) $(PROJECT_DIR)/flow/congestion_picture.tcl \
 	  > $(LOGS)/5_1_grt_picture.log 2>&1
-	@test -f $(REPORTS)/congestion_post_recover_power.rpt
-	@echo "overflow_edges $$(grep -c '^violation type' $(REPORTS)/congestion_post_recover_power.rpt)" >> $(REPORTS)/grt_summary.txt
-	@cat $(REPORTS)/grt_summary.txt
-	@grep -q '^route_ready yes' $(REPORTS)/grt_summary.txt
-	@awk '/^overflow_edges/ { exit $$2 > $(GRT_OVERFLOW_LIMIT) }' $(REPORTS)/grt_summary.txt
+	@cat $(GRT_SUMMARY)
+	@grep -q '^route_ready yes$$' $(GRT_SUMMARY) || (echo "flow: setup at global route is below its floor"; exit 1)
+	@awk '/^overflow_edges [0-9]+$$/ { found = 1; edges = $$2 } \
+	  END { if (!found) print "flow: no overflow figure in this run'"'"'s summary"; else if (edges) print "flow: " edges " gcell edges over capacity"; \
+	  exit !found || edges }' $(GRT_SUMMARY)
 	@touch $@
 
 flow-grt: $(STAMPS)/grt.done

@@ -24,9 +24,28 @@ foreach inst [$block getInsts] {
 }
 set fast_share [expr {100.0 * $fast_cells / max(1, $cells)}]
 
+# OVERFLOW
+# The router writes a congestion report only for a route that ends with
+# overflow. The prepare hook deleted every earlier report, so a report found
+# here is this run's, and its absence means that the last route had none.
+if { ![grt::have_routes] } {
+  utl::error FLW 1031 "No global route in this session, so its overflow is unknown."
+}
+set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+set overflow 0
+if { [file exists $congestion] } {
+  set file [open $congestion]
+  foreach line [split [read $file] \n] {
+    if { [string match "violation type*" $line] } {
+      incr overflow
+    }
+  }
+  close $file
+}
+
 # VERDICT
-# Setup must be within GRT_SETUP_FLOOR of met; the make rule adds the
-# overflow from the last congestion report.
+# Setup must be within GRT_SETUP_FLOOR of met; the make rule holds the
+# overflow to its limit.
 set floor $::env(GRT_SETUP_FLOOR)
 set ready [expr {$setup >= $floor ? "yes" : "no"}]
 
@@ -40,11 +59,12 @@ puts $report [format "utilization_pct %.1f" [expr {100.0 * [rsz::utilization]}]]
 puts $report [format "slvt_pct %.1f" $fast_share]
 puts $report "setup_floor_ps $floor"
 puts $report "route_ready $ready"
+puts $report "overflow_edges $overflow"
 close $report
 
 set report $::env(REPORTS_DIR)/grt_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1 > $report
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1 >> $report
-utl::info FLW 1030 [format "Global route: setup %.1f ps, hold %.1f ps, %d cells, SLVT %.1f%%, ready for detailed route: %s." \
-  $setup $hold $cells $fast_share $ready]
+utl::info FLW 1030 [format "Global route: setup %.1f ps, hold %.1f ps, %d cells, SLVT %.1f%%, %d overflow edges, setup ready: %s." \
+  $setup $hold $cells $fast_share $overflow $ready]
