@@ -33,7 +33,7 @@ check-floorplan: flow-check
 # CI
 # What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and
 # the early sign-off run.
-ci: function place flow-check check-floorplan-bad equiv-place early
+ci: function place flow-check check-floorplan-bad check-outline-bad equiv-place early
 
 # SIGN-OFF
 # Rebuilds the level from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final

@@ -156,6 +156,13 @@ Outline
     times the height that is 260.3 x 162.7 um. Rounded to whole rows and sites, the core is 259.2 x 162.0 um (50.4%), and the
     die 263.52 x 166.32 um with a margin of 2.16 um.
 
+    These figures are frozen. The floorplan settings give the die and core outright, and the floorplan stops with a
+    plain message when a netlist would need more than 52% of the frozen core. That leaves about 670 um2 of cells (some
+    8% of the logic) over the freeze. The tree, repair and hold buffers then add about 3.8 points (50.4% to 54.2% in run
+    004), and the density caps of placement were set for that final figure, so a netlist beyond 52% needs the caps and
+    channels planned again rather than a silently larger die. The floorplan check holds every placed layout to the frozen
+    die and core.
+
 Bank rows and channels
     Each pair of banks with its channel takes 2 x 16.72 + 20 um, rounded up to the 0.432 um placement grid, so four pairs take
     214.3 um and leave 22.5 um strips at the west and east ends. The channels are 20.1 um wide. A channel holds its two banks'

@@ -35,9 +35,13 @@ export override DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SD
 export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
 
 # FLOORPLAN
-export FLOORPLAN_UTILIZATION = 50
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_MARGIN      = 2.16
+# The outline frozen at RTL freeze: core 259.2 x 162.0 um (1.6 to 1) in a
+# margin of 2.16 um, 50.4% full at freeze. The floorplan stops a netlist that
+# would start above FLOORPLAN_UTILIZATION_MAX in it, because the placement
+# density caps were set for the 54% that the tree and repair reach from 50.4%.
+export DIE_AREA                  = 0 0 263.52 166.32
+export CORE_AREA                 = 2.16 2.16 261.36 164.16
+export FLOORPLAN_UTILIZATION_MAX = 52
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 

@@ -1,5 +1,5 @@
 # CELL AND MACRO AREA
-# The core is sized for the netlist after the scan swap, so every DFFHQN flop
+# The netlist is judged as it will be after the scan swap, so every DFFHQN flop
 # is counted at the area of the SDFH cell that will replace it.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,26 +27,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# CORE AND DIE
-# Height steps of 2.16 um keep the rows (0.27 um) in even pairs and both bank
-# rows on the M4 pin grid (0.048 um); width steps of 0.432 um are whole sites
-# (0.054 um) and whole M5 tracks (0.048 um).
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set margin $::env(FLOORPLAN_MARGIN)
-set height_step 2.16
-set width_step 0.432
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$height_step * round(sqrt($core_target / $aspect) / $height_step)}]
-set core_width [expr {$width_step * round($aspect * $core_height / $width_step)}]
+# FIT IN THE FROZEN CORE
+# The outline was frozen at RTL freeze (DIE_AREA and CORE_AREA). A netlist
+# whose cells after scan no longer fit it at FLOORPLAN_UTILIZATION_MAX stops
+# here, before anything is placed.
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set core_util [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
 
 # REPORT
 set report [open $::env(REPORTS_DIR)/floorplan_size.txt w]
@@ -54,8 +43,13 @@ puts $report [format "standard_cells_um2  %.1f" $cell_area]
 puts $report [format "scan_growth_um2     %.1f" $scan_growth]
 puts $report [format "macros_um2          %.1f" $macro_area]
 puts $report [format "core_um             %.3f x %.3f" $core_width $core_height]
-puts $report [format "die_um              %.3f x %.3f" $die_width $die_height]
+puts $report [format "die_um              %.3f x %.3f" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
 puts $report [format "utilization_pct     %.2f" $core_util]
+puts $report [format "utilization_max_pct %.2f" $::env(FLOORPLAN_UTILIZATION_MAX)]
 close $report
 utl::info FLW 900 [format "Core %.3f x %.3f um at %.2f%% (cells %.1f um2 after scan, macros %.1f um2)" \
   $core_width $core_height $core_util $cell_area $macro_area]
+if { $core_util > $::env(FLOORPLAN_UTILIZATION_MAX) } {
+  utl::error FLW 902 [format "The netlist needs %.2f%% of the frozen core, over the %.2f%% it may start at:\
+    remove cells or plan a new outline." $core_util $::env(FLOORPLAN_UTILIZATION_MAX)]
+}

@@ -49,7 +49,7 @@ define write_def
 	  $(PNR_CMD) $(PROJECT_DIR)/flow/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check check-floorplan-bad flow-picture flow-sources flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-check check-floorplan-bad check-outline-bad flow-picture flow-sources flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -114,6 +114,14 @@ flow-check: $(STAMPS)/place.done
 # The bad layout must be refused. The target passes only if the check ran to
 # its end and failed items, so a check that could not run fails it too.
 check-floorplan-bad: ; env $(CHECK_VARS) DEF_FILE=$(PROJECT_DIR)/tests/cases/bad_floorplan.def $(CHECK_FLOORPLAN) | awk '/^FAIL/ {print} /^check_floorplan: [1-9][0-9]* failed$$/ {print; found = 1} END {exit !found}'
+
+# The placed layout with its die one row (0.27 um) taller must fail the
+# frozen outline.
+check-outline-bad: $(STAMPS)/place.done
+	mkdir -p $(CHECK_BAD)
+	awk '/^DIEAREA/ { $$8 += 270 } { print }' $(RESULTS)/3_place.def > $(CHECK_BAD)/outline.def
+	env $(CHECK_VARS) DEF_FILE=$(CHECK_BAD)/outline.def $(CHECK_FLOORPLAN) | $(CHECK_REFUSED) > $(CHECK_BAD)/outline.txt; \
+	  status=$$?; cat $(CHECK_BAD)/outline.txt; [ $$status -eq 0 ] && grep -q '^FAIL  outline/die' $(CHECK_BAD)/outline.txt
 
 # PICTURE AND POWER SOURCES
 flow-picture: $(STAMPS)/place.done

@@ -31,8 +31,24 @@ proc setting { name } {
 }
 
 judge settings/top_layer [expr {[setting MAX_ROUTING_LAYER] == "M7"}] "MAX_ROUTING_LAYER = [setting MAX_ROUTING_LAYER]"
-judge settings/utilization [expr {[setting FLOORPLAN_UTILIZATION] == 50}] "FLOORPLAN_UTILIZATION = [setting FLOORPLAN_UTILIZATION]"
-judge settings/aspect [expr {[setting FLOORPLAN_ASPECT] == 1.6}] "FLOORPLAN_ASPECT = [setting FLOORPLAN_ASPECT]"
+
+# FROZEN OUTLINE
+# Die and core as frozen at RTL freeze, in um.
+set frozen_die {0 0 263.52 166.32}
+set frozen_core {2.16 2.16 261.36 164.16}
+proc same_box { box frozen } {
+  if { [llength $box] != 4 } {
+    return 0
+  }
+  foreach value $box expected $frozen {
+    if { ![string is double -strict $value] || abs($value - $expected) > 0.0005 } {
+      return 0
+    }
+  }
+  return 1
+}
+judge settings/die [same_box [setting DIE_AREA] $frozen_die] "DIE_AREA = [setting DIE_AREA], frozen $frozen_die"
+judge settings/core [same_box [setting CORE_AREA] $frozen_core] "CORE_AREA = [setting CORE_AREA], frozen $frozen_core"
 judge settings/chains [expr {[setting SCAN_CHAINS] == 16}] "SCAN_CHAINS = [setting SCAN_CHAINS]"
 
 # LAYOUT
@@ -61,6 +77,17 @@ set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
+
+# The rows fill the frozen core, less at most one row at its top and bottom
+# edges, where the kit's row grid starts.
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+judge outline/die [same_box $die_box $frozen_die] [format "die %.3f %.3f %.3f %.3f" {*}$die_box]
+lassign $frozen_core frozen_left frozen_bottom frozen_right frozen_top
+set row_height 0.27
+judge outline/core [expr {abs($core_left - $frozen_left) < 0.0005 && abs($core_right - $frozen_right) < 0.0005 \
+  && $core_bottom >= $frozen_bottom - 0.0005 && $core_bottom <= $frozen_bottom + $row_height + 0.0005 \
+  && $core_top <= $frozen_top + 0.0005 && $core_top >= $frozen_top - $row_height - 0.0005}] \
+  [format "rows from %.3f %.3f to %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 
 # UTILIZATION AND OUTLINE
 # Cells and macros over the core, taps left out, as the floorplan sized it.
