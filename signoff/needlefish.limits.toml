@@ -59,3 +59,9 @@ min = 0.9
 [[goal]]
 figure = "bench_lookup_cycles_max"
 max = 6
+
+# OUTLINE
+# Frozen at RTL freeze: die 263.52 x 166.32 um (core 259.2 x 162.0 um at 50.4% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 43828.7

@@ -8,10 +8,7 @@ gds = "build/needlefish/results/asap7/needlefish/eco/6_final.gds"
 
 # OUTLINE
 # Frozen at RTL freeze (commit e71da15): core 259.2 x 162.0 um from 50% starting utilization at 1.6:1, die 263.52 x 166.32 um.
-[[goal]]
-figure = "die_area_um2"
-max = 43828.7
-
+# The limits carry the die area; its width and height are held here.
 [[goal]]
 figure = "die_width_um"
 max = 263.52
