@@ -47,7 +47,11 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export PAIR_CHANNEL_WIDTH    = 20.0
-export REGION_CHANNEL_WIDTH  = 10.8
+
+# M6 is the only horizontal layer over a region memory. At 10.8 um the region
+# channel held too little of the lanes' logic, and the R0 memories' own data
+# buses crossed them there, on top of the lanes' other traffic.
+export REGION_CHANNEL_WIDTH  = 19.44
 export REGION_WEST_STRIP     = 8.64
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2
@@ -72,11 +76,19 @@ export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/channels.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 export SCAN_CHAINS                   = 16
-export CHANNEL_MAX_DENSITY           = 60
 
-# Global placement packs cells to at most 62% in any bin, which leaves room
-# in the band for the clock tree, repair and hold buffers.
-export PLACE_DENSITY                 = 0.62
+# Density caps (%) of global placement only. The mouths and row centres are
+# capped over MOUTH_DEPTH (um) of the band's edge.
+export CHANNEL_MAX_DENSITY           = 60
+export MOUTH_DEPTH                   = 9.0
+export MOUTH_MAX_DENSITY             = 45
+export FILTER_EAST_MAX_DENSITY       = 10
+export REGION_CHANNEL_MAX_DENSITY    = 40
+
+# Global placement packs cells to at most 58% in any bin, which leaves room
+# in the band for the clock tree, repair and hold buffers. At 62% the band
+# reached 70 to 80% after repair, and its edges overflowed at global route.
+export PLACE_DENSITY                 = 0.58
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
