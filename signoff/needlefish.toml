@@ -1,10 +1,14 @@
 include = "signoff/needlefish.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make signoff fills; -D layout=... judges another.
+[vars]
+layout = "build/needlefish"
+
 [files]
-synth = "build/needlefish/results/asap7/needlefish/base/1_2_yosys.v"
-def = "build/needlefish/results/asap7/needlefish/eco/6_final.def"
-gds = "build/needlefish/results/asap7/needlefish/eco/6_final.gds"
+synth = "$layout/results/asap7/needlefish/base/1_2_yosys.v"
+def = "$layout/results/asap7/needlefish/eco/6_final.def"
+gds = "$layout/results/asap7/needlefish/eco/6_final.gds"
 
 # OUTLINE
 # Frozen at RTL freeze (commit e71da15): core 259.2 x 162.0 um from 50% starting utilization at 1.6:1, die 263.52 x 166.32 um.
