@@ -11,6 +11,7 @@ include flow/flow.mk
 include tools/sim.mk
 -include tools/equivalence.mk
 -include model/model.mk
+-include flow/analysis.mk
 
 # FUNCTION
 # The testbench on the RTL, as sign-off runs it; function adds coverage and mutants.
