@@ -12,7 +12,7 @@ ANALYSIS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 analysis_run = mkdir -p $(ANALYSIS_OUT) && env PLATFORM_DIR=$(ANALYSIS_PLATFORM) NEEDLEFISH_SDC=$(NEEDLEFISH_SDC) \
   ANALYSIS_DB=$(ANALYSIS_DB) ANALYSIS_SPEF=$(ANALYSIS_SPEF_$(1)) ANALYSIS_CORNER=$(1) SIGNOFF_MODE=$(2) \
-  ANALYSIS_REPORT=$(ANALYSIS_OUT)/$(3).txt $(PNR_CMD) $(PROJECT_DIR)/scripts/$(4).tcl > $(ANALYSIS_OUT)/$(3).log 2>&1 \
+  ANALYSIS_REPORT=$(ANALYSIS_OUT)/$(3).txt $(5) $(PNR_CMD) $(PROJECT_DIR)/scripts/$(4).tcl > $(ANALYSIS_OUT)/$(3).log 2>&1 \
   || (tail -20 $(ANALYSIS_OUT)/$(3).log; exit 1)
 
 analysis: analysis-lead analysis-hold
@@ -23,3 +23,19 @@ analysis-lead:
 	$(call analysis_run,FF,func,lead_FF,memory_clock_lead)
 	tclsh $(PROJECT_DIR)/scripts/memory_clock_balance.tcl $(ANALYSIS_OUT)/lead_SS.txt $(ANALYSIS_OUT)/lead_FF.txt \
 	  | tee $(ANALYSIS_OUT)/lead_balance.txt
+
+# HOLD MARGIN
+# The worst endpoints at FF in both modes, sorted by class, against the
+# sign-off reports in ANALYSIS_SIGNOFF where that folder exists. With
+# ANALYSIS_ESTIMATE the same endpoints are timed on global-route estimates too.
+ANALYSIS_LISTED   ?= 20
+ANALYSIS_WINDOW   ?= 10
+ANALYSIS_ESTIMATE ?= 1
+ANALYSIS_SIGNOFF  ?= $(PROJECT_DIR)/build/signoff/full/timing
+analysis_hold_vars = ANALYSIS_LISTED=$(ANALYSIS_LISTED) ANALYSIS_WINDOW=$(ANALYSIS_WINDOW) ANALYSIS_ESTIMATE=$(ANALYSIS_ESTIMATE)
+
+analysis-hold:
+	$(call analysis_run,FF,func,hold_func_FF,hold_classes,$(analysis_hold_vars))
+	$(call analysis_run,FF,shift,hold_shift_FF,hold_classes,$(analysis_hold_vars))
+	tclsh $(PROJECT_DIR)/scripts/hold_compare.tcl $(ANALYSIS_SIGNOFF) $(ANALYSIS_OUT)/hold_func_FF.txt \
+	  $(ANALYSIS_OUT)/hold_shift_FF.txt | tee $(ANALYSIS_OUT)/hold_compare.txt
