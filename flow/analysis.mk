@@ -22,7 +22,7 @@ analysis-lead:
 	$(call analysis_run,SS,func,lead_SS,memory_clock_lead)
 	$(call analysis_run,FF,func,lead_FF,memory_clock_lead)
 	tclsh $(PROJECT_DIR)/scripts/memory_clock_balance.tcl $(ANALYSIS_OUT)/lead_SS.txt $(ANALYSIS_OUT)/lead_FF.txt \
-	  | tee $(ANALYSIS_OUT)/lead_balance.txt
+	  > $(ANALYSIS_OUT)/lead_balance.txt; status=$$?; cat $(ANALYSIS_OUT)/lead_balance.txt; exit $$status
 
 # HOLD MARGIN
 # The worst endpoints at FF in both modes, sorted by class, against the
@@ -38,4 +38,5 @@ analysis-hold:
 	$(call analysis_run,FF,func,hold_func_FF,hold_classes,$(analysis_hold_vars))
 	$(call analysis_run,FF,shift,hold_shift_FF,hold_classes,$(analysis_hold_vars))
 	tclsh $(PROJECT_DIR)/scripts/hold_compare.tcl $(ANALYSIS_SIGNOFF) $(ANALYSIS_OUT)/hold_func_FF.txt \
-	  $(ANALYSIS_OUT)/hold_shift_FF.txt | tee $(ANALYSIS_OUT)/hold_compare.txt
+	  $(ANALYSIS_OUT)/hold_shift_FF.txt > $(ANALYSIS_OUT)/hold_compare.txt; status=$$?; cat $(ANALYSIS_OUT)/hold_compare.txt; \
+	  exit $$status

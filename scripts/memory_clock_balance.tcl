@@ -64,7 +64,7 @@ puts [format "lead change balancing setup             %6.1f ps (slack %.1f each 
 puts [format "lead change to write hold 0 at FF       %6.1f ps" $hold_floor]
 puts [format "lead change to write hold 5 ps at FF    %6.1f ps" $margin_floor]
 puts [format "lead change evening write setup and hold %6.1f ps (slack %.1f both)" $even_change [expr {$write_setup - $even_change}]]
-puts [format "lead change taken                       %6.1f ps, lead at SS %.1f ps" $change [expr {$lead + $change}]]
+puts [format "setup balance within the hold margin    %6.1f ps, lead at SS %.1f ps" $change [expr {$lead + $change}]]
 puts [format "  read setup %.1f, write setup %.1f, write hold %.1f, read hold %.1f ps" \
   [expr {$read_setup + $change}] [expr {$write_setup - $change}] [expr {$write_hold + $ratio * $change}] \
   [expr {$read_hold - $ratio * $change}]]
