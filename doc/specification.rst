@@ -128,7 +128,8 @@ read hold into registers         bank 4, ``rd_out[48]``                         
 The setting and the pin lead differ for two reasons. The buffer and the wire after the feed take 39 ps at the banks and
 52 ps at the region and filter memories, which lie farther from a tree pin (SS). The feed points also land 8 ps short of
 the target on average, because the choice charges 2 ps for each micron to the memory and can only pick among the tree's
-own load pins. At the typical corner without derates the pin lead reaches 51 ps, as the integration notes give it.
+own load pins. On the run 004 layout the integration notes give a pin lead of up to 51 ps at the typical corner
+without derates.
 
 A lead longer by d ps at SS gives the read setup d ps and takes d ps from the write setup. At FF it moves the memory
 clock by about 0.58 d, the ratio of the two corners' register latencies, in favour of the write hold. The two setup
