@@ -26,12 +26,12 @@ analysis-lead:
 
 # HOLD MARGIN
 # The worst endpoints at FF in both modes, sorted by class, against the
-# sign-off reports in ANALYSIS_SIGNOFF where that folder exists. With
+# sign-off reports in ANALYSIS_SIGNOFF (those of make signoff). With
 # ANALYSIS_ESTIMATE the same endpoints are timed on global-route estimates too.
 ANALYSIS_LISTED   ?= 20
 ANALYSIS_WINDOW   ?= 10
 ANALYSIS_ESTIMATE ?= 1
-ANALYSIS_SIGNOFF  ?= $(PROJECT_DIR)/build/signoff/full/timing
+ANALYSIS_SIGNOFF  ?= $(PROJECT_DIR)/build/signoff/needlefish/timing
 analysis_hold_vars = ANALYSIS_LISTED=$(ANALYSIS_LISTED) ANALYSIS_WINDOW=$(ANALYSIS_WINDOW) ANALYSIS_ESTIMATE=$(ANALYSIS_ESTIMATE)
 
 analysis-hold:

@@ -24,7 +24,8 @@ foreach file [lrange $argv 1 end] {
 
   set signoff $signoff_dir/$mode/FF/hold.rpt
   if { ![file exists $signoff] } {
-    puts "      sign-off report $signoff not found, not compared"
+    puts "FAIL  $signoff: no sign-off report to compare with"
+    incr failures
     continue
   }
   set handle [open $signoff]
