@@ -44,12 +44,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Only what fails is repaired: slew and capacitance first, then setup at the
-# slow corner and hold at the fast one, each up to the flow's margins. A
-# clean layout leaves the round with nothing to do.
+# Slew and capacitance first, then setup at the slow corner and hold at the
+# fast one wherever they are under the flow's margins. Earlier repairs held
+# those margins only on estimated parasitics, and the extracted hold of a
+# direct scan hop came out up to 6 ps lower, so this is the one round that
+# holds them on extraction. A layout within its margins leaves the round
+# with nothing to do.
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set setup_short [expr {[sta::worst_slack -max] < 0}]
-set hold_short [expr {[sta::worst_slack -min] < 0}]
+set setup_short [expr {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)}]
+set hold_short [expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}]
 utl::info FLW 1051 "ECO: $limits slew and load violations, setup short: $setup_short, hold short: $hold_short."
 
 remove_fillers
