@@ -1,6 +1,7 @@
 # LAYOUT AND VIEWS
 # DB_FILE is the final database with its M7 band obstructions, LEF_FILE the
-# abstract written from it, and LIBERTY_FILES the timing views.
+# abstract written from it, LIBERTY_FILES the timing views and SDC_FILES the
+# constraints of each mode.
 set failures 0
 proc judge { item ok detail } {
   global failures
@@ -362,6 +363,69 @@ foreach file $::env(LIBERTY_FILES) {
   set ports [lsort [lmap {line name} [regexp -all -inline {\n    pin\("([^"]+)"\)} $text] {set name}]]
   judge views/$view [expr {$cells eq [list [$block getName]] && $ports eq $signal_pins}] \
     "cells [join $cells {, }] with [llength $ports] pins, [llength $signal_pins] in the abstract"
+}
+
+# CONSTRAINTS BY MODE
+# Each file is named for its mode and must hold that mode's clock period and
+# scan enable value, with a min and a max delay on every signal port but the
+# clock. The functional file would still read cleanly under the shift name,
+# so the mode is judged from the file's own lines.
+set modes [dict create func {1176 0} shift {10000 1}]
+set port_inputs {}
+set port_outputs {}
+foreach port [$block getBTerms] {
+  if { [$port getSigType] in {POWER GROUND} || [$port getName] eq "clk" } {
+    continue
+  }
+  if { [$port getIoType] eq "INPUT" } {
+    lappend port_inputs [$port getName]
+  } else {
+    lappend port_outputs [$port getName]
+  }
+}
+if { [llength $::env(SDC_FILES)] == 0 } {
+  judge views/constraints 0 "no constraint files given"
+}
+foreach file $::env(SDC_FILES) {
+  set view [file rootname [file tail $file]]
+  if { ![regexp {_([a-z]+)$} $view -> mode] || ![dict exists $modes $mode] } {
+    judge views/$view 0 "no mode of ours in the name"
+    continue
+  }
+  if { ![file exists $file] } {
+    judge views/$view 0 "$file not found"
+    continue
+  }
+  lassign [dict get $modes $mode] wanted_period wanted_scan
+  set input [open $file]
+  set lines [split [read $input] \n]
+  close $input
+  set periods {}
+  set scan_values {}
+  set delays [dict create]
+  foreach line $lines {
+    if { [regexp {^create_clock -name clk -period ([0-9.]+) } $line -> period] } {
+      lappend periods [expr {round($period)}]
+    } elseif { [regexp {^set_case_analysis (\S+) \[get_ports \{scan_en\}\]} $line -> value] } {
+      lappend scan_values $value
+    } elseif { [regexp {^set_(input|output)_delay .* -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $line -> kind bound names] } {
+      foreach name $names {
+        dict lappend delays $kind/$name $bound
+      }
+    }
+  }
+  set complete 0
+  foreach {kind names} [list input $port_inputs output $port_outputs] {
+    foreach name $names {
+      if { [dict exists $delays $kind/$name] && [lsort -unique [dict get $delays $kind/$name]] eq {max min} } {
+        incr complete
+      }
+    }
+  }
+  set ports [expr {[llength $port_inputs] + [llength $port_outputs]}]
+  judge views/$view [expr {$periods eq [list $wanted_period] && $scan_values eq [list $wanted_scan] && $complete == $ports}] \
+    "clk period [join $periods {, }] ps for $wanted_period, scan_en held at [join $scan_values {, }] for $wanted_scan,\
+     $complete of $ports signal ports with min and max delays"
 }
 
 puts "check_abstract: $failures failed"

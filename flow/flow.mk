@@ -267,18 +267,19 @@ check-bands-bad: ; mkdir -p $(CHECK_BAD) && awk '/^ *- LAYER M7 RECT/ { $$6 += 1
 check-vt-bad: ; mkdir -p $(CHECK_BAD) && sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_RESULTS)/6_final.v > $(CHECK_BAD)/vt.v && NETLIST_FILE=$(CHECK_BAD)/vt.v $(CHECK_VT) | $(CHECK_REFUSED)
 
 # HAND-OFF VIEWS
-# Views of the final layout for chip integration: GDS, netlist, functional
-# constraints, an abstract with the M7 bands open, and a timing view for each
-# corner with the parasitics beside it. Every timing view is written in a
-# session of its own, from the constraints without set_driving_cell. The
-# abstract is then read back and held to the layout, the pin order and the
-# views.
+# Views of the final layout for chip integration: GDS, netlist, the
+# constraints of each mode, an abstract with the M7 bands open, and a timing
+# view for each corner with the parasitics beside it. Every timing view is
+# written in a session of its own, from the constraints without
+# set_driving_cell. The abstract is then read back and held to the layout,
+# the pin order and the views.
 .PHONY: handoff check-abstract-bad
 HANDOFF        = $(FLOW_BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_BUILD)/objects/asap7/needlefish/handoff
 HANDOFF_LOGS   = $(FLOW_BUILD)/logs/asap7/needlefish/eco
 HANDOFF_LIBS   = $(addprefix $(HANDOFF)/needlefish_,ss.lib ff.lib tt.lib)
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/needlefish,.gds .v .sdc .lef _slow.spef _fast.spef) $(HANDOFF_LIBS)
+HANDOFF_SDCS   = $(addprefix $(HANDOFF)/needlefish_,func.sdc shift.sdc)
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/needlefish,.gds .v .lef _slow.spef _fast.spef) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_TIMING = $(PROJECT_DIR)/flow/handoff_timing.tcl
 CHECK_ABSTRACT = env DB_FILE=$(ECO_RESULTS)/6_final.odb LIBERTY_FILES="$(HANDOFF_LIBS)" \
                    $(PNR_CMD) $(PROJECT_DIR)/flow/check_abstract.tcl
@@ -328,17 +329,27 @@ $(HANDOFF)/needlefish_tt.lib: $(HANDOFF)/needlefish_slow.spef $(HANDOFF_WORK)/vi
 	$(call handoff_session,handoff_timing.tcl,$@,tt,HANDOFF_CORNER=typical HANDOFF_LIBRARY=needlefish_tt \
 	  HANDOFF_LIBERTY=$@ HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF_IN=$(HANDOFF)/needlefish_slow.spef)
 
-$(HANDOFF)/needlefish.sdc: $(HANDOFF)/needlefish_slow.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/handoff_sdc.tcl
-	$(call handoff_session,handoff_sdc.tcl,$@,sdc,HANDOFF_SPEF_IN=$(HANDOFF)/needlefish_slow.spef HANDOFF_SDC_OUT=$@)
+# One session a mode. Both are resolved on the same layout, so the shift
+# budgets count from the same reference pin as the functional ones.
+$(HANDOFF_SDCS): $(HANDOFF)/needlefish_%.sdc: $(HANDOFF)/needlefish_slow.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/handoff_sdc.tcl
+	$(call handoff_session,handoff_sdc.tcl,$@,sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF_IN=$(HANDOFF)/needlefish_slow.spef HANDOFF_SDC_OUT=$@)
 
+# Files of an earlier set of views, such as a single needlefish.sdc, are
+# removed so that the folder holds the listed views only.
 handoff: $(HANDOFF_VIEWS)
-	LEF_FILE=$(HANDOFF)/needlefish.lef $(CHECK_ABSTRACT)
+	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/*))
+	LEF_FILE=$(HANDOFF)/needlefish.lef SDC_FILES="$(HANDOFF_SDCS)" $(CHECK_ABSTRACT)
 
 # The bad abstract closes the first M7 band and swaps two pins of event
-# port 0, and the check must refuse it.
+# port 0. The bad functional constraints lose the delays of req_ready, and
+# the real functional file stands in for the shift one. The check must
+# refuse each of them.
 check-abstract-bad: $(HANDOFF_VIEWS)
 	mkdir -p $(CHECK_BAD)
 	awk '/^  OBS/ { obs = 1 } obs && /LAYER M7 ;/ { m7 = 1 } m7 && /RECT/ && !done { $$4 = sprintf("%.3f", $$4 + 10); done = 1 } { print }' \
 	  $(HANDOFF)/needlefish.lef | sed 's/ev0_data\[0\]$$/SWAP/; s/ev0_data\[1\]$$/ev0_data[0]/; s/SWAP$$/ev0_data[1]/' \
 	  > $(CHECK_BAD)/needlefish.lef
-	LEF_FILE=$(CHECK_BAD)/needlefish.lef $(CHECK_ABSTRACT) | $(CHECK_REFUSED)
+	grep -v '_delay .*\[get_ports {req_ready}\]$$' $(HANDOFF)/needlefish_func.sdc > $(CHECK_BAD)/needlefish_func.sdc
+	cp $(HANDOFF)/needlefish_func.sdc $(CHECK_BAD)/needlefish_shift.sdc
+	LEF_FILE=$(CHECK_BAD)/needlefish.lef SDC_FILES="$(addprefix $(CHECK_BAD)/needlefish_,func.sdc shift.sdc)" \
+	  $(CHECK_ABSTRACT) | $(CHECK_REFUSED)
