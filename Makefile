@@ -3,7 +3,7 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench function sim synth floorplan place picture check-floorplan layout signoff
+.PHONY: all ci bench function sim synth floorplan place picture check-floorplan layout signoff release
 
 all: place
 
@@ -41,5 +41,12 @@ ci: function place flow-check check-floorplan-bad equiv-place early
 # the sign-off command.
 layout: flow-eco handoff
 
-signoff: layout flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+signoff: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
+
+# RELEASE
+# The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
+# mutants are counted by the design's own bench alone.
+release: layout $(FINAL_CHECKS)
+	$(SIGNOFF) run $(CONFIG) --release -j $(TOOL_THREADS)

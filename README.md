@@ -54,6 +54,7 @@ of the placed netlist with the RTL, and the early sign-off run. Other targets:
 | `make early` | the early sign-off run on the placed DEF |
 | `make layout` | the whole flow to GDS with the ECO stage and the hand-off views |
 | `make signoff` | `make layout`, the project's own checks on the final layout, and the sign-off command |
+| `make release` | as `make signoff`, with the sign-off command's release bars (every check, no open item) |
 | `make model` | the Murphi models of the update ordering (needs the Debian package rumur; outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes.
