@@ -3,7 +3,8 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench function sim synth floorplan place picture check-floorplan layout signoff release
+.PHONY: all ci bench function sim synth floorplan place picture routed-picture routed-picture-to-doc check-floorplan \
+        layout signoff release
 
 all: place
 
@@ -29,6 +30,11 @@ floorplan: flow-floorplan
 place: flow-place
 picture: flow-picture
 check-floorplan: flow-check
+
+# The routed picture is drawn into the build folder, and only the second target puts it into the README.
+routed-picture: flow-routed-picture
+routed-picture-to-doc: flow-routed-picture
+	cp $(ROUTED_PICTURE) $(PROJECT_DIR)/doc/layout.png
 
 # CI
 # What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and

@@ -266,6 +266,20 @@ check-clock-bad: ; mkdir -p $(CHECK_BAD) && sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(
 check-bands-bad: ; mkdir -p $(CHECK_BAD) && awk '/^ *- LAYER M7 RECT/ { $$6 += 12000; $$10 += 12000 } { print }' $(CHECK_RESULTS)/5_route.def > $(CHECK_BAD)/bands.def && DEF_FILE=$(CHECK_BAD)/bands.def $(CHECK_BANDS) | $(CHECK_REFUSED)
 check-vt-bad: ; mkdir -p $(CHECK_BAD) && sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_RESULTS)/6_final.v > $(CHECK_BAD)/vt.v && NETLIST_FILE=$(CHECK_BAD)/vt.v $(CHECK_VT) | $(CHECK_REFUSED)
 
+# PICTURE OF THE FINAL LAYOUT
+# The eco variant's final DEF with the M7 bands of its routed DEF, small
+# enough for the README.
+.PHONY: flow-routed-picture
+ROUTED_PICTURE = $(FLOW_BUILD)/needlefish_routed.png
+
+$(ROUTED_PICTURE): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/5_route.def $(PROJECT_DIR)/flow/routed_picture.tcl
+	rm -f $@
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_RESULTS)/6_final.def BANDS_DEF=$(ECO_RESULTS)/5_route.def \
+	  IMAGE_FILE=$@ $(VIEWER_CMD) $(PROJECT_DIR)/flow/routed_picture.tcl
+	@test -s $@
+
+flow-routed-picture: $(ROUTED_PICTURE)
+
 # HAND-OFF VIEWS
 # Views of the final layout for chip integration: GDS, netlist, the
 # constraints of each mode, an abstract with the M7 bands open, and a timing

@@ -6,10 +6,12 @@ requests for the pages it expects next. It is one flat ASAP7 block at 850 MHz wi
 two event ports, a region tracker, a 16-bank pattern table, two update pipes, two lookahead walkers, a filter and a
 request queue.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placement of run 004: the bank rows north and south in facing pairs, the region memories at the west
-end of the central band, the filter memories at the east end, and the reserved M7 bands in red.
+The picture shows the final routed layout of run 003 (commit dec810e, eco variant), drawn without wires, fill and supply
+straps so that the cells show: the bank rows north and south in facing pairs, the region memories at the west end of the
+central band, the filter memories at the east end, and the reserved M7 bands in red. Run 004 changed only the M8 and M9
+straps among the flow's inputs, but its cells and wires differ in detail, and its layout has not been drawn.
 
 ## Targets and results
 
@@ -51,6 +53,8 @@ of the placed netlist with the RTL, and the early sign-off run. Other targets:
 | `make sim` | every bench run in both simulators |
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/needlefish` |
 | `make picture` | the layout picture of the placed design |
+| `make routed-picture` | the picture of the final routed layout with the M7 bands, in `build/needlefish` |
+| `make routed-picture-to-doc` | the same picture, copied to `doc/layout.png` for this README |
 | `make early` | the early sign-off run on the placed DEF |
 | `make layout` | the whole flow to GDS with the ECO stage and the hand-off views |
 | `make signoff` | `make layout`, the project's own checks on the final layout, and the sign-off command |
