@@ -5,8 +5,21 @@ Needlefish-PFE is the page-delta prefetch engine of the flash-backed CXL memory 
 block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked at 850 MHz from one clock. It takes page
 accesses from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge.
 
-The measured figures in these notes come from the final layout of run 004, after the flow's scripted ECO round (the eco
-variant): 59,909 cells, setup slack of +138.5 ps at SS and hold slack of +3.7 ps at FF by sign-off.
+The block is signed off on the final layout of run 004 (commit 7333a3c), after the flow's scripted ECO round (the eco
+variant): 59,909 cells, setup slack of +138.5 ps at SS and hold slack of +3.7 ps at FF by sign-off. Not every figure in
+these notes was read from that layout. The others come from the layouts below and have not been read again from run 004.
+The development layout is the one whose views were first documented in commit 2cb6ddb, with 59,094 cells, and run 003's
+layout has 61,856. Every figure is to be read again from the layout of the release run.
+
+=====================  ===============================================================================================
+Layout                 Figures read from it
+=====================  ===============================================================================================
+run 004 (7333a3c)      cells and slack by sign-off, clock figures at TT from the flow's clock check
+development (2cb6ddb)  cell area and clock figures of the views, port path slack, pin size and positions, band
+                       positions, scan chain lengths, counts of the abstract check
+run 003 (dec810e)      share of the VSS drop on a single 1.6 um M8 strap, the constraints by mode and their items in
+                       the abstract check
+=====================  ===============================================================================================
 
 Views
 -----
@@ -25,7 +38,8 @@ File                      Contents
 ``needlefish_ff.lib``     timing view at FF, 0.77 V, 0 C
 ``needlefish_slow.spef``  extracted parasitics for the slow corner
 ``needlefish_fast.spef``  extracted parasitics for the fast corner
-``needlefish.sdc``        functional constraints, resolved on the final layout
+``needlefish_func.sdc``   functional constraints, resolved on the final layout
+``needlefish_shift.sdc``  scan shift constraints, resolved on the final layout
 ========================  ===================================================================================
 
 The GDS and the netlist are copies of the flow's final results. The abstract is written from the final database by a
@@ -36,16 +50,18 @@ the model takes the slow corner's clock-to-output at every corner. The constrain
 without ``set_driving_cell``, since the model would otherwise count the input driver's delay into every arc, the clock's
 included. They set no mode, so ``scan_en`` is free and the scan ports keep their arcs. Note that the views carry the
 block's own derates (5% on cells and nets, 10% on the memories). The top should set no derate on the ``needlefish``
-cell, or the block's variation is counted twice. The area in the views is the cells' area (22,267 um2), not the outline,
-which is the abstract's size.
+cell, or the block's variation is counted twice. The area in the views is the cells' area (22,267 um2 on the development
+layout), not the outline, which is the abstract's size.
 
 ASAP7 has one set of extraction rules, so both parasitics files hold the same values. A few coupling values differ in the
 last digit, from the threaded extraction. We still write one file a corner so that the top reads them as it would with real
 RC corners. The typical view is timed with the slow corner's file.
 
-The functional constraints are our SDC in ``func`` mode, read on the final layout once the tree is built and written out
-resolved. The port delays refer to the clock pin of the register that lies at the mean clock arrival, so the file needs no
-helper script.
+The constraints of each mode are our SDC, read in ``func`` or ``shift`` mode on the final layout once the tree is built
+and written out resolved, each in a session of its own. The functional file holds ``scan_en`` at 0 with the 1,176 ps clock
+and the functional budgets, and the shift file holds it at 1 with the 10 ns clock and the shift budgets (see Port budgets).
+In both files the port delays refer to the clock pin of the same register, the one that lies at the mean clock arrival,
+so neither needs a helper script. The top times each of its modes with the block's file of that mode.
 
 Outline and pins
 ----------------
@@ -106,9 +122,9 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its own grid has M1 and M2 rails, M5 and M6 straps over the logic and the
 memories, and M7 straps in the gaps between the bands. M8 and M9 belong to the chip grid. The block draws its part of that
 grid at the chip's pitch, and these straps, across the whole block, are the supply pins of the abstract. Each strap is a bundle
-of five 1.92 um fingers on a 4.4 um pitch (about 19.5 um across), centred on the positions below. A single 1.6 um strap made
-almost half of the block's VSS drop, because sign-off takes M8 at 0.40 ohm a square. No other shape of the abstract lies on
-M8 or M9.
+of five 1.92 um fingers on a 4.4 um pitch (about 19.5 um across), centred on the positions below. In run 003 a single
+1.6 um strap made almost half of the block's VSS drop, because sign-off takes M8 at 0.40 ohm a square. No other shape of
+the abstract lies on M8 or M9.
 
 ====  ==================================  =====================================
 Rail  M8 straps, horizontal, y (um)       M9 straps, vertical, x (um)
@@ -148,10 +164,11 @@ clock tree path in the view              187.5 to 283.5 ps     144.3 to 212.6 ps
 minimum period in the view (estimate)    1,030 ps              780 ps               673 ps
 =======================================  ====================  ===================  =================
 
-The typical figures come from the flow's clock check on the final layout, which times the tree without derates and over
+The typical figures come from the flow's clock check on run 004's layout, which times the tree without derates and over
 14,077 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
-start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid``. Their low end is
-set by the memories, which are clocked up to 51 ps ahead of the register mean.
+were read from the views of the development layout. They start at the pin, with the block's derates, at zero slew on
+``clk`` and the least load on ``req_valid``. Their low end is set by the memories, which run 004's clock check finds
+clocked up to 51 ps ahead of the register mean.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the pin. To give the outside
 the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 210 ps after
@@ -176,9 +193,10 @@ the block, less the 35 ps setup uncertainty. The media scheduler is adjacent, so
 ps. Every input is driven by a BUFx4 (LVT) and every output drives 10 fF in the constraints. Every handshake output
 comes straight from a register, and every input reaches a register through at most one stage of logic.
 
-On the final layout at SS with the functional constraints, the worst input path has 152.6 ps of setup slack (into the
-request queue) and the worst output 261.8 ps (``scan_out[0]``). The ready outputs have 292.0 ps or more. Hold through the
-inputs is 15.3 ps at SS and 4.7 ps at FF (``ev0_data[22]``, in the flow's final report).
+On the development layout at SS with the functional constraints, the worst input path has 152.6 ps of setup slack (into
+the request queue) and the worst output 261.8 ps (``scan_out[0]``). The ready outputs have 292.0 ps or more. Hold through
+the inputs is 15.3 ps at SS and 4.7 ps at FF (``ev0_data[22]``, in the flow's final report). The port paths of run 004's
+layout have not been read.
 
 Reset
 -----
@@ -196,14 +214,15 @@ Scan
 ----
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of muxed scan flops (ASAP7 SDFH) stitched by location.
-Chains 0, 5 and 10 hold 879 flops and the others 880, 14,077 in all. ``scan_en`` high selects shift at 100 MHz, and the top
-must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with at most 64 loads a net.
+On the development layout chains 0, 5 and 10 hold 879 flops and the others 880, 14,077 in all. ``scan_en`` high selects
+shift at 100 MHz, and the top must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with
+at most 64 loads a net.
 
 SDFH has only an inverted output, so every flop inverts. A chain of 880 flops returns its input unchanged after 880 shifts,
 and a chain of 879 returns it inverted.
 
-The hand-off constraints hold ``scan_en`` at 0. Shift-mode constraints are not handed over, and the shift budgets are those
-of the table above.
+The functional constraints hold ``scan_en`` at 0, and the shift constraints hold it at 1 with the shift budgets of the table
+above. The timing views set no mode, so ``scan_en`` is free in them.
 
 Checks of the abstract
 ----------------------
@@ -217,26 +236,48 @@ Checks of the abstract
 - M1 to M6 are obstructed over at least 99.9% of the die and over no pin shape.
 - No M7 or V7 obstruction and no pin reaches into a band, and every M7 shape of the layout lies under an M7 obstruction.
 - Each timing view holds one ``needlefish`` cell with the abstract's signal pins.
+- Each mode's constraints hold that mode's clock period (1,176 ps or 10 ns) and ``scan_en`` value (0 or 1), and a min and
+  a max delay on every signal port but ``clk``.
 
-Every item passed on the final layout, with 17,762 M7 shapes covered and 33.5% of the die open on M7. ``make
-check-abstract-bad`` gives the check an abstract with the first band closed and two pins of event port 0 swapped, and the
-check refuses it on the pins, the west edge's order and the bands.
+Every item but the last passed on the development layout, with 17,762 M7 shapes covered and 33.5% of the die open on M7,
+and the check passed again on run 004's layout. The items of the constraints came after run 004. They passed on the views
+of run 003's layout, which is also the only layout that ``make check-abstract-bad`` has been run on. That target gives the
+check an abstract with the first band closed and two pins of event port 0 swapped, functional constraints without the
+delays of ``req_ready``, and the functional file in place of the shift one. The check refuses it on the pins, the west
+edge's order, the M7 bands and both constraint files.
 
 Estimates
 ---------
 
-The memories are the kit's fakeram abstracts. They have no layout, so they are empty cells in the GDS, and their Liberty
-views are typical only, which we take with a 10% derate at every corner. Every figure that rests on them is an estimate: the
-internal setup and hold slack, the minimum period in the views, the block's power and its static drop.
+The 22 memories are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` abstracts. Each has a LEF with its pins and
+obstructions and one Liberty view at the typical corner, and no layout and no transistor netlist. These results rest on
+them:
+
+- Timing. Every corner times the memories with the typical view, with a 10% derate on their delays in place of their own
+  SS and FF data. The setup and hold slack of every path into or out of a memory and the minimum period in the views are
+  estimates, at every corner.
+- Power. The memories' power is their Liberty's, which the 128x64 views charge on every clock edge whether or not the memory
+  is accessed. The drop analysis raises each pattern bank to 4.0 mW and keeps the 128x64 memories at their Liberty's
+  4.72 mW, above their 3.0 mW estimate. The block's power and its static drop are therefore estimates.
+- Function. The testbench and the gate-level runs use our own models of the memories, written for their pins, so the
+  block's behaviour through a memory is only as right as those models.
+- GDS. The memories are empty cells in the stream, so the GDS holds no memory contents. The real memory layouts must be
+  merged into those cells before tape-out, and no DRC has yet seen them beside the block's own shapes.
+- LVS. Sign-off takes the memories as black boxes. It compares their pins and the nets on them and checks spacing and
+  shorts to their metal, but it checks nothing inside them, so the memories themselves have had no LVS.
+
+When real memories replace the abstracts, their LEF must keep the pins, and timing, power, drop, DRC and LVS must be run
+again on the block.
 
 Sign-off
 --------
 
-Run 004 passed every check of the sign-off command on this layout. The typical-corner figures of the clock table are from
-the flow's clock check on that layout. The view figures (clock tree paths, ``req_valid`` after ``clk``, minimum period) were
-read from the views of an earlier development layout of the same RTL. Run 004 rebuilt the views, but these figures were
-not read again from them. These items are open:
+Run 004 passed every check of the sign-off command on this layout. Run 004 rebuilt the views, with the functional
+constraints only, but the figures of the table at the top that name other layouts were not read again from them. ``make
+release`` runs the same build and checks as ``make signoff``, then the sign-off command with its release bars, and it has
+not been run yet. These items are open:
 
 - Chip timing with the netlist and the parasitics. The views have not been compared with it.
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.
-- The memories are the kit's abstracts, with typical-only views, so their timing and power are estimates.
+- The memories are the kit's abstracts, so every result listed under Estimates waits for the real memories.
+- The constraints by mode have been made only from run 003's layout, and no top has timed scan shift with them.
