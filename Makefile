@@ -3,7 +3,8 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/needlefish.toml
 FLOW_BUILD  ?= $(PROJECT_DIR)/build/needlefish
 
-.PHONY: all ci bench function sim synth floorplan place picture check-floorplan layout signoff
+.PHONY: all ci bench function sim synth floorplan place picture routed-picture routed-picture-to-doc check-floorplan \
+        layout signoff release
 
 all: place
 
@@ -31,6 +32,11 @@ place: flow-place
 picture: flow-picture
 check-floorplan: flow-check
 
+# The routed picture is drawn into the build folder, and only the second target puts it into the README.
+routed-picture: flow-routed-picture
+routed-picture-to-doc: flow-routed-picture
+	cp $(ROUTED_PICTURE) $(PROJECT_DIR)/doc/layout.png
+
 # CI
 # What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and
 # the early sign-off run.
@@ -42,5 +48,12 @@ ci: function place flow-check check-floorplan-bad check-outline-bad equiv-place 
 # the sign-off command.
 layout: flow-eco handoff
 
-signoff: layout flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+signoff: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
+
+# RELEASE
+# The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
+# mutants are counted by the design's own bench alone.
+release: layout $(FINAL_CHECKS)
+	$(SIGNOFF) run $(CONFIG) --release -j $(TOOL_THREADS)
