@@ -94,6 +94,10 @@ Every unit gates its register groups through its own clock gates, with the test 
 includes the unit's reset, so that every register group is clocked while reset is asserted. Macro clock pins hang on the
 register tree.
 
+The reset is synchronous. ``rst_n`` is registered once at the top, and that first register clears the ready outputs and
+``req_valid`` directly, so no port takes a transfer while the logic behind it is in reset. A pipelined tree then carries the
+reset to each unit.
+
 Memory clock lead
 ~~~~~~~~~~~~~~~~~
 
@@ -143,10 +147,6 @@ The setting therefore stays at 100 ps. It is a feed point target, and it gives t
 with 11.8 ps left at FF. Set to the measured 49 ps, it would shorten the pin lead by about 51 ps and leave the write
 hold at -18 ps. The pin lead spreads over 48 ps between memories, four times the room that the hold leaves, so
 aiming each buffer at the pin, with its buffer and wire delay counted, would gain more than any change of the setting.
-
-The reset is synchronous. ``rst_n`` is registered once at the top, and that first register clears the ready outputs and
-``req_valid`` directly, so no port takes a transfer while the logic behind it is in reset. A pipelined tree then carries the
-reset to each unit.
 
 Scan
 ----
