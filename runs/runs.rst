@@ -57,6 +57,16 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (121,736 stock markers)
      - 59,909
      - 54.2%
+   * - 005 density caps, ECO repair to the margins (development)
+     - 9aa09c4
+     - GDS, ECO, sign-off
+     - +138.3 (sign-off, func SS)
+     - 0
+     - +8.7 (sign-off, FF; +3.2 before the ECO change)
+     - 0 edges
+     - 0 (114,313 stock markers)
+     - 63,704
+     - 54.9%
 
 Each run has a short record beside this table, under its number and title.
 
@@ -73,5 +83,6 @@ die_area_um2        43,829
 Starting            50.4% (8,257 um2 of cells after scan and 12,921 um2 of macros)
 ==================  ===========================
 
-The sign-off configuration holds the die to these figures as goals. After the freeze, an RTL change needs a reason from a
+The floorplan settings give this die and core outright (from commit 6a75c27), the floorplan check holds every placed
+layout to them, and the sign-off configuration and the limits hold the die to them as goals. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
