@@ -112,41 +112,42 @@ hold, and an earlier capture clock adds hold slack there. The same pins lose set
 slack. A path from a memory's outputs back into its own inputs sees the lead at both ends and is left out. Setup is
 taken at SS and hold at FF, with the constraints' derates.
 
-All figures below come from the development layout of run 003 (commit dec810e, eco variant).
+All figures below come from the signed-off layout of run 005 with its ECO round (commit 9aa09c4), read by ``make
+analysis-lead``.
 
 ===============================  =====================================  ===============  ===============
 Figure                           Worst path or place                    SS               FF
 ===============================  =====================================  ===============  ===============
-mean register clock arrival      14,077 registers                       291.5 ps         170.1 ps
-feed point lead, mean            22 memory clock buffers                91.8 ps          49.9 ps
-feed point to clock pin, mean    BUFx12f and its wire                   42.8 ps          24.7 ps
-clock pin lead, mean             22 memories                            49.0 ps          25.2 ps
-clock pin lead, range            filter memory 0 to bank 11             21.0 to 69.0 ps  11.0 to 37.6 ps
-read setup, read-data registers  bank 15, ``rd_out[34]``                796.6 ps
-read setup, other registers      region memory 2 to ``done_result[8]``  279.2 ps
-write setup at the macro pins    ``forward`` to region memory 3         151.0 ps
-write hold at the macro pins     ``request_data_q[4]`` to bank 15                        11.8 ps
-read hold into registers         bank 4, ``rd_out[48]``                                  144.3 ps
+mean register clock arrival      14,077 registers                       290.3 ps         172.1 ps
+feed point lead, mean            22 memory clock buffers                97.0 ps          53.2 ps
+feed point to clock pin, mean    BUFx12f and its wire                   41.5 ps          24.4 ps
+clock pin lead, mean             22 memories                            55.5 ps          28.8 ps
+clock pin lead, range            filter memory 0 to bank 14             36.5 to 82.3 ps  17.0 to 49.3 ps
+read setup, read-data registers  bank 7, ``rd_out[32]``                 802.1 ps
+read setup, other registers      region memory 3 to ``last_entry[40]``  279.0 ps
+write setup at the macro pins    ``forward`` to region memory 3         184.0 ps
+write hold at the macro pins     ``request_data_q[18]`` to bank 12                       13.9 ps
+read hold into registers         bank 9, ``rd_out[21]``                                  140.7 ps
 ===============================  =====================================  ===============  ===============
 
-The setting and the pin lead differ for two reasons. The buffer and the wire after the feed take 39 ps at the banks and
-52 ps at the region and filter memories, which lie farther from a tree pin (SS). The feed points also land 8 ps short of
+The setting and the pin lead differ for two reasons. The buffer and the wire after the feed take 38 ps at the banks and
+50 ps at the region and filter memories, which lie farther from a tree pin (SS). The feed points also land 3 ps short of
 the target on average, because the choice charges 2 ps for each micron to the memory and can only pick among the tree's
-own load pins. On the run 004 layout the integration notes give a pin lead of up to 51 ps at the typical corner
-without derates.
+own load pins.
 
 A lead longer by d ps at SS gives the read setup d ps and takes d ps from the write setup. At FF it moves the memory
-clock by about 0.58 d, the ratio of the two corners' register latencies, in favour of the write hold. The two setup
-sides would balance at 215 ps each with the lead 64 ps shorter, but the write hold at FF would then fall to -25 ps.
-The write hold allows the lead to shrink by 11.7 ps at most before it reaches the flow's 5 ps hold margin, and by 20 ps
-before it fails. Evening write setup and write hold would instead take 88 ps more lead and leave 63 ps on both. Every
-memory path keeps more setup slack than the worst register path (130.8 ps at SS), so the lead is set by the macros' 50
-ps input hold and not by the read path.
+clock by about 0.59 d, the ratio of the two corners' register latencies, in favour of the write hold. The two setup
+sides would balance at 231.5 ps each with the lead 47.5 ps shorter, but the write hold at FF would then fall to about
+-14 ps. The write hold allows the lead to shrink by 15.0 ps at most before it reaches the flow's 5 ps hold margin, and by
+23.4 ps before it fails. Evening write setup and write hold would instead take 106.8 ps more lead and leave 77.2 ps on
+both. Every memory path keeps more setup slack than the worst register path (138.3 ps at SS in sign-off), so the lead is
+set by the macros' 50 ps input hold and not by the read path.
 
 The setting therefore stays at 100 ps. It is a feed point target, and it gives the pin lead that the write hold needs,
-with 11.8 ps left at FF. Set to the measured 49 ps, it would shorten the pin lead by about 51 ps and leave the write
-hold at -18 ps. The pin lead spreads over 48 ps between memories, four times the room that the hold leaves, so
+with 13.9 ps left at FF. Set to the measured 55.5 ps, it would shorten the pin lead by about 44 ps and leave the write
+hold near -12 ps. The pin lead spreads over 46 ps between memories, three times the room that the hold leaves, so
 aiming each buffer at the pin, with its buffer and wire delay counted, would gain more than any change of the setting.
+We have not made that change, because the layout meets every memory path with the present setting.
 
 Scan
 ----
