@@ -198,6 +198,8 @@ The outcome where requests meet on one address or resource:
   adjust stage earlier than that. Within that window the order is free.
 - Two candidates for one page, from either walker and in any cycle: the first to reach the filter is enqueued and the
   second is a filter hit. Walker 0 goes first within a cycle.
+- Lookups of both walkers waiting at one bank: the bank takes them in turn, so the walker that it served last goes second,
+  and walker 0 goes first after reset.
 - Two candidates whose pages share a filter tag (the same page bits 8:0): the later one replaces the tag when it is
   enqueued.
 - A configuration packet takes part in event order as slot 0 of its pair. It sees every event taken before it, and none

@@ -1002,6 +1002,88 @@ module needlefish_tb;
     expect_register(ADDRESS_QUEUE_DROPS, 0);
     expect_register(ADDRESS_FILTER_HITS, 0);
     check_counters();
+
+    // walker turns at every bank, from the state that reset leaves
+    apply_reset(RESET_MIN_CYCLES);
+    wait_ready();
+    walker_turns();
+    check_counters();
+  endtask
+
+  // WALKER TURNS
+  // A pair of two fresh regions on one key gives both walkers their trigger in one cycle, so
+  // their one-step walks meet at the bank of the next signature and the order of their requests
+  // shows which lookup the bank took first. The bank serves the walker it did not serve last, and
+  // walker 0 after reset. A tie leaves the loser served last, so the next tie goes the same way,
+  // and a lone walk of the winner turns it.
+  task automatic walker_turns();
+    int targets[MAX_BANKS];
+    bit [30:0] regions[MAX_BANKS][9];
+    int lone_port[5];
+    int winner[5];
+    int offset;
+    int delta;
+    watchdog_limit = sample + 40000;
+    delta = 2;
+    lone_port = '{-1, 0, -1, 1, -1};
+    winner = '{0, -1, 1, -1, 0};
+    for (int bank = 0; bank < model.banks; bank++) begin
+      targets[bank] = 0;
+      for (int value = 1; value < 480 && targets[bank] == 0; value++)
+        if (key_bank(12'(value), model.banks) == bank && !same_key(12'(value), 12'd0)) targets[bank] = value;
+      for (int index = 0; index < 9; index++) regions[bank][index] = 31'h0016_0000 + 31'(bank << 4) + 31'(index);
+    end
+
+    // training and first events with the walkers off
+    write_register(ADDRESS_CONTROL, 16'h0);
+    write_register(ADDRESS_THRESHOLD, 16'h1);
+    write_register(ADDRESS_DEPTH, 16'h1);
+    for (int bank = 0; bank < model.banks; bank++) begin
+      offset = 20 + targets[bank];
+      send_event(0, make_page(regions[bank][8], 20), 7'd1);
+      send_event(0, make_page(regions[bank][8], offset), 7'd1);
+      send_event(0, make_page(regions[bank][8], offset + delta), 7'd1);
+      for (int index = 0; index < 8; index++) send_event(index % 2, make_page(regions[bank][index], 20), 7'(20 + index));
+    end
+    settle();
+    for (int bank = 0; bank < model.banks; bank++) read_pattern_entry(12'(targets[bank]));
+    settle();
+    write_register(ADDRESS_CONTROL, 16'h1);
+
+    // tie, lone walk on walker 0, tie, lone walk on walker 1, tie
+    for (int bank = 0; bank < model.banks; bank++) begin
+      int next;
+      offset = 20 + targets[bank];
+      next = 0;
+      for (int step = 0; step < 5; step++) begin
+        bit [39:0] first_page;
+        bit [39:0] second_page;
+        settle();
+        request_log.delete();
+        if (lone_port[step] >= 0) begin
+          send_event(lone_port[step], make_page(regions[bank][next], offset), 7'(20 + next));
+          next++;
+          settle();
+          if (request_log.size() != 1 || request_log[0].page != make_page(regions[bank][next - 1], offset + delta))
+            fail($sformatf("bank %0d: lone walk on walker %0d gave %0d requests, expected page %h", bank, lone_port[step],
+                           request_log.size(), make_page(regions[bank][next - 1], offset + delta)));
+          continue;
+        end
+        offer_pair(1, event_word(make_page(regions[bank][next], offset), 7'(20 + next), 1'b0),
+                   1, event_word(make_page(regions[bank][next + 1], offset), 7'(21 + next), 1'b0));
+        if (last_accept_sample[0] != last_accept_sample[1]) fail($sformatf("bank %0d: the tie pair was split", bank));
+        first_page = make_page(regions[bank][next + winner[step]], offset + delta);
+        second_page = make_page(regions[bank][next + 1 - winner[step]], offset + delta);
+        next += 2;
+        settle();
+        if (request_log.size() != 2 || request_log[0].page != first_page || request_log[1].page != second_page)
+          fail($sformatf("bank %0d, tie %0d: requests %p, expected walker %0d first with pages %h and %h", bank, step / 2 + 1,
+                         request_log, winner[step], first_page, second_page));
+      end
+    end
+    expect_register(ADDRESS_TRIGGER_DROPS, 0);
+    expect_register(ADDRESS_QUEUE_DROPS, 0);
+    expect_register(ADDRESS_FILTER_HITS, 0);
   endtask
 
   // Up to four walks on each walker at once, all into one bank, so that the contexts and both
