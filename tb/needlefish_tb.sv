@@ -792,12 +792,16 @@ module needlefish_tb;
     settle();
 
     // rates
+    // The rate requirement holds for 16 banks. With fewer, the rate is printed for information.
     for (int port = 0; port < 2; port++) begin
       rate[port] = real'(window_events[port]) / real'(window_end - window_start);
       $display("FIGURE event_rate_port%0d %0.4f", port, rate[port]);
-      if (rate[port] < EVENT_RATE_MIN)
+      if (model.banks == MAX_BANKS && rate[port] < EVENT_RATE_MIN)
         fail($sformatf("port %0d took %0.4f events a cycle, below %0.2f", port, rate[port], EVENT_RATE_MIN));
     end
+    if (model.banks != MAX_BANKS)
+      note($sformatf("event rate not judged with %0d banks, the %0.2f requirement is for %0d", model.banks, EVENT_RATE_MIN,
+                     MAX_BANKS));
 
     // bank spread
     total = 0;
@@ -1991,26 +1995,43 @@ module needlefish_tb;
   endtask
 
   // TB-3: two signatures on one key, at every spacing and from both ports. Only fewer than
-  // 16 banks give such a pair.
+  // 16 banks give such a pair. Steady strides are tried first, then signatures reached by
+  // priming (stride 0).
   task automatic case_shared_key();
     int first;
     int second;
+    bit [11:0] signature_a;
+    bit [11:0] signature_a2;
     first = 0;
     second = 0;
-    for (int one = -16; one <= 16 && first == 0; one++) begin
-      for (int other = -16; other <= 16 && first == 0; other++) begin
+    signature_a = 12'd0;
+    signature_a2 = 12'd0;
+    for (int one = -16; one <= 16 && signature_a == 0; one++) begin
+      for (int other = -16; other <= 16 && signature_a == 0; other++) begin
         if (one == 0 || other == 0 || steady_signature(one) == steady_signature(other)) continue;
         if (same_key(steady_signature(one), steady_signature(other))) begin
           first = one;
           second = other;
+          signature_a = steady_signature(one);
+          signature_a2 = steady_signature(other);
         end
       end
     end
-    if (first == 0) begin
-      note($sformatf("no two steady signatures share a key with %0d banks, so the shared-key case has nothing to run",
+    for (int one = 17; one <= 400 && signature_a == 0; one++) begin
+      for (int other = one + 1; other <= 400 && signature_a == 0; other++) begin
+        if (same_key(12'(one), 12'(other)) && !same_key(12'(one), 12'd0)) begin
+          signature_a = 12'(one);
+          signature_a2 = 12'(other);
+        end
+      end
+    end
+    if (signature_a == 0) begin
+      note($sformatf("no two signatures share a key with %0d banks, so the shared-key case has nothing to run",
                      model.banks));
       return;
     end
+    note($sformatf("shared-key case on signatures %h and %h (strides %0d and %0d), key bank %0d row %0d", signature_a,
+                   signature_a2, first, second, key_bank(signature_a, model.banks), key_row(signature_a)));
     for (int port = 1; port >= 0; port--) begin
       for (int spacing = (port == 1) ? 1 : 0; spacing <= 7; spacing++) begin
         bit [30:0] region_b;
@@ -2019,14 +2040,14 @@ module needlefish_tb;
         int delta_d;
         region_b = case_region(7'd103);
         region_d = case_region(7'd104);
-        steer(region_b, first, steady_signature(first), 1);
-        steer(region_d, second, steady_signature(second), port);
+        steer(region_b, first, signature_a, 1);
+        steer(region_d, second, signature_a2, port);
         settle();
-        delta_b = new_delta(steady_signature(first), region_b, 0);
-        delta_d = new_delta(steady_signature(first), region_d, delta_b);
+        delta_b = new_delta(signature_a, region_b, 0);
+        delta_d = new_delta(signature_a, region_d, delta_b);
         play('{0, spacing}, '{1, port}, '{step_word(region_b, delta_b), step_word(region_d, delta_d)});
         settle();
-        read_pattern_entry(steady_signature(first));
+        read_pattern_entry(signature_a);
         settle();
       end
     end
