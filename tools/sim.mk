@@ -24,7 +24,7 @@ sim_verdict = if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(gr
 	  grep '^FIGURE' $$log || true
 sim_seconds = seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }')
 
-.PHONY: bench bench-verilator bench-sim xcheck xcheck-bad
+.PHONY: bench bench-verilator bench-sim bench-12 xcheck xcheck-bad
 
 # KIT CELLS
 # The clock gates instantiate the kit's LVT gate cell, whose kit ships Verilog for the RVT
@@ -52,6 +52,41 @@ bench-verilator: $(SIM_BUILD)/verilator/needlefish_tb
 	  $(SIM_BUILD)/verilator/needlefish_tb $$args +verilator+quiet > $$log 2>&1; status=$$?; \
 	  $(sim_seconds); \
 	  $(call sim_verdict,verilator); \
+	done; exit $$failed
+
+# TWELVE BANKS
+# The same bench on a copy of the top whose PATTERN_BANKS default is 12, the low end of the
+# accepted range. The C++ is compiled without optimization, which builds in about a minute
+# where the optimized build takes several, and the runs are short.
+BANKS12_BUILD ?= $(SIM_BUILD)/banks12
+BANKS12_RUNS ?= ordering random-1 random-2 workload
+BANKS12_TOP = $(BANKS12_BUILD)/rtl/needlefish.sv
+BANKS12_SOURCES = $(patsubst $(SIM_RTL_DIR)/needlefish.sv,$(BANKS12_TOP),$(SIM_SOURCES))
+
+$(BANKS12_TOP): $(SIM_RTL_DIR)/needlefish.sv
+	mkdir -p $(dir $@)
+	sed 's/^\(  parameter int PATTERN_BANKS = \)16$$/\112/' $< > $@
+	grep -q '^  parameter int PATTERN_BANKS = 12$$' $@ || { echo "bench-12: no PATTERN_BANKS default of 16 in $<"; rm -f $@; exit 1; }
+
+$(BANKS12_BUILD)/verilator/needlefish_tb: $(BANKS12_SOURCES) $(SIM_CELLS)
+	mkdir -p $(BANKS12_BUILD)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --output-groups $(SIM_THREADS) \
+	  --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0' \
+	  --top-module needlefish_tb -Mdir $(BANKS12_BUILD)/verilator -o needlefish_tb $(BANKS12_SOURCES) $(SIM_CELLS)
+
+bench-12: $(BANKS12_BUILD)/verilator/needlefish_tb
+	mkdir -p $(BANKS12_BUILD)/logs
+	@failed=0; for run in $(BANKS12_RUNS); do \
+	  log=$(BANKS12_BUILD)/logs/verilator-$$run.log; \
+	  $(sim_plusargs); \
+	  start=$$(date +%s.%N); \
+	  $(BANKS12_BUILD)/verilator/needlefish_tb $$args +verilator+quiet > $$log 2>&1; status=$$?; \
+	  $(sim_seconds); \
+	  $(call sim_verdict,banks12); \
+	  grep -q '^cycle [0-9]*: PATTERN_BANKS 12$$' $$log || { echo "banks12 $$run did not see 12 banks"; failed=1; }; \
+	  if [ $$run = ordering ]; then \
+	    grep 'shared-key case on' $$log || { echo "banks12 ordering did not play the shared-key case"; failed=1; }; \
+	  fi; \
 	done; exit $$failed
 
 # SIMULATOR
