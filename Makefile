@@ -38,9 +38,9 @@ routed-picture-to-doc: flow-routed-picture
 	cp $(ROUTED_PICTURE) $(PROJECT_DIR)/doc/layout.png
 
 # CI
-# What every landing runs: the bench with coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, and
-# the early sign-off run.
-ci: function place flow-check check-floorplan-bad check-outline-bad equiv-place early
+# What every landing runs: the bench with coverage and mutants, the bench at 12 pattern banks, the flow through placement with its checks,
+# equivalence of the placed netlist, and the early sign-off run.
+ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equiv-place early
 
 # SIGN-OFF
 # Rebuilds the level from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
