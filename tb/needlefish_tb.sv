@@ -1946,7 +1946,54 @@ module needlefish_tb;
       case_writes_in_flight(none, signatures);
       case_longest_hold(none, signatures);
       case_draining_row(none, signatures, 1, 1);
+      case_full_buffer(bank);
     end
+  endtask
+
+  // A buffer kept full by reads while a write is in flight. Port 1 takes updates of seven rows of
+  // one bank at cycles 0, 1, 4, 7, 8, 9 and 10. The writes of cycles 0 and 1 fill the buffer as
+  // the reads of cycles 7 and 8 arrive, nothing lands in the next two cycles, and the write of
+  // cycle 4 lands just after the read of cycle 10. The pipes see the buffer from reports two edges
+  // old, so the update of cycle 10 must be held until an entry drains, or that write is lost.
+  task automatic case_full_buffer(int bank);
+    bit [11:0] signatures[7];
+    bit [30:0] regions[7];
+    int timing[7];
+    int cycles[$];
+    int ports[$];
+    bit [47:0] words[$];
+    int count;
+    count = 0;
+    for (int value = 17; value <= 400 && count < 7; value++) begin
+      bit shared;
+      if (key_bank(12'(value), model.banks) != bank) continue;
+      shared = 0;
+      for (int index = 0; index < count; index++) if (key_row(signatures[index]) == key_row(12'(value))) shared = 1;
+      if (shared) continue;
+      signatures[count] = 12'(value);
+      count++;
+    end
+    if (count < 7) begin
+      fail($sformatf("bench found no seven primed signatures on bank %0d", bank));
+      return;
+    end
+    timing = '{0, 1, 4, 7, 8, 9, 10};
+    write_register(ADDRESS_CONTROL, 16'h0);
+    foreach (regions[index]) begin
+      regions[index] = case_region(7'(112 + index));
+      steer(regions[index], 0, signatures[index], 1);
+    end
+    settle();
+    foreach (regions[index]) begin
+      cycles.push_back(timing[index]);
+      ports.push_back(1);
+      words.push_back(step_word(regions[index], 3 + index));
+    end
+    play(cycles, ports, words);
+    settle();
+    foreach (signatures[index]) read_pattern_entry(signatures[index]);
+    settle();
+    write_register(ADDRESS_CONTROL, 16'h1);
   endtask
 
   // Strides keep a steady region on its signature; primed regions take small deltas instead.
