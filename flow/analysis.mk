@@ -40,3 +40,22 @@ analysis-hold:
 	tclsh $(PROJECT_DIR)/scripts/hold_compare.tcl $(ANALYSIS_SIGNOFF) $(ANALYSIS_OUT)/hold_func_FF.txt \
 	  $(ANALYSIS_OUT)/hold_shift_FF.txt > $(ANALYSIS_OUT)/hold_compare.txt; status=$$?; cat $(ANALYSIS_OUT)/hold_compare.txt; \
 	  exit $$status
+
+# HAND-OFF FIGURES
+# The figures of the integration notes, read from the views and the abstract
+# of any build (FLOW_BUILD).
+.PHONY: handoff-figures handoff-figures-bad
+VIEW_FIGURES = tclsh $(PROJECT_DIR)/scripts/view_figures.tcl
+FIGURES_BAD  = $(ANALYSIS_OUT)/figures_bad
+
+handoff-figures:
+	$(VIEW_FIGURES) $(HANDOFF)
+
+# The typical view without its minimum period must be refused.
+handoff-figures-bad:
+	rm -rf $(FIGURES_BAD) && mkdir -p $(FIGURES_BAD)
+	cp $(addprefix $(HANDOFF)/needlefish,.lef _ss.lib _ff.lib) $(FIGURES_BAD)
+	sed 's/timing_type : minimum_period;/timing_type : removed;/' $(HANDOFF)/needlefish_tt.lib > $(FIGURES_BAD)/needlefish_tt.lib
+	! $(VIEW_FIGURES) $(FIGURES_BAD) > $(FIGURES_BAD)/output.txt 2>&1
+	cat $(FIGURES_BAD)/output.txt
+	grep -q 'needlefish_tt.lib clk: 0 timing groups with timing_type minimum_period' $(FIGURES_BAD)/output.txt
