@@ -5,21 +5,10 @@ Needlefish-PFE is the page-delta prefetch engine of the flash-backed CXL memory 
 block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked at 850 MHz from one clock. It takes page
 accesses from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge.
 
-The block is signed off on the final layout of run 004 (commit 7333a3c), after the flow's scripted ECO round (the eco
-variant): 59,909 cells, setup slack of +138.5 ps at SS and hold slack of +3.7 ps at FF by sign-off. Not every figure in
-these notes was read from that layout. The others come from the layouts below and have not been read again from run 004.
-The development layout is the one whose views were first documented in commit 2cb6ddb, with 59,094 cells, and run 003's
-layout has 61,856. Every figure is to be read again from the layout of the release run.
-
-=====================  ===============================================================================================
-Layout                 Figures read from it
-=====================  ===============================================================================================
-run 004 (7333a3c)      cells and slack by sign-off, clock figures at TT from the flow's clock check
-development (2cb6ddb)  cell area and clock figures of the views, port path slack, pin size and positions, band
-                       positions, scan chain lengths, counts of the abstract check
-run 003 (dec810e)      share of the VSS drop on a single 1.6 um M8 strap, the constraints by mode and their items in
-                       the abstract check
-=====================  ===============================================================================================
+Every figure in these notes comes from run 006 (commit c11d8bc), built by ``make signoff`` from an empty build folder,
+and was read from its final layout after the flow's scripted ECO round (the eco variant), from its views and from its
+reports. The layout has 63,704 cells, and sign-off reads a setup slack of +138.3 ps at SS and a hold slack of +8.7 ps at
+FF.
 
 Views
 -----
@@ -44,18 +33,21 @@ File                      Contents
 
 The GDS and the netlist are copies of the flow's final results. The abstract is written from the final database by a
 script of the flow and then read back by the LEF reader and checked against the layout (see Checks of the abstract).
+``make handoff-figures`` prints the figures of these notes that the timing views and the abstract hold (area, clock tree
+path, ``req_valid`` after ``clk``, minimum period, pins and supply straps), from the ``handoff/`` folder of any build, and
+fails when a view or a figure cannot be read.
 
 Each timing view is written in a session that loads only its own corner's libraries, because with several corners loaded
 the model takes the slow corner's clock-to-output at every corner. The constraints for the views are the flow's own
 without ``set_driving_cell``, since the model would otherwise count the input driver's delay into every arc, the clock's
 included. They set no mode, so ``scan_en`` is free and the scan ports keep their arcs. Note that the views carry the
 block's own derates (5% on cells and nets, 10% on the memories). The top should set no derate on the ``needlefish``
-cell, or the block's variation is counted twice. The area in the views is the cells' area (22,267 um2 on the development
-layout), not the outline, which is the abstract's size.
+cell, or the block's variation is counted twice. The area in the views is the cells' area (22,596 um2), not the outline,
+which is the abstract's size.
 
-ASAP7 has one set of extraction rules, so both parasitics files hold the same values. A few coupling values differ in the
-last digit, from the threaded extraction. We still write one file a corner so that the top reads them as it would with real
-RC corners. The typical view is timed with the slow corner's file.
+ASAP7 has one set of extraction rules, so both parasitics files hold the same values, except 54 capacitances and
+resistances on five nets (six of them more than 1% apart), from the threaded extraction. We still write one file a corner
+so that the top reads them as it would with real RC corners. The typical view is timed with the slow corner's file.
 
 The constraints of each mode are our SDC, read in ``func`` or ``shift`` mode on the final layout once the tree is built
 and written out resolved, each in a session of its own. The functional file holds ``scan_en`` at 0 with the 1,176 ps clock
@@ -74,16 +66,17 @@ pin from outside the outline on the pin's own layer.
 =====================  =====  ====================================================================  ====================
 Edge, direction        Layer  Pins in order                                                         Position (um)
 =====================  =====  ====================================================================  ====================
-west, middle upward    M4     ``rst_n``, ``ev0_valid``, ``ev0_ready``, ``ev0_data[0]`` to ``[47]``  y 119.196 to 161.724
-west, middle downward  M4     ``ev1_valid``, ``ev1_ready``, ``ev1_data[0]`` to ``[47]``             y 47.148 to 4.572
+west, middle upward    M4     ``rst_n``, ``ev0_valid``, ``ev0_ready``, ``ev0_data[0]`` to ``[47]``  y 85.932 to 161.388
+west, middle downward  M4     ``ev1_valid``, ``ev1_ready``, ``ev1_data[0]`` to ``[47]``             y 80.412 to 4.908
 east, upward           M4     ``req_valid``, ``req_ready``, ``req_data[0]`` to ``[47]``             y 53.772 to 112.572
 south, eastward        M5     ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]``,   x 5.676 to 257.868
                               ``scan_en``, ``clk``, ``scan_in[8]``, ``scan_out[8]`` to
                               ``scan_in[15]``, ``scan_out[15]``
 =====================  =====  ====================================================================  ====================
 
-West pins are 0.82 to 0.91 um apart and east pins 1.2 um. The west edge has no pins between y 47.1 and 119.2 um, where the
-region memories stand at the edge. South pins lie about 3 um apart in the strips and channels between the south row of
+West pins are 1.49 to 1.58 um apart and east pins 1.2 um. The region memories stand 10.8 um in from the west edge, so the
+event ports share the whole edge, port 0 and the reset above its middle and port 1 below it, with 5.5 um between
+``ev1_valid`` and ``rst_n``. South pins lie about 3 um apart in the strips and channels between the south row of
 banks, so ``scan_en`` (x 111.564 um) and ``clk`` (x 151.980 um) are a bank pair apart. The north edge has no pins.
 
 Reserved M7 bands
@@ -122,9 +115,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its own grid has M1 and M2 rails, M5 and M6 straps over the logic and the
 memories, and M7 straps in the gaps between the bands. M8 and M9 belong to the chip grid. The block draws its part of that
 grid at the chip's pitch, and these straps, across the whole block, are the supply pins of the abstract. Each strap is a bundle
-of five 1.92 um fingers on a 4.4 um pitch (about 19.5 um across), centred on the positions below. In run 003 a single
-1.6 um strap made almost half of the block's VSS drop, because sign-off takes M8 at 0.40 ohm a square. No other shape of
-the abstract lies on M8 or M9.
+of five 1.92 um fingers on a 4.4 um pitch (19.52 um across), centred on the positions below. The bundles are this wide
+because sign-off takes M8 at 0.40 ohm a square. No other shape of the abstract lies on M8 or M9.
 
 ====  ==================================  =====================================
 Rail  M8 straps, horizontal, y (um)       M9 straps, vertical, x (um)
@@ -142,7 +134,8 @@ The chip's bumps are taken at a 50 um pitch for each rail, on the crossings of t
 to 2. A 16 um pad feeds its M9 strap wherever the strap runs under it, so we take each bump as points 2 um apart along the
 strap under the pad, 9 a bump and 135 a rail. These points are the power sources of the sign-off configuration. The limit
 is a static drop of 3% a rail in the block, with each 256x64 memory taken at 4.0 mW and each 128x64 memory at 3.0 mW. The
-chip's own drop above the bumps adds to it.
+chip's own drop above the bumps adds to it. Sign-off reads 1.65% on VSS (11.6 mV, at the south-west region memory) and
+0.77% on VDD (5.4 mV). How much of the VSS drop lies on the M8 straps has not been read on this layout.
 
 Clock
 -----
@@ -154,24 +147,26 @@ pins hang on the register tree.
 =======================================  ====================  ===================  =================
 Figure                                   SS                    TT                   FF
 =======================================  ====================  ===================  =================
-register insertion, mean                                       210.1 ps
-register insertion, range                                      201.2 to 222.6 ps
-register skew (target 30 ps)                                   21.4 ps
-memory clock pins                                              159.3 to 195.8 ps
-clock slew, worst pin (target 60 ps)                           49.0 ps
-clock tree path in the view              187.5 to 283.5 ps     144.3 to 212.6 ps    119.3 to 171.9 ps
-``req_valid`` after ``clk``, view        399.5 ps              292.7 ps             230.9 ps
-minimum period in the view (estimate)    1,030 ps              780 ps               673 ps
+register insertion, mean                                       204.6 ps
+register insertion, range                                      194.0 to 217.6 ps
+register skew (target 30 ps)                                   23.6 ps
+memory clock pins                                              145.9 to 181.2 ps
+clock slew, worst pin (target 60 ps)                           50.2 ps
+clock tree path in the view              165.8 to 273.7 ps     125.6 to 203.8 ps    103.1 to 165.0 ps
+``req_valid`` after ``clk``, view        395.6 ps              287.4 ps             225.8 ps
+minimum period in the view (estimate)    1,046 ps              783 ps               675 ps
 =======================================  ====================  ===================  =================
 
-The typical figures come from the flow's clock check on run 004's layout, which times the tree without derates and over
+The typical figures come from the flow's clock check on the final layout, which times the tree without derates and over
 14,077 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
-were read from the views of the development layout. They start at the pin, with the block's derates, at zero slew on
-``clk`` and the least load on ``req_valid``. Their low end is set by the memories, which run 004's clock check finds
-clocked up to 51 ps ahead of the register mean.
+start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid`` (0.65 fF), and
+``req_valid`` is given by its early arc, which leads the late one by 14 ps at FF to 27 ps at SS. Their low end is set by
+the memories, which the clock check finds clocked up to 58.7 ps ahead of the register mean (bank 14). The specification's
+Memory clock lead section gives the lead at SS and FF, up to 82.3 ps at SS, and ``make analysis-lead`` reads the same
+figures on run 006's layout.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the pin. To give the outside
-the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 210 ps after
+the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 205 ps after
 ``clk`` reaches the pin at the typical corner. A top tree that balances against the views' clock tree paths does this.
 
 Port budgets
@@ -193,10 +188,10 @@ the block, less the 35 ps setup uncertainty. The media scheduler is adjacent, so
 ps. Every input is driven by a BUFx4 (LVT) and every output drives 10 fF in the constraints. Every handshake output
 comes straight from a register, and every input reaches a register through at most one stage of logic.
 
-On the development layout at SS with the functional constraints, the worst input path has 152.6 ps of setup slack (into
-the request queue) and the worst output 261.8 ps (``scan_out[0]``). The ready outputs have 292.0 ps or more. Hold through
-the inputs is 15.3 ps at SS and 4.7 ps at FF (``ev0_data[22]``, in the flow's final report). The port paths of run 004's
-layout have not been read.
+At SS with the functional constraints, the port report of ``make handoff`` gives the worst input path 145.8 ps of setup
+slack (``req_ready`` into the request queue) and the worst output 257.9 ps (``scan_out[2]``). The ready outputs have
+262.4 ps or more. Hold through the inputs is 35.6 ps at SS in the same report and 14.8 ps at FF by sign-off (``ev1_data[45]``
+into event port 1).
 
 Reset
 -----
@@ -214,12 +209,12 @@ Scan
 ----
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of muxed scan flops (ASAP7 SDFH) stitched by location.
-On the development layout chains 0, 5 and 10 hold 879 flops and the others 880, 14,077 in all. ``scan_en`` high selects
-shift at 100 MHz, and the top must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with
-at most 64 loads a net.
+Chains 0, 5 and 10 hold 879 flops and the others 880, 14,077 in all. ``scan_en`` high selects shift at 100 MHz, and the
+top must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with at most 64 loads a net.
 
 SDFH has only an inverted output, so every flop inverts. A chain of 880 flops returns its input unchanged after 880 shifts,
-and a chain of 879 returns it inverted.
+and a chain of 879 returns it inverted. The scan shift run of ``make signoff`` found both on every chain of the final
+netlist.
 
 The functional constraints hold ``scan_en`` at 0, and the shift constraints hold it at 1 with the shift budgets of the table
 above. The timing views set no mode, so ``scan_en`` is free in them.
@@ -239,12 +234,10 @@ Checks of the abstract
 - Each mode's constraints hold that mode's clock period (1,176 ps or 10 ns) and ``scan_en`` value (0 or 1), and a min and
   a max delay on every signal port but ``clk``.
 
-Every item but the last passed on the development layout, with 17,762 M7 shapes covered and 33.5% of the die open on M7,
-and the check passed again on run 004's layout. The items of the constraints came after run 004. They passed on the views
-of run 003's layout, which is also the only layout that ``make check-abstract-bad`` has been run on. That target gives the
-check an abstract with the first band closed and two pins of event port 0 swapped, functional constraints without the
-delays of ``req_ready``, and the functional file in place of the shift one. The check refuses it on the pins, the west
-edge's order, the M7 bands and both constraint files.
+Every item passed, with 19,488 M7 shapes covered and 33.5% of the die open on M7. ``make check-abstract-bad`` was run on
+the same views. That target gives the check an abstract with the first band closed and two pins of event port 0 swapped,
+functional constraints without the delays of ``req_ready``, and the functional file in place of the shift one. The check
+refuses it on the pins, the west edge's order, the M7 bands and both constraint files.
 
 Estimates
 ---------
@@ -272,12 +265,13 @@ again on the block.
 Sign-off
 --------
 
-Run 004 passed every check of the sign-off command on this layout. Run 004 rebuilt the views, with the functional
-constraints only, but the figures of the table at the top that name other layouts were not read again from them. ``make
-release`` runs the same build and checks as ``make signoff``, then the sign-off command with its release bars, and it has
-not been run yet. These items are open:
+Run 006 passed every check of the sign-off command on this layout (``SIGNOFF PASS needlefish: 29 passed``, with frozen,
+antenna, rebuilt, levels and faults not applicable), after the flow's own checks of the clock tree, the M7 bands, the Vt
+mix, the four-state reset run, the scan shift and the abstract had passed. The same run built the views and the
+constraints of both modes. ``make release`` runs the same build and checks as ``make signoff``, then the sign-off command
+with its release bars, and it has not been run yet. These items are open:
 
 - Chip timing with the netlist and the parasitics. The views have not been compared with it.
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.
 - The memories are the kit's abstracts, so every result listed under Estimates waits for the real memories.
-- The constraints by mode have been made only from run 003's layout, and no top has timed scan shift with them.
+- No top has timed scan shift with the constraints by mode.
