@@ -52,5 +52,10 @@ The cells grew by 3,795: 1,494 with the density caps, which spread the band and 
 buffers of the ECO round. Setup moved by 0.2 ps. The worst hold endpoint is a scan hop in the region reorder buffers
 (``u_region.gen_reorder[4].gen_held[1].result[16]`` to ``gen_reorder[3]``), and the event inputs keep 15.7 ps at FF (``make analysis-hold`` on the same layout).
 
+The wider region channel of run 005 moved the region memories 10.8 um in from the west edge, and the pin script spreads
+both event ports over the whole west edge again (1.49 to 1.58 um apart, where run 004 had 0.82 to 0.91 um). The
+outline, the bands, the supply straps and the east and south pins are unchanged. The integration notes give the new pin
+positions, read from this run's abstract.
+
 The testbench of this run is that of commit c11d8bc, before the mutant and 12-bank work of the following commits, so its
 mutant counts are 27 of 30 and 18 of 20. The release run repeats the build with the later bench.
