@@ -53,7 +53,7 @@ buffers of the ECO round. Setup moved by 0.2 ps. The worst hold endpoint is a sc
 (``u_region.gen_reorder[4].gen_held[1].result[16]`` to ``gen_reorder[3]``), and the event inputs keep 15.7 ps at FF (``make analysis-hold`` on the same layout).
 
 The wider region channel of run 005 moved the region memories 10.8 um in from the west edge, and the pin script spreads
-both event ports over the whole west edge again (1.49 to 1.58 um apart, where run 004 had 0.82 to 0.91 um). The
+both event ports over the whole west edge (1.49 to 1.58 um apart, where earlier layouts had 0.82 to 0.91 um). The
 outline, the bands, the supply straps and the east and south pins are unchanged. The integration notes give the new pin
 positions, read from this run's abstract.
 
