@@ -5,8 +5,10 @@ Needlefish-PFE is the page-delta prefetch engine of the flash-backed CXL memory 
 block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked at 850 MHz from one clock. It takes page
 accesses from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge.
 
-Every figure in these notes comes from run 006 (commit c11d8bc), built by ``make signoff`` from an empty build folder,
-and was read from its final layout after the flow's scripted ECO round (the eco variant), from its views and from its
+These notes describe release 1.0 (commit 2813ccf, tag ``v1.0``). Its release run, run 007, rebuilt the same layout and
+views as run 006 (the same SHA-256 for the final DEF, the netlist, the abstract, the timing views, the parasitics and the
+constraints). Every figure in these notes comes from run 006 (commit c11d8bc), built by ``make signoff`` from an empty
+build folder, and was read from its final layout after the flow's scripted ECO round (the eco variant), from its views and from its
 reports. The layout has 63,704 cells, and sign-off reads a setup slack of +138.3 ps at SS and a hold slack of +8.7 ps at
 FF.
 
@@ -268,8 +270,8 @@ Sign-off
 Run 006 passed every check of the sign-off command on this layout (``SIGNOFF PASS needlefish: 29 passed``, with frozen,
 antenna, rebuilt, levels and faults not applicable), after the flow's own checks of the clock tree, the M7 bands, the Vt
 mix, the four-state reset run, the scan shift and the abstract had passed. The same run built the views and the
-constraints of both modes. ``make release`` runs the same build and checks as ``make signoff``, then the sign-off command
-with its release bars, and it has not been run yet. These items are open:
+constraints of both modes. The release run 007 (``make release``, the same build and checks with the sign-off command's
+release bars) passed as well, with 28 of 30 and 20 of 20 mutants caught by the later testbench. These items are open:
 
 - Chip timing with the netlist and the parasitics. The views have not been compared with it.
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.

@@ -77,6 +77,16 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (114,313 stock markers)
      - 63,704
      - 54.9%
+   * - 007 release 1.0, make release
+     - 2813ccf (v1.0)
+     - GDS, ECO, views, own checks, sign-off with release bars
+     - +138.3 (sign-off, func SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0 edges
+     - 0 (114,313 stock markers)
+     - 63,704
+     - 54.9%
 
 Each run has a short record beside this table, under its number and title.
 
