@@ -113,7 +113,7 @@ slack. A path from a memory's outputs back into its own inputs sees the lead at 
 taken at SS and hold at FF, with the constraints' derates.
 
 All figures below come from the signed-off layout of run 005 with its ECO round (commit 9aa09c4), read by ``make
-analysis-lead``. Runs 006 and 007 (release 1.0) rebuilt the same layout, and the target reads the same figures there.
+analysis-lead``. Runs 006 and 007 (release 1.0) rebuilt the same layout, and the target reads the same figures on run 006.
 
 ===============================  =====================================  ===============  ===============
 Figure                           Worst path or place                    SS               FF
