@@ -50,9 +50,11 @@ the integration notes.
 
 - The memories are the kit's abstracts. Their timing comes from typical-only views with a 10% derate, their power from
   their Liberty plus `macro_mw`, and the GDS holds them as empty cells, so slack into and out of the memories, power and
-  the static drop are estimates, and the memories have had no DRC or LVS of their own.
+  the static drop are estimates, and the memories have had no DRC or LVS of their own. In run 007 that covers the 22
+  memories' 92.3 mW of the 111.5 mW in the workload and the worst drop (VSS 1.65% at a region memory).
 - A walker's wait at a bank is unbounded under sustained update traffic to that bank, because the update pair always
-  goes first. The lookup limit of 6 cycles is stated without contention, and the bench measures 5.
+  goes first. The lookup limit of 6 cycles is stated without contention, and the bench measures 5 at every bank, on
+  the RTL and on the final netlist of run 007.
 - At 12 banks, an accepted configuration, the workload runs at 0.8518 events a cycle a port (`make bench-12` at commit
   616d2a0), under the 0.9 that the requirements state for 16 banks. The ordering and random runs pass there, the
   shared-key case TB-3 included.
@@ -60,11 +62,13 @@ the integration notes.
   the crossbar, and a write buffer's fullness estimate held high, which only holds pairs longer (0.9234 events a cycle
   against 0.9285). The interface does not state the write buffer's depth or when it drains, so no port test can tell
   the second one apart.
-- The Murphi model of the update pipeline was checked exhaustively only at pipeline depths shorter than the RTL's (see
-  the specification, Model checking).
-- The design has 44,613 cells after synthesis at 16 banks, some 11% under the planned 50,000, which was an estimate.
-- Hold at FF is +8.7 ps. We keep at least the flow's 5 ps margin in the block, because flat timing at a top has read hold
-  inside a block a few ps worse than the block alone.
+- The Murphi model of the update pipeline was checked exhaustively only at pipeline depths of 1 to 3 stages (1, 3 and 4
+  for the fold), shorter than the RTL's (see the specification, Model checking). The bench's cases at every spacing from
+  0 to 12 cycles stand in at the RTL's depth.
+- The design has 44,613 cells after synthesis at 16 banks (run 007), some 11% under the planned 50,000, which was an
+  estimate, and 63,704 placed with the tree, repair and hold buffers.
+- Hold at FF is +8.7 ps in run 007, on a direct scan hop. We keep at least the flow's 5 ps margin in the block, because
+  flat timing at a top has read hold inside a block a few ps worse than the block alone.
 - Nothing is pending: `signoff/pending` does not exist.
 
 ## Use
