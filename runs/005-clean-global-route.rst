@@ -6,6 +6,26 @@ layout=FOLDER``. They decided three changes: the global-route gate at zero (comm
 (3a142b6) and the ECO round's repair to the flow's margins on extracted parasitics (9aa09c4). The outline is fixed in the
 floorplan settings from 6a75c27 on, and every layout here has the frozen die and core.
 
+Outline
+-------
+
+From commit 6a75c27 the floorplan takes the frozen die and core from its settings. The first synthesis fills 50.44% of
+the core, under the stop at 52%. With the stop lowered to 50% for one run (``make flow-floorplan
+FLOORPLAN_UTILIZATION_MAX=50`` in a scratch folder), the floorplan refuses the same netlist:
+
+.. code-block:: text
+
+   [INFO FLW-0900] Core 259.200 x 162.000 um at 50.44% (cells 8257.0 um2 after scan, macros 12921.2 um2)
+   [ERROR FLW-0902] The netlist needs 50.44% of the frozen core, over the 50.00% it may start at: remove cells or plan a new outline.
+
+The floorplan check refuses the placed DEF with its die one row taller (``make check-outline-bad``, in CI):
+
+.. code-block:: text
+
+   FAIL  outline/die: die 0.000 0.000 263.520 166.590
+   FAIL  bands/height: every band spans the die height
+   check_floorplan: 2 failed
+
 Global route
 ------------
 
