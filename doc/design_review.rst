@@ -62,8 +62,9 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - medium
      - Straps over the bank rows sized for 4 W/mm2. ``power.macro_mw`` is the estimate less the Liberty power. A drop run at the
        floorplan before the outline is frozen.
-     - sign-off ir on the routed layouts of runs 003 (VSS 4.08%, which led to the wider M8 and M9 straps) and 004; the drop
-       run at the floorplan before the freeze was not made
+     - sign-off ir on the routed layouts of runs 003 (VSS 4.08%, which led to the wider M8 and M9 straps), 004 and 006 (VSS
+       1.65%, VDD 0.77%); the drop run at the floorplan before the freeze was not made, and once the outline was frozen it
+       could no longer change it
    * - R9
      - A 14 um pair channel holds about 290 um2 of bank registers and hold buffers, 69% of its rows at synthesis.
      - medium
