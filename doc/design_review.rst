@@ -93,7 +93,8 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - With fewer than 16 banks two signatures share an entry, but forwarding matches on the signature, so an update is lost.
      - high
      - Pairing, forwarding, history and read skipping match on the key (bank, row).
-     - update pipeline model with two signatures on one key
+     - update pipeline model with two signatures on one key; ``make bench-12`` (in CI) plays TB-3 on two signatures of one
+       key at 12 banks, and fails with 39 errors on a copy of the RTL that matches on the signature
    * - C5
      - The sustained workload settles on eight signatures, so it measures neither spread bank conflicts nor full write buffers.
      - medium
