@@ -11,10 +11,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCK
+# The functional period (ps) is the grade's: 1176 for the 850 MHz part, 1000 for the 1 GHz grade.
 if {$mode eq "shift"} {
     set period 10000
+} elseif {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set period $::env(CLOCK_PERIOD_PS)
 } else {
-    set period 1176
+    error "CLOCK_PERIOD_PS is not set"
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -65,4 +68,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -min 0 [get_ports req_ready]
     set_output_delay {*}$outside -max 470 [get_ports {req_valid req_data[*]}]
     set_output_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+}
+
+# Flow mode only: scan_en is held in the functional mode and has 5 ns in shift, so the functional 590 ps would make its
+# buffer tree a false critical path at the clock gates. The flow times it from the clock edge instead, and the fanout
+# limit makes repair build the tree that timing no longer asks for (64 loads a net, as the flow's tree check holds).
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set_max_fanout 64 [current_design]
 }
