@@ -195,9 +195,18 @@ module config_regs
 
   // COUNTERS
   // A write clears the count, and pulses of the same cycle still count: they belong to later events.
+  // The upper half keeps its successor in a register of its own, so the carry out of the lower half
+  // only selects between two registered words instead of rippling through all 32 bits.
+  localparam int HALF_BITS = COUNTER_BITS / 2;
+
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
     logic counter_clk;
-    logic [COUNTER_BITS-1:0] count;
+    logic [HALF_BITS-1:0] low;
+    logic [HALF_BITS-1:0] high;
+    logic [HALF_BITS-1:0] high_next;     // always high + 1
+    logic [HALF_BITS:0] low_sum;
+
+    assign low_sum = {1'b0, low} + (HALF_BITS + 1)'(increment_q[i]);
 
     clock_gate u_counter_gate (
       .clk(clk),
@@ -208,15 +217,23 @@ module config_regs
 
     always_ff @(posedge counter_clk) begin
       if (rst) begin
-        count <= '0;
+        low <= '0;
+        high <= '0;
+        high_next <= HALF_BITS'(1);
       end else if (clear[i]) begin
-        count <= COUNTER_BITS'(increment_q[i]);
+        low <= HALF_BITS'(increment_q[i]);
+        high <= '0;
+        high_next <= HALF_BITS'(1);
       end else begin
-        count <= count + COUNTER_BITS'(increment_q[i]);
+        low <= low_sum[HALF_BITS-1:0];
+        if (low_sum[HALF_BITS]) begin
+          high <= high_next;
+          high_next <= high_next + HALF_BITS'(1);
+        end
       end
     end
 
-    assign counter_q[i] = count;
+    assign counter_q[i] = {high, low};
   end
 
   // OUTPUTS

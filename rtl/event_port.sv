@@ -47,9 +47,13 @@ module event_port
 
   // BUFFER
   // A push happens only while the count is at most one, because ready is
-  // registered from the count after each edge.
-  assign head_load = pair_pop | (pair_push & (count == 2'd0));
-  assign second_load = pair_push & !pair_pop;
+  // registered from the count after each edge. The gate enables leave out the
+  // push, which comes from the input ports too late for a clock gate. An entry
+  // that no count covers is never read, so each register may load whenever it
+  // holds nothing that is still needed: the head while the buffer is empty, the
+  // second entry while it is not full.
+  assign head_load = pair_pop | (count == 2'd0);
+  assign second_load = !pair_pop & !count[1];
 
   clock_gate u_head_gate (
     .clk(clk),

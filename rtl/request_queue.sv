@@ -79,6 +79,14 @@ module request_queue
   assign push_count = 2'(enqueue_valid[0]) + 2'(enqueue_valid[1]);
   assign second_pointer = write_pointer_q + POINTER_BITS'(1);
 
+  // FREE COUNT
+  // Both outcomes of the port are prepared from registers, and the pop only picks one.
+  logic [5:0] free_kept;
+  logic [5:0] free_popped;
+
+  assign free_kept = free_q - 6'(push_count);
+  assign free_popped = free_q + 6'd1 - 6'(push_count);
+
   // CREDITS
   logic [1:0] owed_next;
 
@@ -128,7 +136,7 @@ module request_queue
     end else begin
       write_pointer_q <= write_pointer_q + POINTER_BITS'(push_count);
       read_pointer_q <= read_pointer_q + POINTER_BITS'(pop_prefetch);
-      free_q <= free_q - 6'(push_count) + 6'(pop_prefetch);
+      free_q <= pop_prefetch ? free_popped : free_kept;
       response_count_q <= response_count_q + 2'(response_valid) - 2'(pop_response);
       owed_q <= owed_next;
       credit_ok_q <= owed_next < 2'(RESPONSES);
