@@ -1,7 +1,7 @@
 # MARGIN ANALYSIS
 # Reads a signed-off layout (ANALYSIS_RESULTS, the eco variant by default)
 # with one parasitics file a corner, one corner a session.
-.PHONY: analysis analysis-lead analysis-hold
+.PHONY: analysis analysis-lead analysis-hold analysis-setup
 
 ANALYSIS_RESULTS  ?= $(FLOW_BUILD)/results/asap7/needlefish/eco
 ANALYSIS_DB       ?= $(ANALYSIS_RESULTS)/6_final.odb
@@ -40,6 +40,18 @@ analysis-hold:
 	tclsh $(PROJECT_DIR)/scripts/hold_compare.tcl $(ANALYSIS_SIGNOFF) $(ANALYSIS_OUT)/hold_func_FF.txt \
 	  $(ANALYSIS_OUT)/hold_shift_FF.txt > $(ANALYSIS_OUT)/hold_compare.txt; status=$$?; cat $(ANALYSIS_OUT)/hold_compare.txt; \
 	  exit $$status
+
+# SETUP CLASSES
+# Every endpoint under SETUP_WINDOW (ps) of setup slack at SS, by unit and
+# cause. With ANALYSIS_SPEF_SS empty a placed database is read with wires
+# estimated from the placement (ANALYSIS_TREE = 1 once the tree is built).
+SETUP_WINDOW  ?= 0
+ANALYSIS_TREE ?= 1
+analysis_setup_vars = ANALYSIS_LISTED=$(ANALYSIS_LISTED) ANALYSIS_WINDOW=$(SETUP_WINDOW) ANALYSIS_TREE=$(ANALYSIS_TREE)
+
+analysis-setup:
+	$(call analysis_run,SS,func,setup_SS,setup_classes,$(analysis_setup_vars))
+	sed -n '/^unit cause/,$$p' $(ANALYSIS_OUT)/setup_SS.txt
 
 # HAND-OFF FIGURES
 # The figures of the integration notes, read from the views and the abstract

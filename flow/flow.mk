@@ -24,12 +24,17 @@ RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 endif
 NEEDLEFISH_SDC ?= $(PROJECT_DIR)/constraints/needlefish.sdc
 SIGNOFF_HELPERS ?= /opt/signoff
-export NEEDLEFISH_SDC
+CLOCK_PERIOD_PS ?= 1176
+export NEEDLEFISH_SDC CLOCK_PERIOD_PS
 
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl macros.tcl bands.tcl pdn.tcl \
                     check_grid.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN)
 PLACE_SCRIPTS     = $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl channels.tcl post_global_place.tcl \
                     check_place.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN)
+
+# Settings that a stage's sums hold besides its files. The period is the
+# grade's, which the constraints read from the environment.
+STAGE_VARS = $(PNR_MAKE_VARS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DESIGN) \
        WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base $(PNR_MAKE_VARS)
@@ -65,6 +70,7 @@ SYNTH_VARS = SYNTH_TOP=needlefish \
   SYNTH_OUT=$(RESULTS)/1_2_yosys.v \
   SYNTH_REPORTS=$(REPORTS) \
   SYNTH_STAGES=$(FLOW_BUILD)/synth_stages \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
   TOOL_THREADS=$(TOOL_THREADS)
 
 $(STAMPS)/synth.sums: FORCE
@@ -81,7 +87,7 @@ flow-synth: $(STAMPS)/synth.done
 
 # FLOORPLAN
 $(STAMPS)/floorplan.sums: $(STAMPS)/synth.done FORCE
-	$(call input_sums,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sums
 	$(ORFS) do-floorplan
@@ -94,7 +100,7 @@ flow-floorplan: $(STAMPS)/floorplan.done
 # Through global placement, then the stock resizing and detailed placement,
 # so that check_placement judges a legal placement.
 $(STAMPS)/place.sums: $(STAMPS)/floorplan.done FORCE
-	$(call input_sums,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sums
 	$(ORFS) do-place
@@ -134,10 +140,11 @@ flow-sources: $(STAMPS)/place.done
 
 # EARLY SIGN-OFF
 .PHONY: early
-EARLY_OUT ?= $(PROJECT_DIR)/build/signoff-early
+CONFIG    ?= signoff/needlefish.toml
+EARLY_OUT ?= $(PROJECT_DIR)/build/signoff-early/$(notdir $(basename $(CONFIG)))
 
 early: $(STAMPS)/place.done
-	cd $(PROJECT_DIR) && signoff run signoff/needlefish.toml --early $(RESULTS)/3_place.def --out $(EARLY_OUT) -j $(TOOL_THREADS)
+	cd $(PROJECT_DIR) && signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(EARLY_OUT) -j $(TOOL_THREADS)
 
 # A stage runs again, with all after it, once its sums are gone.
 flow-redo-%:
@@ -154,7 +161,7 @@ CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_prepare.tcl cts_repair.tcl sc
               $(FLOW_DESIGN) $(TOOLS_DIR)/layout.mk
 
 $(STAMPS)/cts.sums: $(STAMPS)/place.done FORCE
-	$(call input_sums,$(RESULTS)/3_place.odb $(NEEDLEFISH_SDC) $(CTS_SCRIPTS),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/3_place.odb $(NEEDLEFISH_SDC) $(CTS_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sums
 	$(ORFS) do-cts
@@ -171,7 +178,7 @@ GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_prepare.tcl grt_report.tcl sc
 GRT_SUMMARY = $(REPORTS)/grt_summary.txt
 
 $(STAMPS)/grt.sums: $(STAMPS)/cts.done FORCE
-	$(call input_sums,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sums
 	rm -f $(GRT_SUMMARY)
@@ -193,7 +200,7 @@ flow-grt: $(STAMPS)/grt.done
 # Routing, antenna repair and fill cells; the stage passes only when the
 # router's last report holds no violation.
 $(STAMPS)/route.sums: $(STAMPS)/grt.done FORCE
-	$(call input_sums,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROJECT_DIR)/flow/route_again.tcl $(FLOW_DESIGN),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROJECT_DIR)/flow/route_again.tcl $(FLOW_DESIGN),$(STAGE_VARS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sums
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -211,7 +218,7 @@ flow-route: $(STAMPS)/route.done
 FINAL_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_prepare.tcl final_timing.tcl) $(FLOW_DESIGN)
 
 $(STAMPS)/final.sums: $(STAMPS)/route.done FORCE
-	$(call input_sums,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(NEEDLEFISH_SDC) $(FINAL_SCRIPTS),$(PNR_MAKE_VARS))
+	$(call input_sums,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(NEEDLEFISH_SDC) $(FINAL_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/final.done: $(STAMPS)/final.sums
 	$(ORFS) do-finish
@@ -232,7 +239,7 @@ ECO_ORFS    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 $(STAMPS)/eco.sums: $(STAMPS)/final.done FORCE
 	$(call input_sums,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/eco.tcl \
-	  $(FINAL_SCRIPTS),$(PNR_MAKE_VARS))
+	  $(FINAL_SCRIPTS),$(STAGE_VARS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sums
 	@mkdir -p $(ECO_RESULTS)
