@@ -79,9 +79,9 @@ create_blockage -region [list [expr {$filter_right / double($dbu)}] [expr {$filt
   [expr {[$core xMax] / double($dbu)}] [expr {$filter_top / double($dbu)}]] -max_density $::env(FILTER_EAST_MAX_DENSITY)
 
 # REGION CHANNELS
-# Each lane's two memories face a channel of their own, with some 200 pins on
-# each side. The placer packed it to 80% against the R0 memory's pins, and
-# their buses then had no room to spread before crossing the memory on M6.
+# Each lane's west memory faces a channel of its own with some 200 pins. The
+# placer packed it to 80% against the pins, and their buses then had no room
+# to spread before crossing the memory on M6.
 set region_boxes {}
 foreach inst [$block getInsts] {
   if { [string match *u_region* [$inst getName]] && [[$inst getMaster] isBlock] } {
@@ -90,11 +90,8 @@ foreach inst [$block getInsts] {
   }
 }
 foreach left $region_boxes {
-  if { [lindex $left 4] != "MY" } {
-    continue
-  }
   foreach right $region_boxes {
-    if { [lindex $right 4] == "R0" && [lindex $right 1] == [lindex $left 1] } {
+    if { [lindex $right 1] == [lindex $left 1] && [lindex $right 0] > [lindex $left 2] } {
       create_blockage -region [list [expr {[lindex $left 2] / double($dbu)}] [expr {[lindex $left 1] / double($dbu)}] \
         [expr {[lindex $right 0] / double($dbu)}] [expr {[lindex $left 3] / double($dbu)}]] \
         -max_density $::env(REGION_CHANNEL_MAX_DENSITY)
@@ -103,3 +100,96 @@ foreach left $region_boxes {
 }
 utl::info FLW 992 "Density cap of $::env(FILTER_EAST_MAX_DENSITY)% behind the filter memories,\
   $::env(REGION_CHANNEL_MAX_DENSITY)% on the region channels."
+
+# EVENT PORT REGIONS
+# Each event port's registers and clock gates are held in the west strip on
+# its own side of the middle, with the logic that feeds only them. The
+# placer had drawn both ports into the south region channel, so port 0's
+# inputs crossed half the die to reach them. Held anywhere along their half
+# of the edge, the ports' outputs crossed the west region memories on M6 and
+# overflowed at their west edges, so the ports stay near the gap between the
+# memories, through which their data leaves eastward on the lower layers.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set strip_right [expr {$core_left + $::env(REGION_WEST_STRIP)}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+set port_reach $::env(PORT_REGION_HEIGHT)
+set regions [list u_port0 [list $core_left $core_middle $strip_right [expr {$core_middle + $port_reach}]] u_port0. {} \
+                  u_port1 [list $core_left [expr {$core_middle - $port_reach}] $strip_right $core_middle] u_port1. {}]
+
+# Takes into the group the logic ahead of the seeds that feeds nothing else,
+# level by level.
+proc hold_cone { group seeds levels } {
+  set held [dict create]
+  foreach inst $seeds {
+    dict set held $inst 1
+  }
+  set added 0
+  set frontier $seeds
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set driver [$source getInst]
+          if { ![$source isOutputSignal] || [dict exists $held $driver] || [[$driver getMaster] isSequential] \
+                 || [$driver isBlock] || [$driver getGroup] != "NULL" } {
+            continue
+          }
+          set private 1
+          foreach output [$driver getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              foreach load [[$output getNet] getITerms] {
+                if { [$load isInputSignal] && ![dict exists $held [$load getInst]] } {
+                  set private 0
+                }
+              }
+            }
+          }
+          if { $private } {
+            $group addInst $driver
+            dict set held $driver 1
+            lappend next $driver
+            incr added
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
+}
+
+foreach {name box prefixes seeds} $regions {
+  lassign $box left bottom right top
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if { [$inst isBlock] } {
+      continue
+    }
+    # Cell names escape their brackets; the prefixes are written plain.
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if { [string first $prefix $plain] == 0 } {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  set members [llength [$group getInsts]]
+  incr members [hold_cone $group [concat [$group getInsts] $seeds] $::env(REGION_CONE_LEVELS)]
+  if { $members == 0 } {
+    utl::error FLW 993 "No cells found for region $name."
+  }
+  utl::info FLW 994 [format "%s: %d cells held in x %.2f to %.2f, y %.2f to %.2f um." $name $members $left $right \
+    $bottom $top]
+}

@@ -84,6 +84,11 @@ export MOUTH_DEPTH                   = 9.0
 export MOUTH_MAX_DENSITY             = 45
 export FILTER_EAST_MAX_DENSITY       = 10
 export REGION_CHANNEL_MAX_DENSITY    = 40
+# Each event port's region reaches PORT_REGION_HEIGHT (um) from the middle
+# of the west strip, and holds REGION_CONE_LEVELS of the logic ahead of its
+# registers that feeds nothing else.
+export PORT_REGION_HEIGHT            = 24
+export REGION_CONE_LEVELS            = 4
 
 # Global placement packs cells to at most 58% in any bin, which leaves room
 # in the band for the clock tree, repair and hold buffers. At 62% the band

@@ -25,22 +25,37 @@ foreach inst [$block getInsts] {
 set fast_share [expr {100.0 * $fast_cells / max(1, $cells)}]
 
 # OVERFLOW
-# The router writes a congestion report only for a route that ends with
-# overflow. The prepare hook deleted every earlier report, so a report found
-# here is this run's, and its absence means that the last route had none.
+# An incremental route that stores no markers of its own leaves those of an
+# earlier one in place, and writes them again into its report (GRT-1279), so
+# the flow's last report can repeat an overflow that the last route no longer
+# has. The markers are cleared, and the route is closed once more without a
+# change, so that the markers and the report left are those of the route as
+# it stands. The prepare hook deleted every earlier report.
 if { ![grt::have_routes] } {
   utl::error FLW 1031 "No global route in this session, so its overflow is unknown."
 }
-set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-set overflow 0
+set block [ord::get_db_block]
+set category [$block findMarkerCategory "Global route"]
+if { $category != "NULL" } {
+  odb::dbMarkerCategory_destroy $category
+}
+set congestion $::env(REPORTS_DIR)/congestion_final.rpt
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion
+set category [$block findMarkerCategory "Global route"]
+set overflow [expr {$category == "NULL" ? 0 : [llength [$category getAllMarkers]]}]
+set reported 0
 if { [file exists $congestion] } {
   set file [open $congestion]
   foreach line [split [read $file] \n] {
     if { [string match "violation type*" $line] } {
-      incr overflow
+      incr reported
     }
   }
   close $file
+}
+if { $reported != $overflow } {
+  utl::error FLW 1032 "The last route stored $overflow congestion markers and its report lists $reported."
 }
 
 # VERDICT

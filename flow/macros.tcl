@@ -96,9 +96,13 @@ for {set bank 0} {$bank < 16} {incr bank} {
 }
 
 # REGION AND FILTER MEMORIES
-# The region memories stand at the west end of the central band as two facing
-# pairs, one against the north bank row and one against the south row, each
-# around a channel of its own. The gap left between the pairs at mid-height is
+# The region memories stand at the west end of the central band as two pairs,
+# one against the north bank row and one against the south row, each around a
+# channel of its own. Every region memory is mirrored, so its pins face east:
+# the west memory's into the channel and the east memory's towards the update
+# pipes, where the placer puts that memory's lane logic. Facing the channel
+# too, the east memories were reached across their own width on M6 by some
+# 100 address and data nets each. The gap left between the pairs at mid-height is
 # where the event pins enter and where the tracker's results leave eastward on
 # the lower layers; with the pairs back to back at the middle, that traffic
 # had to cross the east memories on M6 and overflowed. A west strip between
@@ -117,7 +121,7 @@ set middle [expr {0.048 * round(($band_bottom + $band_top) / 2 / 0.048)}]
 set upper_y [expr {0.048 * floor(($band_top - $halo - $memory_height) / 0.048)}]
 set lower_y [expr {0.048 * ceil(($band_bottom + $halo) / 0.048)}]
 
-# An R0 memory's pins on its west edge are 24 nm squares, and at the 0.432 um
+# An R0 filter memory's pins on its west edge are 24 nm squares, and at the 0.432 um
 # grid an M5 track runs through the middle of each, where the router stacks
 # vias on neighbouring pins and never closes (1,413 markers). A 24 nm shift
 # centres each pin between two M5 tracks, so it is reached on M4.
@@ -131,8 +135,8 @@ for {set index 0} {$index < 4} {incr index} {
   if { $index % 2 == 0 } {
     place_fixed [dict get $regions $index] $region_left $y MY
   } else {
-    set x [expr {[snap [expr {$region_left + $memory_width + $region_channel}]] + $pin_shift}]
-    place_fixed [dict get $regions $index] $x $y R0
+    set x [snap [expr {$region_left + $memory_width + $region_channel}]]
+    place_fixed [dict get $regions $index] $x $y MY
   }
 }
 

@@ -177,14 +177,13 @@ dict for {index inst} $banks {
   }
 }
 
-# Region memories at the west end of the central band, filter memories at
-# its east end with their pins to the west.
+# Region memories at the west end of the central band with their pins to
+# the east, filter memories at its east end with their pins to the west.
 set band_bottom [expr {$core_bottom + 42.0}]
 set band_top [expr {$core_top - 42.0}]
 dict for {index inst} $regions {
   lassign [box_um $inst] left bottom right top
-  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  judge "macros/orientation/region$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
+  judge "macros/orientation/region$index" [expr {[$inst getOrient] == "MY"}] "[$inst getOrient], expected MY"
   judge "macros/place/region$index" \
     [expr {$bottom >= $band_bottom && $top <= $band_top && $left < $core_left + 0.2 * $core_width}] \
     [format "at (%.2f %.2f)" $left $bottom]
@@ -195,6 +194,30 @@ dict for {index inst} $filters {
   judge "macros/place/filter$index" \
     [expr {$bottom >= $band_bottom && $top <= $band_top && $right > $core_right - 0.2 * $core_width}] \
     [format "at (%.2f %.2f)" $left $bottom]
+}
+
+# EVENT PORTS
+# Each port's registers stand in the west strip within the port region's
+# reach of the middle, port 0 above it and port 1 below.
+set strip_right [expr {$core_left + [setting REGION_WEST_STRIP]}]
+set reach [setting PORT_REGION_HEIGHT]
+set middle [expr {($core_bottom + $core_top) / 2}]
+foreach {port low high} [list u_port0 $middle [expr {$middle + $reach}] u_port1 [expr {$middle - $reach}] $middle] {
+  set count 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if { [string first "$port." [$inst getName]] != 0 } {
+      continue
+    }
+    incr count
+    lassign [box_um $inst] left bottom right top
+    if { $left < $core_left - 0.001 || $right > $strip_right + 0.001 || $bottom < $low - 0.001 || $top > $high + 0.001 } {
+      lappend outside [$inst getName]
+    }
+  }
+  judge "ports/$port" [expr {$count > 0 && [llength $outside] == 0}] \
+    [format "%d cells, %d outside x %.2f to %.2f, y %.2f to %.2f%s" $count [llength $outside] $core_left $strip_right \
+      $low $high [expr {[llength $outside] ? " ([lindex $outside 0])" : ""}]]
 }
 
 # KEEP-OUTS
