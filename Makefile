@@ -13,6 +13,8 @@ else ifeq ($(GRADE),1g)
 NAME            = needlefish_1g
 CLOCK_PERIOD_PS = 1000
 SIM_PERIOD_NS   = 1.0
+# The grade's abstract is held to the 850 MHz part's, which must be built first.
+REFERENCE_LEF   = $(PROJECT_DIR)/build/needlefish/handoff/needlefish.lef
 else
 $(error GRADE is 850 or 1g, not $(GRADE))
 endif

@@ -1,7 +1,8 @@
 # LAYOUT AND VIEWS
 # DB_FILE is the final database with its M7 band obstructions, LEF_FILE the
 # abstract written from it, LIBERTY_FILES the timing views and SDC_FILES the
-# constraints of each mode.
+# constraints of each mode. With REFERENCE_LEF, the abstract of the other
+# speed grade, the two must drop into the same place at the top.
 set failures 0
 proc judge { item ok detail } {
   global failures
@@ -370,7 +371,7 @@ foreach file $::env(LIBERTY_FILES) {
 # scan enable value, with a min and a max delay on every signal port but the
 # clock. The functional file would still read cleanly under the shift name,
 # so the mode is judged from the file's own lines.
-set modes [dict create func {1176 0} shift {10000 1}]
+set modes [dict create func [list $::env(CLOCK_PERIOD_PS) 0] shift {10000 1}]
 set port_inputs {}
 set port_outputs {}
 foreach port [$block getBTerms] {
@@ -426,6 +427,62 @@ foreach file $::env(SDC_FILES) {
   judge views/$view [expr {$periods eq [list $wanted_period] && $scan_values eq [list $wanted_scan] && $complete == $ports}] \
     "clk period [join $periods {, }] ps for $wanted_period, scan_en held at [join $scan_values {, }] for $wanted_scan,\
      $complete of $ports signal ports with min and max delays"
+}
+
+# OTHER GRADE
+# The other grade's abstract has the same size, the same pins with the same
+# shapes, and the same obstructions on every layer, so the M7 bands and the
+# supply straps agree too.
+if { [info exists ::env(REFERENCE_LEF)] && $::env(REFERENCE_LEF) ne "" } {
+  set reference ""
+  if { [file exists $::env(REFERENCE_LEF)] && ![catch {read_lef -library $::env(REFERENCE_LEF)} message] } {
+    set library [lindex [[ord::get_db] getLibs] end]
+    set reference [$library findMaster [$block getName]]
+  }
+  if { $reference eq "" || $reference eq "NULL" } {
+    judge grade/read 0 "no macro [$block getName] read from $::env(REFERENCE_LEF)"
+  } else {
+    judge grade/size [expr {[$reference getWidth] == [$master getWidth] && [$reference getHeight] == [$master getHeight]}] \
+      "[microns [$reference getWidth]] x [microns [$reference getHeight]] um against [microns [$master getWidth]] x\
+       [microns [$master getHeight]] um"
+    set moved {}
+    set absent {}
+    dict for {name pin} $shapes {
+      set term [$reference findMTerm $name]
+      if { $term eq "NULL" } {
+        lappend absent $name
+        continue
+      }
+      set boxes {}
+      foreach reference_pin [$term getMPins] {
+        foreach box [$reference_pin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if { [$term getIoType] ne [lindex $pin 0] || [lsort $boxes] ne [lsort [lindex $pin 2]] } {
+        lappend moved $name
+      }
+    }
+    set extra [expr {[llength [$reference getMTerms]] - [dict size $shapes] + [llength $absent]}]
+    judge grade/pins [expr {[llength $moved] == 0 && [llength $absent] == 0 && $extra == 0}] \
+      "[dict size $shapes] pins, [llength $absent] missing from the other grade[some $absent],\
+       [llength $moved] with another direction or shape[some $moved], $extra extra"
+    set reference_obstructions [dict create]
+    foreach box [$reference getObstructions] {
+      dict lappend reference_obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set layers [lsort -unique [concat [dict keys $obstructions] [dict keys $reference_obstructions]]]
+    set differing {}
+    foreach layer $layers {
+      set ours [expr {[dict exists $obstructions $layer] ? [lsort [dict get $obstructions $layer]] : {}}]
+      set theirs [expr {[dict exists $reference_obstructions $layer] ? [lsort [dict get $reference_obstructions $layer]] : {}}]
+      if { $layer in {M7 V7} ? $ours ne $theirs : [area $ours] != [area $theirs] } {
+        lappend differing $layer
+      }
+    }
+    judge grade/obstructions [expr {[llength $differing] == 0}] \
+      "[llength $layers] layers compared, M7 and V7 shape by shape, [llength $differing] differ[some $differing]"
+  }
 }
 
 puts "check_abstract: $failures failed"

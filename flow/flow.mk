@@ -308,7 +308,7 @@ HANDOFF_LIBS   = $(addprefix $(HANDOFF)/needlefish_,ss.lib ff.lib tt.lib)
 HANDOFF_SDCS   = $(addprefix $(HANDOFF)/needlefish_,func.sdc shift.sdc)
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/needlefish,.gds .v .lef _slow.spef _fast.spef) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_TIMING = $(PROJECT_DIR)/flow/handoff_timing.tcl
-CHECK_ABSTRACT = env DB_FILE=$(ECO_RESULTS)/6_final.odb LIBERTY_FILES="$(HANDOFF_LIBS)" \
+CHECK_ABSTRACT = env DB_FILE=$(ECO_RESULTS)/6_final.odb LIBERTY_FILES="$(HANDOFF_LIBS)" REFERENCE_LEF=$(REFERENCE_LEF) \
                    $(PNR_CMD) $(PROJECT_DIR)/flow/check_abstract.tcl
 
 # Runs one session in the eco variant's environment, which names each
