@@ -22,7 +22,8 @@ sdc = ["constraints/needlefish.sdc"]
 vars = { CLOCK_PERIOD_PS = "1000" }
 
 # MEMORY POWER
+# The memory estimates scale with the clock: 4.0, 3.0 and 2.5 mW at 850 MHz make 4.71 mW a pattern bank, 3.53 mW a 128x64
+# memory and 2.94 mW a 256x32 filter memory at 1 GHz. In the workload at 1 GHz a bank's Liberty gives 2.83 mW (run 010), so
+# 1.88 mW is added. A 128x64 memory's Liberty gives 5.53 mW, above both of its estimates, so nothing is added to it.
 [power]
-# A pattern bank is taken at 4.0 mW. Its Liberty gives 2.42 mW in the workload (run 003), so 1.58 mW is added. The 128x64
-# memories are taken at 3.0 mW (the filter memories too), but their Liberty already gives 4.72 mW, so they stay at that.
-macro_mw.fakeram_256x64 = 1.58
+macro_mw.fakeram_256x64 = 1.88
