@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. A second review of the
-plan followed and added cases C1 to C5. Each row gives the failing case, its severity, the fix now in the specification, and
+plan followed and added cases C1 to C5. The 1 GHz grade and the floorplan change that it brought were reviewed the same way,
+against the requirements, the grade's limits and the specification, and added cases G1 to G5. Each row gives the failing case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=...``).
 
 .. list-table::
@@ -100,3 +101,38 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - medium
      - Each stream repeats a short sequence of strides, and the bench checks that updates reach every bank.
      - ``test=workload``
+   * - G1
+     - The grade's fixes went into the shared RTL, constraints and floorplan, so the 850 MHz part changed too, but the plan
+       gave only its new setup and hold. Its memory clock lead (write hold 13.9 ps) and drop still came from release 1.0, and
+       the plan said that only the clock period changes.
+     - high
+     - The 850 MHz part was rebuilt and signed off on the changed RTL and floorplan, and the specification's memory clock
+       lead and the integration notes were read again from that layout (write hold 11.3 ps at FF). The specification says
+       which changes both grades share.
+     - runs 010 and 011 (``make release`` runs both grades); ``make analysis-lead``
+   * - G2
+     - The region memories' orientation is stated two ways: the floorplan table has their pins facing east, while the grade
+       section says the east memories had faced the channel.
+     - low
+     - The specification gives both states: the east memories were R0 with their pins west, and all four are now MY with
+       their pins east. The floorplan check holds all four to MY.
+     - ``make flow-check`` (in CI)
+   * - G3
+     - At 1 GHz the banks' estimates alone put 4.2 W/mm2 into the bank rows, over the 4 W/mm2 that the grid was sized for, and
+       the plan gave no drop for the rows.
+     - low
+     - The grade section gives the rows' worst drop (10.9 mV on VSS, 1.55%, at bank 8). The block's worst stays at the
+       south-west region memory (1.94%).
+     - run 010, sign-off ``ir``
+   * - G4
+     - The grade's memory clock lead figures rest on the memories' typical-only views but were not marked as estimates, and
+       the write hold among them sets the lead.
+     - low
+     - Marked as estimates, as the 850 MHz part's are.
+     - (document)
+   * - G5
+     - The plan declined useful skew because it would not move the event-input paths. A later clock at the port registers
+       would give those paths more setup.
+     - low
+     - The reason is now the margin: the grade meets setup with 77.8 ps at sign-off.
+     - run 010

@@ -5,7 +5,8 @@ Needlefish-PFE is the page-delta prefetch engine of a flash-backed CXL memory ex
 the two CXL links, learns which page deltas follow which within a 2 MB region, and asks the media scheduler for the pages
 that it expects next, ahead of demand. There is one engine a chip. It is one flat block in ASAP7, clocked at 850 MHz from one
 clock, with 22 SRAM macros placed around a bank crossbar. The level, the top module and the sign-off configuration are all
-named ``needlefish``.
+named ``needlefish``. A 1 GHz speed grade of the same RTL and outline has the sign-off configuration ``needlefish_1g``
+(see 1 GHz speed grade).
 
 What is seen at the ports and registers is in the interface note. This document covers the structure behind it, the
 floorplan and clocking, and the sizes and margins derived from the requirements.
@@ -86,7 +87,7 @@ One clock, ``clk``, has two modes:
 =========  ==========  ==============  ===============================
 Mode       Period      ``scan_en``     Use
 =========  ==========  ==============  ===============================
-func       1,176 ps    0               functional operation
+func       1,176 ps    0               functional operation (1,000 ps in the 1 GHz grade)
 shift      10 ns       1               scan shift through 16 chains
 =========  ==========  ==============  ===============================
 
@@ -112,40 +113,41 @@ hold, and an earlier capture clock adds hold slack there. The same pins lose set
 slack. A path from a memory's outputs back into its own inputs sees the lead at both ends and is left out. Setup is
 taken at SS and hold at FF, with the constraints' derates.
 
-All figures below come from the signed-off layout of run 005 with its ECO round (commit 9aa09c4), read by ``make
-analysis-lead``. Runs 006 and 007 (release 1.0) rebuilt the same layout, and the target reads the same figures on run 006.
+All figures below come from the 850 MHz part's signed-off layout of run 010, read by ``make analysis-lead``. The memories'
+timing is typical only, so the memory paths are estimates.
 
 ===============================  =====================================  ===============  ===============
 Figure                           Worst path or place                    SS               FF
 ===============================  =====================================  ===============  ===============
-mean register clock arrival      14,077 registers                       290.3 ps         172.1 ps
-feed point lead, mean            22 memory clock buffers                97.0 ps          53.2 ps
-feed point to clock pin, mean    BUFx12f and its wire                   41.5 ps          24.4 ps
-clock pin lead, mean             22 memories                            55.5 ps          28.8 ps
-clock pin lead, range            filter memory 0 to bank 14             36.5 to 82.3 ps  17.0 to 49.3 ps
-read setup, read-data registers  bank 7, ``rd_out[32]``                 802.1 ps
-read setup, other registers      region memory 3 to ``last_entry[40]``  279.0 ps
-write setup at the macro pins    ``forward`` to region memory 3         184.0 ps
-write hold at the macro pins     ``request_data_q[18]`` to bank 12                       13.9 ps
-read hold into registers         bank 9, ``rd_out[21]``                                  140.7 ps
+mean register clock arrival      14,173 registers                       305.9 ps         184.4 ps
+feed point lead, mean            22 memory clock buffers                96.7 ps          52.3 ps
+feed point to clock pin, mean    BUFx12f and its wire                   40.7 ps          23.6 ps
+clock pin lead, mean             22 memories                            56.0 ps          28.7 ps
+clock pin lead, range            filter memory 1 to bank 0              42.5 to 85.2 ps
+clock pin lead, range            bank 7 to bank 0                                        20.8 to 45.7 ps
+read setup, read-data registers  bank 7, ``rd_out[44]``                 824.6 ps
+read setup, other registers      filter memory 0 to its enqueue gate    298.1 ps
+write setup at the macro pins    ``forward`` to region memory 3         233.2 ps
+write hold at the macro pins     ``request_data_q[22]`` to bank 15                       11.3 ps
+read hold into registers         bank 0, ``rd_out[49]``                                  141.2 ps
 ===============================  =====================================  ===============  ===============
 
-The setting and the pin lead differ for two reasons. The buffer and the wire after the feed take 38 ps at the banks and
-50 ps at the region and filter memories, which lie farther from a tree pin (SS). The feed points also land 3 ps short of
-the target on average, because the choice charges 2 ps for each micron to the memory and can only pick among the tree's
-own load pins.
+The setting and the pin lead differ for two reasons. The buffer and the wire after the feed take 37 ps at the banks and
+50 ps at the region and filter memories, which lie farther from a tree pin (SS). The feed points also land about 3 ps
+short of the target on average, because the choice charges 2 ps for each micron to the memory and can only pick among
+the tree's own load pins.
 
 A lead longer by d ps at SS gives the read setup d ps and takes d ps from the write setup. At FF it moves the memory
-clock by about 0.59 d, the ratio of the two corners' register latencies, in favour of the write hold. The two setup
-sides would balance at 231.5 ps each with the lead 47.5 ps shorter, but the write hold at FF would then fall to about
--14 ps. The write hold allows the lead to shrink by 15.0 ps at most before it reaches the flow's 5 ps hold margin, and by
-23.4 ps before it fails. Evening write setup and write hold would instead take 106.8 ps more lead and leave 77.2 ps on
-both. Every memory path keeps more setup slack than the worst register path (138.3 ps at SS in sign-off), so the lead is
+clock by about 0.60 d, the ratio of the two corners' register latencies, in favour of the write hold. The two setup
+sides would balance at 265.6 ps each with the lead 32.5 ps shorter, but the write hold at FF would then fall to about
+-8 ps. The write hold allows the lead to shrink by 10.5 ps at most before it reaches the flow's 5 ps margin, and by
+18.7 ps before it fails. Evening write setup and write hold would instead take 138.4 ps more lead and leave 94.8 ps on
+both. Every memory path keeps more setup slack than the worst register path (222.9 ps at SS in sign-off), so the lead is
 set by the macros' 50 ps input hold and not by the read path.
 
 The setting therefore stays at 100 ps. It is a feed point target, and it gives the pin lead that the write hold needs,
-with 13.9 ps left at FF. Set to the measured 55.5 ps, it would shorten the pin lead by about 44 ps and leave the write
-hold near -12 ps. The pin lead spreads over 46 ps between memories, three times the room that the hold leaves, so
+with 11.3 ps left at FF. Set to the measured 56.0 ps, it would shorten the pin lead by about 44 ps and leave the write
+hold near -15 ps. The pin lead spreads over 43 ps between memories, four times the room that the hold leaves, so
 aiming each buffer at the pin, with its buffer and wire delay counted, would gain more than any change of the setting.
 We have not made that change, because the layout meets every memory path with the present setting.
 
@@ -165,7 +167,7 @@ macros over the core. It is fixed at RTL freeze.
 Macro                      Kit cell                    Count  Size (um)     Place
 =========================  ==========================  =====  ============  ============================================
 pattern bank               fakeram_256x64              16     16.72 x 42.0  north and south rows of eight, in facing pairs
-region memory              fakeregfile_128x64          4      8.36 x 33.6   west end of the central band
+region memory              fakeregfile_128x64          4      8.36 x 33.6   west end of the central band, pins facing east
 filter memory              fakeregfile_128x64          2      8.36 x 33.6   east end of the central band, pins facing west
 =========================  ==========================  =====  ============  ============================================
 
@@ -193,7 +195,8 @@ bump. Split by layer along that path, M8 made 12.7 mV of the 28.5 mV, M6 6.7 and
 a micron, so the current ran east on M6 and M7 towards the bump instead of climbing. Each M8 and M9 strap is therefore a bundle
 of five 1.92 um fingers (each under the layers' 2 um width limit) on the same centres. With it the drop is 1.82% on VSS and
 0.84% on VDD, and with the bump phase swapped (power and ground exchanged) 1.79% and 0.82%. The bank rows, which the review
-sized for 4 W/mm2, now drop 6 to 9 mV.
+sized for 4 W/mm2, now drop 6 to 9 mV. On the layout of run 010, with the region memories mirrored, the drop is 1.64% on
+VSS and 0.76% on VDD, the worst still at the south-west region memory.
 
 Sizes and margins
 -----------------
@@ -262,6 +265,129 @@ Throughput
     A pair splits when its two keys differ but share a bank, which is 1 in 16 pairs for spread keys, so each port can take
     1 / (1 + 1/16) = 0.94 events a cycle. Stalls for full write buffers cost about 1% more. The region tracker's per-memory
     queues (four entries each) and its eight-pair reorder buffer hold the region lookups at 0.99 with random regions.
+
+1 GHz speed grade
+-----------------
+
+The expander's faster bin clocks the engine at 1 GHz. The grade is the same RTL, function, latencies and rates in cycles,
+outline, pins, M7 bands and supply grid as the 850 MHz part, so either drops into the same place at the top. Its sign-off
+configuration is ``needlefish_1g`` and its build folder is separate (``make GRADE=1g ...``). Only the clock period differs
+between the grades (1,000 ps in ``func``, 10 ns in ``shift`` for both). The changes that the grade asked for (below) went
+into the shared RTL, constraints and floorplan, so the 850 MHz part was built and signed off again on them. The port budgets stay in absolute time, 590 ps on the west ports and 470 ps on
+``req_*``, so a west input keeps 410 ps in the block instead of 586 ps, and the request port 530 ps instead of 706 ps.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The release 1.0 layout, timed at SS with the 1,000 ps clock on its extracted parasitics (``make analysis-setup``, run 008),
+misses on 101 endpoints by up to 46.3 ps:
+
+=====================  ==========================  =========  =========  ===================================================
+Unit                   Cause                       Endpoints  Worst ps   Cause to read
+=====================  ==========================  =========  =========  ===================================================
+configuration          register to register        13         -46.3      32-bit counter increment built as a ripple carry
+update pipes           register to register        56         -44.6      the one-cycle adjust loop with forwarding
+walkers                clock-gate enable           11         -43.3      offset sum and stop test ahead of the context gate
+update pipes           clock-gate enable           3          -30.8      write-buffer admission ahead of the head gate
+request queue          from ``req_ready``          1          -30.2      free count adds the pop into its carry
+walkers                register to register        9          -21.7      next lookup bank after the offset sum
+event ports            clock-gate enable, input    3          -18.0      ``ev*_valid`` into the port buffer gates
+event ports            from input                  4          -11.1      host ID decode into the port registers
+filter                 clock-gate enable           1          -2.3       enqueue gate
+=====================  ==========================  =========  =========  ===================================================
+
+Two causes run through the table. Synthesis built the 850 MHz netlist for 1,176 ps, so sums that had time became the
+smallest forms (``report_estimate`` lists the six counters as "32 bits, sum of 2 rows, small"). And a clock gate sits at
+the root of its registers' subtree, so its clock arrives about 150 ps before the mean register clock, and its enable has
+that much less time than a register's data input.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each idea was judged at placement or global route before the next one (runs 008 and 009).
+
+- Synthesis for the grade's period. The constraints take the period from the grade, and synthesis builds each sum for the
+  time it has. The walkers' offset sums come out as "10 bits, sum of 2 rows, for speed". With the present RTL, the
+  grade's first placement had one endpoint under zero (the free count), and the counters, walkers and update loop were
+  not among those within 50 ps.
+- RTL, counters. The upper 16 bits of each counter keep their successor in a register of their own, so the carry out of
+  the lower half only selects between two registered words, for 96 more registers. The grade's own synthesis did not
+  need it, but a statistics counter then no longer depends on how synthesis builds a 32-bit sum.
+- RTL, request queue. Both outcomes of the free count are prepared from registers and ``req_ready`` picks one, as it
+  already did for the port register.
+- RTL, event ports. The buffer gates no longer wait for the push, which comes from the input ports. Each buffer register
+  loads whenever it holds nothing still needed (the head while the buffer is empty, the second entry while it is not
+  full), so the gates see registered signals only, and the inputs reach register data pins alone.
+- Flow constraints. In the flow mode ``scan_en`` had the functional 590 ps, and at 1 GHz repair spent its effort on the
+  enable tree (every worst path at global route ended at a clock-gate SE pin). The flow now times it from the edge, as
+  sign-off holds it in ``func`` and gives it 5 ns in ``shift``, with a fanout limit of 64 for its tree.
+- Placement near the ports. Both event ports had been drawn into the south region channel, so port 0's inputs crossed
+  half the die. Each port's registers, gates and the logic that feeds only them are held in the west strip within
+  24 um of the middle of the edge (``PORT_REGION_HEIGHT``).
+- Vt. Repair swaps cells to SLVT where it needs the speed. The grade needs 0.8% SLVT cells, far inside the 35% share, so
+  no Vt step of our own was added.
+- Useful skew. Not used. A later clock at the event-port registers would give the worst paths, the event inputs, more
+  setup, but the grade meets setup with 77.8 ps at sign-off, so the tree keeps its skew bound of four fifths of the
+  30 ps target.
+
+At global route the grade went from +14.5 ps (the flow mode's scan enable paths) to +72.7 ps with every fix in place.
+
+Floorplan and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the frozen outline, pin positions, bands and grid. Its netlist, and the 850 MHz part's on the new
+constraints, overflowed global route by one to seventeen M6 edges over and beside the region memories, where the release
+layout had been at 98% already. M6 is the only horizontal layer over a memory. The east memory of each lane faced the
+channel with its pins on its west edge (R0), while the placer put all of that memory's lane logic east of it, so about 100
+address and data nets crossed it. The east memories are now mirrored like the west ones (MY), so all four have their pins
+on their east edge, and each east memory faces its own logic. With the port regions,
+both grades route globally without overflow (tightest area 95%), run 009.
+
+Memory clock lead at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead was derived again on the grade's layout with its ECO round (``make GRADE=1g analysis-lead``, run 010). The
+memories' timing is typical only, so these figures are estimates:
+
+===============================  ===============  ===============
+Figure                           SS               FF
+===============================  ===============  ===============
+clock pin lead, mean             56.1 ps          29.2 ps
+clock pin lead, range            37.5 to 77.4 ps  21.4 to 41.0 ps
+read setup, worst                195.4 ps
+write setup at the macro pins    122.2 ps
+read hold into registers                          147.2 ps
+write hold at the macro pins                      10.0 ps
+===============================  ===============  ===============
+
+The shorter period takes 176 ps from both setup sides and nothing from the hold sides. The two setup sides would balance
+with the lead 36.6 ps shorter, but the write hold at FF allows only 8.4 ps before it reaches the flow's 5 ps margin. The
+write hold, which does not depend on the period, still sets the lead, so ``MEMORY_CLOCK_LEAD`` stays at 100 ps in both
+grades.
+
+Memory power at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the memory estimates at 850 MHz. Their power follows the clock, so at 1 GHz they are
+4.0 x 1000/850 = 4.71 mW a pattern bank, 3.0 x 1000/850 = 3.53 mW a 128x64 region memory and 2.5 x 1000/850 = 2.94 mW a
+256x32 filter memory. As for the 850 MHz part, sign-off adds ``power.macro_mw`` to each macro's Liberty power in the
+workload. At 1 GHz a bank's Liberty gives 2.83 mW (2.69 mW internal and 0.13 mW leakage, run 010), so the grade adds
+4.71 - 2.83 = 1.88 mW to each bank. A 128x64 memory's Liberty gives 5.53 mW, above both of its estimates, so nothing is
+added to the region and filter memories.
+
+Result
+~~~~~~
+
+Run 010 signed the grade off on its own layout: setup +77.8 ps at SS (``ev0_data[44]`` into event port 0), hold +5.9 ps
+at FF (a scan hop in the region reorder buffers), scan shift +4.57 ns, no global-route overflow and no router marker,
+0.8% SLVT cells, a static drop of 1.94% on VSS and 0.98% on VDD (estimates), 130.9 mW in the workload (estimate), and
+the bench's 0.9285 events a cycle a port and 5-cycle lookups on the final netlist. The abstract equals the 850 MHz
+part's in size, pins and obstructions. The same RTL and floorplan gave the 850 MHz part +222.9 ps of setup and +5.5 ps
+of hold.
+
+At 1 GHz the bank rows carry 4.2 W/mm2 from their banks' estimates alone, above the 4 W/mm2 that the grid was sized
+for. Their worst drop in run 010 is 10.9 mV on VSS (1.55%, bank 8 in the south row) and 5.7 mV on VDD. The block's worst
+stays at the south-west region memory (13.6 mV on VSS).
 
 Model checking
 --------------

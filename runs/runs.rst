@@ -88,6 +88,37 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 63,704
      - 54.9%
 
+   * - 008 1 GHz grade, starting point and fixes by class (development)
+     - 7c2d33f to 88a165f
+     - global route, both grades
+     - -46.3 (release layout at 1,000 ps, func SS); +14.5 to +73.6 (global route, 1 GHz)
+     - 0 at global route
+     - +7.0 to +7.6 (global route, estimate)
+     - 1 to 5 edges
+     - n/a
+     - 58,487 to 61,436
+     - 54.1 to 54.7%
+   * - 009 region memory congestion (development)
+     - 8542bd3
+     - global route, both grades
+     - +72.7 (1 GHz), +215.2 (850 MHz), global route
+     - 0
+     - +7.0 (global route, estimate)
+     - 0 edges (1 to 362 in the trials)
+     - n/a
+     - 61,114 and 58,937
+     - 54.7% and 54.3%
+   * - 010 both grades, sign-off on the changed RTL and floorplan
+     - 9c84e9a (layout)
+     - GDS, ECO, views, own checks, sign-off
+     - +77.8 (1 GHz), +222.9 (850 MHz), sign-off func SS
+     - 0
+     - +5.9 (1 GHz), +5.5 (850 MHz), sign-off FF
+     - 0 edges
+     - 0 (stock markers only)
+     - 61,114 and 58,937
+     - 54.7% and 54.3%
+
 Each run has a short record beside this table, under its number and title.
 
 RTL freeze

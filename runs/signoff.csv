@@ -2,15 +2,30 @@ name,figure,value
 needlefish,bench_event_rate_port0,0.9285
 needlefish,bench_event_rate_port1,0.9285
 needlefish,bench_lookup_cycles_max,5
-needlefish,cell_area_um2,9937.47
+needlefish,cell_area_um2,9657.62
 needlefish,core_area_um2,41990.4
 needlefish,die_area_um2,43828.6
 needlefish,excepted_endpoints,0
 needlefish,exceptions,2
-needlefish,hold_slack_ns,0.00874
+needlefish,hold_slack_ns,0.005506
 needlefish,period_ns,1.176
-needlefish,power_mw,111.493
-needlefish,setup_slack_ns,0.138287
-needlefish,synth_cells,44613
-needlefish,timed_endpoints,60302
-needlefish,wire_length_um,553523
+needlefish,power_mw,111.183
+needlefish,setup_slack_ns,0.222874
+needlefish,synth_cells,45044
+needlefish,timed_endpoints,60686
+needlefish,wire_length_um,547656
+needlefish_1g,bench_event_rate_port0,0.9285
+needlefish_1g,bench_event_rate_port1,0.9285
+needlefish_1g,bench_lookup_cycles_max,5
+needlefish_1g,cell_area_um2,9847.29
+needlefish_1g,core_area_um2,41990.4
+needlefish_1g,die_area_um2,43828.6
+needlefish_1g,excepted_endpoints,0
+needlefish_1g,exceptions,2
+needlefish_1g,hold_slack_ns,0.005891
+needlefish_1g,period_ns,1
+needlefish_1g,power_mw,130.944
+needlefish_1g,setup_slack_ns,0.077842
+needlefish_1g,synth_cells,45041
+needlefish_1g,timed_endpoints,60686
+needlefish_1g,wire_length_um,570232
