@@ -2,21 +2,35 @@ Needlefish-PFE integration notes
 ================================
 
 Needlefish-PFE is the page-delta prefetch engine of the flash-backed CXL memory expander, one a chip. It is a flat ASAP7
-block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked at 850 MHz from one clock. It takes page
-accesses from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge.
+block of 263.52 x 166.32 um with 22 memory macros around a bank crossbar, clocked from one clock. It takes page accesses
+from the CXL front end on its west edge and sends prefetch requests to the media scheduler on its east edge. The same RTL
+comes in two speed grades in the same outline: the 850 MHz part (sign-off configuration ``needlefish``) and the 1 GHz
+grade (``needlefish_1g``).
 
-These notes describe release 1.0 (commit 2813ccf, tag ``v1.0``). Its release run, run 007, rebuilt the same layout and
-views as run 006 (the same SHA-256 for the final DEF, the netlist, the abstract, the timing views, the parasitics and the
-constraints). Every figure in these notes comes from run 006 (commit c11d8bc), built by ``make signoff`` from an empty
-build folder, and was read from its final layout after the flow's scripted ECO round (the eco variant), from its views and from its
-reports. The layout has 63,704 cells, and sign-off reads a setup slack of +138.3 ps at SS and a hold slack of +8.7 ps at
-FF.
+These notes describe release 1.1. Every figure in them comes from run 010, which built both grades from the same sources
+(commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade`` and the 1 GHz grade with the same stages,
+hand-off and own checks under ``GRADE=1g``. The figures were read from each grade's final layout after the flow's
+scripted ECO round (the eco variant), from its views and from its reports. Where the grades differ, both figures are
+given. The 850 MHz layout has 58,937 cells and the 1 GHz layout 61,114, and both passed sign-off (see Sign-off).
+
+Changes from release 1.0
+------------------------
+
+- A 1 GHz speed grade is built and signed off beside the 850 MHz part (see 1 GHz speed grade).
+- The RTL changed in three places, and the function, latencies and rates in cycles did not. The upper 16 bits of each
+  statistics counter keep their successor in a register of their own, the request queue prepares both outcomes of its
+  free count from registers for ``req_ready`` to pick, and the event ports' buffer gates no longer wait for the push,
+  so the event inputs reach register data pins only. The counters add 96 registers, 14,173 in all.
+- All four region memories are mirrored, with their pins facing east. The event ports' registers, clock gates and the
+  logic that feeds only them are held in the west strip, within 24 um of the middle of the edge.
+- Pins, M7 bands, supply straps and outline are unchanged.
 
 Views
 -----
 
-``make handoff`` writes the views into ``handoff/`` under the flow's build folder (``FLOW_BUILD``). Every view is made from
-the same final database.
+``make layout`` builds the 850 MHz part and ``make GRADE=1g layout`` the 1 GHz grade, each in a build folder of its own
+(``build/needlefish`` and ``build/needlefish_1g``). ``make handoff``, the last step of each, writes the grade's views
+into ``handoff/`` under that folder. Every view of a grade is made from that grade's final database.
 
 ========================  ===================================================================================
 File                      Contents
@@ -33,29 +47,35 @@ File                      Contents
 ``needlefish_shift.sdc``  scan shift constraints, resolved on the final layout
 ========================  ===================================================================================
 
+Both grades' views carry the same file names, the same library names and the same cell name, ``needlefish``. The top
+tells them apart only by folder, so it must take every view of the chosen grade from that grade's folder.
+
 The GDS and the netlist are copies of the flow's final results. The abstract is written from the final database by a
 script of the flow and then read back by the LEF reader and checked against the layout (see Checks of the abstract).
 ``make handoff-figures`` prints the figures of these notes that the timing views and the abstract hold (area, clock tree
-path, ``req_valid`` after ``clk``, minimum period, pins and supply straps), from the ``handoff/`` folder of any build, and
-fails when a view or a figure cannot be read.
+path, ``req_valid`` after ``clk``, minimum period, pins and supply straps), from the ``handoff/`` folder of either grade
+(``GRADE=1g`` for the 1 GHz grade), and fails when a view or a figure cannot be read.
 
 Each timing view is written in a session that loads only its own corner's libraries, because with several corners loaded
 the model takes the slow corner's clock-to-output at every corner. The constraints for the views are the flow's own
 without ``set_driving_cell``, since the model would otherwise count the input driver's delay into every arc, the clock's
 included. They set no mode, so ``scan_en`` is free and the scan ports keep their arcs. Note that the views carry the
 block's own derates (5% on cells and nets, 10% on the memories). The top should set no derate on the ``needlefish``
-cell, or the block's variation is counted twice. The area in the views is the cells' area (22,596 um2), not the outline,
-which is the abstract's size.
+cell, or the block's variation is counted twice. The area in the views is the cells' area (22,316 um2 at 850 MHz and
+22,506 um2 at 1 GHz), not the outline, which is the abstract's size.
 
-ASAP7 has one set of extraction rules, so both parasitics files hold the same values, except 54 capacitances and
-resistances on five nets (six of them more than 1% apart), from the threaded extraction. We still write one file a corner
-so that the top reads them as it would with real RC corners. The typical view is timed with the slow corner's file.
+ASAP7 has one set of extraction rules, so both parasitics files of a grade hold the same values, except on a few nets
+from the threaded extraction: 12 nets of the 850 MHz part and 17 of the 1 GHz grade. On these nets some coupling
+capacitances and resistances differ (11 values of the 850 MHz part by more than 1%), and three nets of the grade have one
+node more in one file than in the other. No net's total capacitance differs. We still write one file a corner so that the
+top reads them as it would with real RC corners. The typical view is timed with the slow corner's file.
 
 The constraints of each mode are our SDC, read in ``func`` or ``shift`` mode on the final layout once the tree is built
-and written out resolved, each in a session of its own. The functional file holds ``scan_en`` at 0 with the 1,176 ps clock
-and the functional budgets, and the shift file holds it at 1 with the 10 ns clock and the shift budgets (see Port budgets).
-In both files the port delays refer to the clock pin of the same register, the one that lies at the mean clock arrival,
-so neither needs a helper script. The top times each of its modes with the block's file of that mode.
+and written out resolved, each in a session of its own. The functional file holds ``scan_en`` at 0 with the grade's clock
+(1,176 ps or 1,000 ps) and the functional budgets, and the shift file holds it at 1 with the 10 ns clock and the shift
+budgets (see Port budgets). In both files the port delays refer to the clock pin of the same register, the one that lies
+at the mean clock arrival, so neither needs a helper script. The top times each of its modes with the block's file of
+that mode.
 
 Outline and pins
 ----------------
@@ -78,8 +98,10 @@ south, eastward        M5     ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``,
 
 West pins are 1.49 to 1.58 um apart and east pins 1.2 um. The region memories stand 10.8 um in from the west edge, so the
 event ports share the whole edge, port 0 and the reset above its middle and port 1 below it, with 5.5 um between
-``ev1_valid`` and ``rst_n``. South pins lie about 3 um apart in the strips and channels between the south row of
-banks, so ``scan_en`` (x 111.564 um) and ``clk`` (x 151.980 um) are a bank pair apart. The north edge has no pins.
+``ev1_valid`` and ``rst_n``. Each port's registers stand in the strip between the edge and the memories, port 0 from
+y 83.16 to 107.16 um and port 1 from y 59.16 to 83.16 um. South pins lie about 3 um apart in the strips and channels
+between the south row of banks, so ``scan_en`` (x 111.564 um) and ``clk`` (x 151.980 um) are a bank pair apart. The north
+edge has no pins.
 
 Reserved M7 bands
 -----------------
@@ -106,10 +128,10 @@ Band  From x (um)  To x (um)
 ====  ===========  =========
 
 In the block each band carries a routing obstruction on M7, and nothing of the block is drawn in a band, power included. The
-check of the routed layout finds no signal, supply or pin shape on M7 inside a band. In the abstract the bands are left open.
-The M7 and V7 obstructions stop 16 nm (half the M7 spacing) short of each band, which is as near as any M7 shape of the block
-comes, so the top can use every track of a band, the edge tracks included. Over the block the top therefore has M7 in the
-bands and nothing else below M8.
+check of each grade's routed layout finds no signal, supply or pin shape on M7 inside a band. In the abstract the bands are
+left open. The M7 and V7 obstructions stop 16 nm (half the M7 spacing) short of each band, which is as near as any M7 shape
+of the block comes, so the top can use every track of a band, the edge tracks included. Over the block the top therefore
+has M7 in the bands and nothing else below M8.
 
 Power
 -----
@@ -134,42 +156,63 @@ straps halfway between them. The top's own straps then lie on the block's pins a
 The chip's bumps are taken at a 50 um pitch for each rail, on the crossings of the rail's own straps. Over the block that is
 15 power bumps at (25 + 50i, 25 + 50j) um and 15 ground bumps at (50 + 50i, 50 + 50j) um, for i from 0 to 4 and j from 0
 to 2. A 16 um pad feeds its M9 strap wherever the strap runs under it, so we take each bump as points 2 um apart along the
-strap under the pad, 9 a bump and 135 a rail. These points are the power sources of the sign-off configuration. The limit
-is a static drop of 3% a rail in the block, with each 256x64 memory taken at 4.0 mW and each 128x64 memory at 3.0 mW. The
-chip's own drop above the bumps adds to it. Sign-off reads 1.65% on VSS (11.6 mV, at the south-west region memory) and
-0.77% on VDD (5.4 mV). How much of the VSS drop lies on the M8 straps has not been read on this layout.
+strap under the pad, 9 a bump and 135 a rail. These points are the power sources of the sign-off configurations. The limit
+is a static drop of 3% a rail in the block. At 850 MHz each 256x64 memory is taken at 4.0 mW and each 128x64 memory at
+3.0 mW. At 1 GHz these estimates scale with the clock to 4.71 mW a 256x64 memory and at most 3.53 mW a 128x64 memory. The
+chip's own drop above the bumps adds to the block's.
+
+Sign-off reads these static drops (estimates, see Estimates):
+
+====  ==================  ==================
+Rail  850 MHz             1 GHz
+====  ==================  ==================
+VSS   1.64% (11.5 mV)     1.94% (13.6 mV)
+VDD   0.76% (5.3 mV)      0.98% (6.8 mV)
+====  ==================  ==================
+
+The worst VSS point of both grades lies at the south-west region memory. How much of the VSS drop lies on the M8 straps
+has not been read on either layout.
 
 Clock
 -----
 
 ``clk`` enters at the south edge on M5. The block has one clock and no asynchronous domain. It runs at 1,176 ps (850 MHz)
-in functional mode and at 10 ns in scan shift. The tree is built inside the block on M5 and above, and the memories' clock
-pins hang on the register tree.
+or 1,000 ps (1 GHz) in functional mode and at 10 ns in scan shift in both grades. The tree is built inside the block on M5
+and above, and the memories' clock pins hang on the register tree.
 
-=======================================  ====================  ===================  =================
-Figure                                   SS                    TT                   FF
-=======================================  ====================  ===================  =================
-register insertion, mean                                       204.6 ps
-register insertion, range                                      194.0 to 217.6 ps
-register skew (target 30 ps)                                   23.6 ps
-memory clock pins                                              145.9 to 181.2 ps
-clock slew, worst pin (target 60 ps)                           50.2 ps
-clock tree path in the view              165.8 to 273.7 ps     125.6 to 203.8 ps    103.1 to 165.0 ps
-``req_valid`` after ``clk``, view        395.6 ps              287.4 ps             225.8 ps
-minimum period in the view (estimate)    1,046 ps              783 ps               675 ps
-=======================================  ====================  ===================  =================
+=======================================  ======  ====================  ====================
+Figure                                   Corner  850 MHz               1 GHz
+=======================================  ======  ====================  ====================
+register insertion, mean                 TT      217.7 ps              228.8 ps
+register insertion, range                TT      207.5 to 227.5 ps     217.7 to 239.6 ps
+register skew (target 30 ps)             TT      19.9 ps               22.0 ps
+memory clock pins                        TT      160.3 to 188.9 ps     176.9 to 202.2 ps
+clock slew, worst pin (target 60 ps)     TT      45.5 ps               46.3 ps
+clock tree path in the view              SS      193.8 to 294.9 ps     216.2 to 314.4 ps
+                                         TT      148.5 to 221.6 ps     164.2 to 233.7 ps
+                                         FF      123.3 to 181.3 ps     135.6 to 190.2 ps
+``req_valid`` after ``clk``, view        SS      416.1 ps              440.1 ps
+                                         TT      304.2 ps              318.6 ps
+                                         FF      240.2 ps              250.2 ps
+minimum period in the view (estimate)    SS      951.4 ps              909.0 ps
+                                         TT      737.5 ps              687.3 ps
+                                         FF      641.8 ps              603.0 ps
+=======================================  ======  ====================  ====================
 
 The typical figures come from the flow's clock check on the final layout, which times the tree without derates and over
-14,077 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
-start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid`` (0.65 fF), and
-``req_valid`` is given by its early arc, which leads the late one by 14 ps at FF to 27 ps at SS. Their low end is set by
-the memories, which the clock check finds clocked up to 58.7 ps ahead of the register mean (bank 14). The specification's
-Memory clock lead section gives the lead at SS and FF, up to 82.3 ps at SS, and ``make analysis-lead`` reads the same
-figures on run 006's layout.
+14,173 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
+start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid`` (0.39 fF at
+850 MHz, 0.36 fF at 1 GHz), and ``req_valid`` is given by its early arc, which leads the late one by 12 ps at FF to 22 ps
+(850 MHz) and 24 ps (1 GHz) at SS. Their low end is set by the memories, which the clock check finds clocked up to 57.4 ps
+(850 MHz) and 51.9 ps (1 GHz) ahead of the register mean, both at bank 0. The specification's Memory clock lead section
+derives the setting, 100 ps in both grades. On run 010's layouts ``make analysis-lead`` reads a mean pin lead at SS of
+56.0 ps for the 850 MHz part (up to 85.2 ps) and 56.1 ps for the 1 GHz grade (up to 77.4 ps), and a worst write hold at
+the memory pins at FF of 11.3 ps and 10.0 ps. These figures are estimates, because the memories' timing is.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the pin. To give the outside
-the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 205 ps after
-``clk`` reaches the pin at the typical corner. A top tree that balances against the views' clock tree paths does this.
+the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 218 ps
+(850 MHz) or 229 ps (1 GHz) after ``clk`` reaches the pin at the typical corner. A top tree that balances against the
+views' clock tree paths does this.
 
 Port budgets
 ------------
@@ -184,16 +227,26 @@ out  ``ev0_ready``, ``ev1_ready``, ``scan_out``                 590 ps, min 0  5
 out  ``req_valid``, ``req_data``                                470 ps, min 0  5 ns, min 0
 ===  =========================================================  =============  ===========
 
-The figures are the delays outside the block, given as input and output delays in the constraints. The event ports have
-the larger budget because the CXL front end is across the die, which leaves an event input 586 ps of the period inside
-the block, less the 35 ps setup uncertainty. The media scheduler is adjacent, so the request port leaves the block 706
-ps. Every input is driven by a BUFx4 (LVT) and every output drives 10 fF in the constraints. Every handshake output
-comes straight from a register, and every input reaches a register through at most one stage of logic.
+The figures are the delays outside the block, given as input and output delays in the constraints, and are the same in
+both grades. The event ports have the larger budget because the CXL front end is across the die, which leaves an event
+input 586 ps of the period inside the block at 850 MHz and 410 ps at 1 GHz, less the 35 ps setup uncertainty. The media
+scheduler is adjacent, so the request port leaves the block 706 ps and 530 ps. Every input is driven by a BUFx4 (LVT) and
+every output drives 10 fF in the constraints. Every handshake output comes straight from a register, and every input
+reaches a register through at most one stage of logic.
 
-At SS with the functional constraints, the port report of ``make handoff`` gives the worst input path 145.8 ps of setup
-slack (``req_ready`` into the request queue) and the worst output 257.9 ps (``scan_out[2]``). The ready outputs have
-262.4 ps or more. Hold through the inputs is 35.6 ps at SS in the same report and 14.8 ps at FF by sign-off (``ev1_data[45]``
-into event port 1).
+At SS with the functional constraints, the port report of ``make handoff`` gives these slacks:
+
+====================  ==========================================  ==========================================
+Path                  850 MHz                                     1 GHz
+====================  ==========================================  ==========================================
+worst input, setup    219.6 ps (into port 1's ready register)     75.8 ps (into port 0's buffer head)
+worst output, setup   302.7 ps (``scan_out[1]``)                  136.3 ps (``scan_out[2]``)
+ready outputs, setup  319.8 ps or more                            160.2 ps or more
+worst input, hold     31.0 ps (``scan_in[10]``)                   34.1 ps (into port 0's second entry)
+====================  ==========================================  ==========================================
+
+The hold through the inputs at FF was not reported apart from the other paths on run 010. Sign-off's worst hold over
+all paths at FF (see Sign-off) is a lower bound for it.
 
 Reset
 -----
@@ -207,15 +260,18 @@ budget. The block has no reset synchronizer, so the top must deliver ``rst_n`` s
 - After ``rst_n`` is sampled high, the block clears every table in one sweep of 256 cycles and keeps the event ports not
   ready until it ends. ``ev0_ready`` rises no later than 264 cycles after the first edge that samples ``rst_n`` high.
 
+These counts hold in both grades.
+
 Scan
 ----
 
 Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of muxed scan flops (ASAP7 SDFH) stitched by location.
-Chains 0, 5 and 10 hold 879 flops and the others 880, 14,077 in all. ``scan_en`` high selects shift at 100 MHz, and the
-top must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with at most 64 loads a net.
+In both grades chains 0, 5 and 10 hold 885 flops and the others 886, 14,173 in all. ``scan_en`` high selects shift at
+100 MHz, and the top must hold it at 0 in functional mode. The block gives ``scan_en`` its own buffer tree, with at most 64
+loads a net.
 
-SDFH has only an inverted output, so every flop inverts. A chain of 880 flops returns its input unchanged after 880 shifts,
-and a chain of 879 returns it inverted. The scan shift run of ``make signoff`` found both on every chain of the final
+SDFH has only an inverted output, so every flop inverts. A chain of 886 flops returns its input unchanged after 886 shifts,
+and a chain of 885 returns it inverted. The scan shift runs of run 010 found both on every chain of each grade's final
 netlist.
 
 The functional constraints hold ``scan_en`` at 0, and the shift constraints hold it at 1 with the shift budgets of the table
@@ -233,27 +289,54 @@ Checks of the abstract
 - M1 to M6 are obstructed over at least 99.9% of the die and over no pin shape.
 - No M7 or V7 obstruction and no pin reaches into a band, and every M7 shape of the layout lies under an M7 obstruction.
 - Each timing view holds one ``needlefish`` cell with the abstract's signal pins.
-- Each mode's constraints hold that mode's clock period (1,176 ps or 10 ns) and ``scan_en`` value (0 or 1), and a min and
-  a max delay on every signal port but ``clk``.
+- Each mode's constraints hold that mode's clock period (the grade's functional period or 10 ns) and ``scan_en`` value
+  (0 or 1), and a min and a max delay on every signal port but ``clk``.
 
-Every item passed, with 19,488 M7 shapes covered and 33.5% of the die open on M7. ``make check-abstract-bad`` was run on
-the same views. That target gives the check an abstract with the first band closed and two pins of event port 0 swapped,
-functional constraints without the delays of ``req_ready``, and the functional file in place of the shift one. The check
-refuses it on the pins, the west edge's order, the M7 bands and both constraint files.
+For the 1 GHz grade the check also holds the abstract to the 850 MHz part's, which must therefore be built first. The
+grade's abstract must have the same size, every pin with the same direction and shape and none extra, and the same
+obstructions on eight layers, M7 and V7 shape by shape.
+
+Every item passed on both grades, with 19,252 (850 MHz) and 21,549 (1 GHz) M7 shapes covered and 33.5% of the die open on
+M7. The two abstracts of run 010 are identical, byte for byte. ``make check-abstract-bad`` was not run on run 010's
+views. On release 1.0's views it gave the check an abstract with the first band closed and two pins of event port 0
+swapped, functional constraints without the delays of ``req_ready``, and the functional file in place of the shift one,
+and the check refused it on the pins, the west edge's order, the M7 bands and both constraint files.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade serves the expander's faster bin. It is the same RTL as the 850 MHz part, with the same function and the
+same latencies and rates in cycles, in the same outline, with the same pins, M7 bands and supply straps. Its abstract is
+the 850 MHz part's, so either grade drops into the same place at the top with the same routing round it. What changes is
+the clock and what is timed against it:
+
+- The functional constraints hold the 1,000 ps clock. Shift stays at 10 ns.
+- The port budgets stay the same in absolute time, so the grade leaves less of the period inside the block (see Port
+  budgets). Its worst setup path at SS is an event input, so its margin lies in the time that the budget leaves inside.
+- The grade has its own netlist, layout and views, built in its own folder from the same sources. Synthesis builds the
+  sums for the shorter period, so the two netlists differ, with 45,041 cells after synthesis against 45,044. Repair uses
+  0.8% SLVT cells in the grade and 1.4% in the 850 MHz part.
+- The memories' power estimates scale with the clock (see Power and the specification's Memory power at 1 GHz), and the
+  block draws more in the workload (see Sign-off).
+- The memory clock lead stays at 100 ps. The write hold at FF sets it, and that hold does not depend on the period.
+
+Every figure in the other sections is given for the grade where it differs from the 850 MHz part's.
 
 Estimates
 ---------
 
 The 22 memories are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` abstracts. Each has a LEF with its pins and
 obstructions and one Liberty view at the typical corner, and no layout and no transistor netlist. These results rest on
-them:
+them, in both grades:
 
 - Timing. Every corner times the memories with the typical view, with a 10% derate on their delays in place of their own
-  SS and FF data. The setup and hold slack of every path into or out of a memory and the minimum period in the views are
-  estimates, at every corner.
+  SS and FF data. The setup and hold slack of every path into or out of a memory, the memory clock lead figures and the
+  minimum period in the views are estimates, at every corner.
 - Power. The memories' power is their Liberty's, which the 128x64 views charge on every clock edge whether or not the memory
-  is accessed. The drop analysis raises each pattern bank to 4.0 mW and keeps the 128x64 memories at their Liberty's
-  4.72 mW, above their 3.0 mW estimate. The block's power and its static drop are therefore estimates.
+  is accessed. The drop analysis raises each pattern bank from its Liberty's 2.42 mW (850 MHz) or 2.83 mW (1 GHz) to its
+  estimate, and keeps the 128x64 memories at their Liberty's 4.72 mW or 5.53 mW, above their estimates. The 1 GHz
+  estimates are the 850 MHz ones scaled with the clock, not figures of the requirements. The block's power and its
+  static drop are therefore estimates.
 - Function. The testbench and the gate-level runs use our own models of the memories, written for their pins, so the
   block's behaviour through a memory is only as right as those models.
 - GDS. The memories are empty cells in the stream, so the GDS holds no memory contents. The real memory layouts must be
@@ -262,18 +345,53 @@ them:
   shorts to their metal, but it checks nothing inside them, so the memories themselves have had no LVS.
 
 When real memories replace the abstracts, their LEF must keep the pins, and timing, power, drop, DRC and LVS must be run
-again on the block.
+again on both grades.
 
 Sign-off
 --------
 
-Run 006 passed every check of the sign-off command on this layout (``SIGNOFF PASS needlefish: 29 passed``, with frozen,
-antenna, rebuilt, levels and faults not applicable), after the flow's own checks of the clock tree, the M7 bands, the Vt
-mix, the four-state reset run, the scan shift and the abstract had passed. The same run built the views and the
-constraints of both modes. The release run 007 (``make release``, the same build and checks with the sign-off command's
-release bars) passed as well, with 28 of 30 and 20 of 20 mutants caught by the later testbench. These items are open:
+Both grades passed every applicable check of the sign-off command in run 010, after the flow's own checks of the clock
+tree, the M7 bands, the Vt mix, the four-state reset run, the scan shift and the abstract had passed on each. The same
+runs built the views and the constraints of both modes. Each run passed 28 checks, with frozen, antenna, rebuilt, levels
+and faults not applicable, and record not applicable because the run wrote the grade's figures (``--record``) rather
+than comparing them.
+
+An earlier sign-off run of the 850 MHz part on the same layout failed two items. Its record item compared the layout
+with release 1.0's figures, which the changed layout no longer matches (setup slack +222.9 ps against +138.3 ps). Its
+rtl item found the next state of the filter's two ``filter_hit_q`` registers apart from the RTL's in the
+register-by-register comparison, although the filter's RTL did not change. The equivalence check proves the placed
+netlist equal to the RTL with the registers free (``make equiv-place``), so the sign-off configuration lists the two
+registers as retimed, with that reason. The grade's netlist passed the rtl item without the entry.
+
+=====================================  ====================================  ====================================
+Figure                                 850 MHz                               1 GHz
+=====================================  ====================================  ====================================
+setup slack, func, SS                  +222.9 ps (``ev0_valid`` into port    +77.8 ps (``ev0_data[44]`` into port
+                                       1's ready register)                   0's buffer head)
+setup slack, shift, SS                 +4.57 ns                              +4.57 ns
+hold slack, FF, both modes             +5.5 ps (scan hop in the queue of     +5.9 ps (scan hop in the region
+                                       region memory 3)                      tracker's reorder buffer)
+port register skew, SS                 10.7 ps (at most 58.8 ps)             13.7 ps (at most 50 ps)
+power in the workload (estimate)       111.2 mW                              130.9 mW
+DRC                                    0 (115,273 stock markers)             0 (117,124 stock markers)
+mutants caught, all and control        28 of 30, 18 of 20                    28 of 30, 18 of 20
+=====================================  ====================================  ====================================
+
+These items are open for both grades:
 
 - Chip timing with the netlist and the parasitics. The views have not been compared with it.
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.
 - The memories are the kit's abstracts, so every result listed under Estimates waits for the real memories.
 - No top has timed scan shift with the constraints by mode.
+- The counters' upper halves at a release. Both sign-off runs of run 010 were made before the second bench
+  (``tests/counter_tb.sv``) joined the configurations, so in them two mutants in the counters' upper halves survive and
+  three lines of the counters are not covered. A mutants run with that bench on the same RTL caught both (20 of 20 in
+  control logic), but at a release only the design's own bench counts, and there they survive.
+- Device-level LVS. The kit has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- DRC of the whole die. The deck ran on 92 of the die's 459 windows in each run.
+- The release run of 1.1 (``make release``, the same builds and checks of both grades with the sign-off command's release
+  bars) and a build from a fresh clone have not been made.
+
+For the 1 GHz grade the memories' power estimates are also open, because the requirements give them at 850 MHz only and
+the grade's figures scale them with the clock. The 850 MHz part has no open item of its own.

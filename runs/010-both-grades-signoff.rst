@@ -58,7 +58,10 @@ with 1.88 mW.
 
 Two new mutants survive in both grades, both in the counters' upper half, which the locked bench never reaches (it
 would need 65,536 events on one counter): the successor register's bit 2 inverted on a carry (109) and the constant 1 of
-its increment inverted (111). The mutant bars pass (28 of 30, and 18 of 20 in control logic).
+its increment inverted (111). The mutant bars pass (28 of 30, and 18 of 20 in control logic). A second bench,
+``tests/counter_tb.sv``, was then written from the interface note to count past the carry. A mutants run on the same
+RTL with it as an extra bench (``signoff run signoff/needlefish.toml --only mutants`` in a scratch copy) caught both: 28
+of 30 and 20 of 20, with only 10 and 25 left. It joined both configurations in the next commit.
 
 .. image:: 010-layout-1g.png
 
