@@ -434,10 +434,18 @@ foreach file $::env(SDC_FILES) {
 # shapes, and the same obstructions on every layer, so the M7 bands and the
 # supply straps agree too.
 if { [info exists ::env(REFERENCE_LEF)] && $::env(REFERENCE_LEF) ne "" } {
+  # The LEF reader names a library after its file, and both abstracts are needlefish.lef, so the other grade's is read
+  # from a copy of another name; a library that is not new means that the read failed.
   set reference ""
-  if { [file exists $::env(REFERENCE_LEF)] && ![catch {read_lef -library $::env(REFERENCE_LEF)} message] } {
-    set library [lindex [[ord::get_db] getLibs] end]
-    set reference [$library findMaster [$block getName]]
+  if { [file exists $::env(REFERENCE_LEF)] } {
+    set copy [file join [file dirname $::env(LEF_FILE)] other_grade_reference.lef]
+    file copy -force $::env(REFERENCE_LEF) $copy
+    set libraries [llength [[ord::get_db] getLibs]]
+    if { ![catch {read_lef -library $copy} message] && [llength [[ord::get_db] getLibs]] == $libraries + 1 } {
+      set library [lindex [[ord::get_db] getLibs] end]
+      set reference [$library findMaster [$block getName]]
+    }
+    file delete $copy
   }
   if { $reference eq "" || $reference eq "NULL" } {
     judge grade/read 0 "no macro [$block getName] read from $::env(REFERENCE_LEF)"

@@ -50,6 +50,20 @@ power in the workload (estimate)   111.5 mW            111.2 mW            130.9
 event rate, lookup                 0.9285, 5           0.9285, 5           0.9285, 5
 =================================  ==================  ==================  ==================
 
+The grade items of that abstract check had compared the abstract with itself: the LEF reader names a library after its
+file, both abstracts are ``needlefish.lef``, and the second read failed with only a warning (ODB-0229). The check now
+reads the other grade's abstract from a copy of another name and fails when no new library appears. Run again on run
+010's views, it passes on the grade's abstract (the two abstracts have the same SHA-256), and on the bad abstract of
+``make GRADE=1g check-abstract-bad`` it fails:
+
+.. code-block:: text
+
+   FAIL  grade/pins: 187 pins, 0 missing from the other grade, 2 with another direction or shape (ev0_data[1], ev0_data[0]), 0 extra
+   FAIL  grade/obstructions: 8 layers compared, M7 and V7 shape by shape, 1 differ (M7)
+
+The grade's other own checks refused their bad inputs on run 010's layout as well (``make GRADE=1g check-clock-bad
+check-bands-bad check-vt-bad scan-shift-bad``), and ``make xcheck-bad`` on the changed RTL.
+
 The grade's worst setup path at SS is an event input, ``ev0_data[44]`` to ``u_port0.head[48]``, and its worst hold at FF
 is a scan hop in the region reorder buffers. Its memory clock lead and the memory power at 1 GHz are derived from this
 layout in the specification (1 GHz speed grade). The grade's bank power in the workload, 2.83 mW a bank by Liberty,
