@@ -7,7 +7,9 @@ from the CXL front end on its west edge and sends prefetch requests to the media
 comes in two speed grades in the same outline: the 850 MHz part (sign-off configuration ``needlefish``) and the 1 GHz
 grade (``needlefish_1g``).
 
-These notes describe release 1.1. Every figure in them comes from run 010, which built both grades from the same sources
+These notes describe release 1.1 (commit 48769ee, tag ``v1.1``). Its release run, run 011, rebuilt both grades from a
+fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
+for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which built both grades from the same sources
 (commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade`` and the 1 GHz grade with the same stages,
 hand-off and own checks under ``GRADE=1g``. The figures were read from each grade's final layout after the flow's
 scripted ECO round (the eco variant), from its views and from its reports. Where the grades differ, both figures are
@@ -390,8 +392,6 @@ These items are open for both grades:
 - Device-level LVS. The kit has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - DRC of the whole die. The deck ran on 92 of the die's 459 windows in each run.
-- The release run of 1.1 (``make release``, the same builds and checks of both grades with the sign-off command's release
-  bars) and a build from a fresh clone have not been made.
 
 For the 1 GHz grade the memories' power estimates are also open, because the requirements give them at 850 MHz only and
 the grade's figures scale them with the clock. The 850 MHz part has no open item of its own.

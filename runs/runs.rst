@@ -119,6 +119,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 61,114 and 58,937
      - 54.7% and 54.3%
 
+   * - 011 release 1.1, make release
+     - 48769ee (v1.1)
+     - GDS, ECO, views, own checks, sign-off with release bars, both grades
+     - +77.8 (1 GHz), +222.9 (850 MHz), sign-off func SS
+     - 0
+     - +5.9 (1 GHz), +5.5 (850 MHz), sign-off FF
+     - 0 edges
+     - 0 (stock markers only)
+     - 61,114 and 58,937
+     - 54.7% and 54.3%
+
 Each run has a short record beside this table, under its number and title.
 
 RTL freeze

@@ -9,15 +9,17 @@ with the same pins, reserved M7 bands and supply grid, so that either drops into
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) signs off both grades from one commit. Run 010 built each grade from its changes and passed the
-sign-off command on it, with the project's own checks: the abstract check on the views (for the grade, also against the
-850 MHz part's abstract), clock skew and slew, the M7 bands, the Vt mix, the four-state reset run and the scan shift
-through all 16 chains.
+Release 1.1 is commit 48769ee (tag `v1.1`). Its release run (run 011) rebuilt both grades from a fresh clone with an empty
+build folder by `make release`, which for each grade runs the flow to GDS with the ECO stage, the hand-off views and the
+project's own checks, then `signoff run ... --release`:
 
-    SIGNOFF PASS needlefish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS needlefish_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS needlefish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-`make release` rebuilds both grades from a fresh clone and runs `signoff run ... --release` on each.
+The project's own checks passed for both grades in the same run: the abstract check on the views (for the grade, also
+against the 850 MHz part's abstract), clock skew and slew, the M7 bands, the Vt mix, the four-state reset run and the scan
+shift through all 16 chains. The run took 52 minutes on 8 cores. Its record is run 011 in `runs/`. Its layouts and views
+are identical to those of run 010, whose figures the tables give.
 
 ![Final routed layout](doc/layout.png)
 
@@ -28,7 +30,7 @@ draws it. The 1 GHz grade's layout is in run 010's record.
 
 ### 850 MHz part (`needlefish`)
 
-| Target | Limit | Run 010 | Source |
+| Target | Limit | Release run | Source |
 |---|---|---|---|
 | Setup, functional, SS with OCV | 1,176 ps, no violation | +222.9 ps | sign-off |
 | Setup, scan shift, SS | 10 ns, no violation | +4.57 ns | sign-off |
@@ -48,7 +50,7 @@ draws it. The 1 GHz grade's layout is in run 010's record.
 
 ### 1 GHz grade (`needlefish_1g`)
 
-| Target | Limit | Run 010 | Source |
+| Target | Limit | Release run | Source |
 |---|---|---|---|
 | Setup, functional, SS with OCV | 1,000 ps, no violation | +77.8 ps | sign-off |
 | Setup, scan shift, SS | 10 ns, no violation | +4.57 ns | sign-off |
