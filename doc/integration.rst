@@ -9,11 +9,12 @@ grade (``needlefish_1g``).
 
 These notes describe release 1.1 (commit 48769ee, tag ``v1.1``). Its release run, run 011, rebuilt both grades from a
 fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
-for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which built both grades from the same sources
-(commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade`` and the 1 GHz grade with the same stages,
-hand-off and own checks under ``GRADE=1g``. The figures were read from each grade's final layout after the flow's
-scripted ECO round (the eco variant), from its views and from its reports. Where the grades differ, both figures are
-given. The 850 MHz layout has 58,937 cells and the 1 GHz layout 61,114, and both passed sign-off (see Sign-off).
+for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which
+built both grades from the same sources (commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade``
+and the 1 GHz grade with the same stages, hand-off and own checks under ``GRADE=1g``. The figures were read from each
+grade's final layout after the flow's scripted ECO round (the eco variant), from its views and from its reports. Where
+the grades differ, both figures are given. The 850 MHz layout has 58,937 cells and the 1 GHz layout 61,114, and both
+passed sign-off (see Sign-off).
 
 Changes from release 1.0
 ------------------------
