@@ -79,14 +79,16 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   missed by 46.3 ps on 101 endpoints; the specification's 1 GHz section classifies them and gives the fix of each class.
 - RTL, with the function and the bench unchanged: the statistics counters keep the successor of their upper half in a
   register, so no 32-bit carry ripples; the request queue's free count lets `req_ready` pick between prepared values; the
-  event ports' clock gates no longer wait for the push, which came from the input pins. The 850 MHz part gained 84.6 ps of
-  setup from these and the resynthesis.
-- Floorplan, same outline, pins, bands and grid: all four region memories are mirrored so that each faces its own logic,
+  event ports' clock gates no longer wait for the push, which came from the input pins.
+- Floorplan, same outline, pins, bands and grid: the east region memories are mirrored like the west ones, so that each
+  faces its own logic,
   and the event ports' registers are held in the west strip beside the middle of the edge. Both grades' global routes
   had overflowed over the region memories (run 009); both now route without overflow.
 - Flow: the flow mode times `scan_en` from the clock edge with a fanout limit for its tree, since sign-off holds it in
   `func` and gives it 5 ns in `shift`; the global-route gate reads the markers of the last route itself, after a route
   that stored none had repeated an earlier route's overflow into its report.
+- The 850 MHz part, built and signed off again on all of these changes, has 222.9 ps of setup at SS where release 1.0
+  had 138.3 ps, and 5.5 ps of hold at FF where it had 8.7 ps.
 - Sign-off configuration: both grades share one file for the outline goals, macros, scan and power sources. Two registers
   of the filter are listed under `[[retimed]]`, because the register-by-register check no longer matched their next
   state after the resynthesis, while the equivalence check proves the netlist equal to the RTL (run 010).
