@@ -80,10 +80,9 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
 - RTL, with the function and the bench unchanged: the statistics counters keep the successor of their upper half in a
   register, so no 32-bit carry ripples; the request queue's free count lets `req_ready` pick between prepared values; the
   event ports' clock gates no longer wait for the push, which came from the input pins.
-- Floorplan, same outline, pins, bands and grid: the east region memories are mirrored like the west ones, so that each
-  faces its own logic,
-  and the event ports' registers are held in the west strip beside the middle of the edge. Both grades' global routes
-  had overflowed over the region memories (run 009); both now route without overflow.
+- Floorplan, same outline, pins, bands and grid: the east region memories are mirrored like the west ones, so that
+  each faces its own logic, and the event ports' registers are held in the west strip beside the middle of the edge.
+  Both grades' global routes had overflowed over the region memories (run 009); both now route without overflow.
 - Flow: the flow mode times `scan_en` from the clock edge with a fanout limit for its tree, since sign-off holds it in
   `func` and gives it 5 ns in `shift`; the global-route gate reads the markers of the last route itself, after a route
   that stored none had repeated an earlier route's overflow into its report.
