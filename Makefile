@@ -31,6 +31,7 @@ all: place
 include flow/flow.mk
 include tools/sim.mk
 -include tools/equivalence.mk
+-include tools/filter_proof.mk
 include tests/counter.mk
 -include model/model.mk
 -include flow/analysis.mk

@@ -32,14 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# SYNTHESIS
-# Since the resynthesis for the new counters, the register-by-register check finds the next state of both bits apart from
-# the RTL's, though the filter's RTL did not change. The equivalence check proves the placed netlist equal to the RTL with
-# the registers free (make equiv-place, run 010), so the difference lies only in states that the design never reaches.
-[[retimed]]
-registers = ["u_filter.filter_hit_q"]
-reason = "the register-by-register check finds their next state apart; the equivalence check proves the placed netlist equal to the RTL"
-
 # POWER
 # The bumps of each rail on a 50 um pitch, each taken as the M9 strap points under its 16 um pad. Generated from the final
 # layout by scripts/power_sources.tcl (make flow-sources).
