@@ -33,6 +33,7 @@ include tools/sim.mk
 -include tools/equivalence.mk
 -include tools/filter_proof.mk
 include tests/counter.mk
+include eco/eco.mk
 -include model/model.mk
 -include flow/analysis.mk
 
@@ -68,17 +69,19 @@ ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equ
 # SIGN-OFF
 # Rebuilds a grade from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
 # layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain), then
-# the sign-off command. signoff and release do both grades, one after the other, and fail if either fails.
+# the sign-off command. signoff and release do both grades of release 1.1, then functional ECO 1 on each grade's layout
+# with its views and the same checks, one after the other, and fail if any fails.
 layout: flow-eco handoff
 
 FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
 signoff-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
 
-both_grades = status=0; for grade in 850 1g; do $(MAKE) --no-print-directory GRADE=$$grade $(1) || status=1; done; exit $$status
+both_grades = status=0; for grade in 850 1g; do for goal in $(1); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade $$goal || status=1; done; done; exit $$status
 
 signoff:
-	$(call both_grades,signoff-grade)
+	$(call both_grades,signoff-grade eco1-signoff-grade)
 
 # RELEASE
 # The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
@@ -87,4 +90,4 @@ release-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --release -j $(TOOL_THREADS)
 
 release:
-	$(call both_grades,release-grade)
+	$(call both_grades,release-grade eco1-release-grade)

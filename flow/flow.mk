@@ -303,7 +303,9 @@ flow-routed-picture: $(ROUTED_PICTURE)
 .PHONY: handoff check-abstract-bad
 HANDOFF        = $(FLOW_BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_BUILD)/objects/asap7/needlefish/handoff
-HANDOFF_LOGS   = $(FLOW_BUILD)/logs/asap7/needlefish/eco
+HANDOFF_LOGS  ?= $(FLOW_BUILD)/logs/asap7/needlefish/eco
+# The layout that the views are written from; the functional ECO names its own.
+HANDOFF_DONE  ?= $(STAMPS)/eco.done
 HANDOFF_LIBS   = $(addprefix $(HANDOFF)/needlefish_,ss.lib ff.lib tt.lib)
 HANDOFF_SDCS   = $(addprefix $(HANDOFF)/needlefish_,func.sdc shift.sdc)
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/needlefish,.gds .v .lef _slow.spef _fast.spef) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
@@ -326,26 +328,26 @@ $(HANDOFF_WORK)/views.sdc: $(NEEDLEFISH_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(HANDOFF)/needlefish.gds: $(STAMPS)/eco.done
+$(HANDOFF)/needlefish.gds: $(HANDOFF_DONE)
 	@mkdir -p $(HANDOFF)
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-$(HANDOFF)/needlefish.v: $(STAMPS)/eco.done
+$(HANDOFF)/needlefish.v: $(HANDOFF_DONE)
 	@mkdir -p $(HANDOFF)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-$(HANDOFF)/needlefish.lef: $(STAMPS)/eco.done $(PROJECT_DIR)/flow/handoff_abstract.tcl
+$(HANDOFF)/needlefish.lef: $(HANDOFF_DONE) $(PROJECT_DIR)/flow/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	rm -f $@
 	RESULTS_DIR=$(ECO_RESULTS) HANDOFF_LEF=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/handoff_abstract.tcl \
 	  > $(HANDOFF_LOGS)/handoff_abstract.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/handoff_abstract.log; exit 1)
 
-$(HANDOFF)/needlefish_ss.lib $(HANDOFF)/needlefish_slow.spef &: $(STAMPS)/eco.done $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
+$(HANDOFF)/needlefish_ss.lib $(HANDOFF)/needlefish_slow.spef &: $(HANDOFF_DONE) $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
 	$(call handoff_session,handoff_timing.tcl,$(HANDOFF)/needlefish_ss.lib,ss,HANDOFF_CORNER=slow HANDOFF_LIBRARY=needlefish_ss \
 	  HANDOFF_LIBERTY=$(HANDOFF)/needlefish_ss.lib HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
 	  HANDOFF_SPEF_OUT=$(HANDOFF)/needlefish_slow.spef)
 
-$(HANDOFF)/needlefish_ff.lib $(HANDOFF)/needlefish_fast.spef &: $(STAMPS)/eco.done $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
+$(HANDOFF)/needlefish_ff.lib $(HANDOFF)/needlefish_fast.spef &: $(HANDOFF_DONE) $(HANDOFF_WORK)/views.sdc $(HANDOFF_TIMING)
 	$(call handoff_session,handoff_timing.tcl,$(HANDOFF)/needlefish_ff.lib,ff,HANDOFF_CORNER=fast HANDOFF_LIBRARY=needlefish_ff \
 	  HANDOFF_LIBERTY=$(HANDOFF)/needlefish_ff.lib HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
 	  HANDOFF_SPEF_OUT=$(HANDOFF)/needlefish_fast.spef)
