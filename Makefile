@@ -62,18 +62,21 @@ routed-picture-to-doc: flow-routed-picture
 
 # CI
 # What every landing runs: the bench with coverage and mutants, the bench at 12 pattern banks, and for each grade the flow
-# through placement with its checks, equivalence of the placed netlist, and the early sign-off run.
+# through placement with its checks, equivalence of the placed netlist, and the early sign-off run; then the patched copy
+# of functional ECO 1 with its design and bench.
 ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equiv-place early
 	$(MAKE) --no-print-directory GRADE=1g place flow-check equiv-place early
+	$(MAKE) --no-print-directory eco1-bench
 
 # SIGN-OFF
 # Rebuilds a grade from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
-# layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain), then
-# the sign-off command. signoff and release do both grades of release 1.1, then functional ECO 1 on each grade's layout
-# with its views and the same checks, one after the other, and fail if any fails.
+# layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain, the
+# proof of the filter's hit flags, which stands in for the sign-off item listed as a fault of the command), then
+# the sign-off command. signoff and release do, for each grade in turn, release 1.1 and then functional ECO 1 on its
+# layout with its views and the same checks, and fail if any fails.
 layout: flow-eco handoff
 
-FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift
+FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift filter-hit-proof
 signoff-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
 

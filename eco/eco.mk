@@ -88,14 +88,15 @@ eco1-handoff: $(ECO1_STAMPS)/eco1.done
 	$(MAKE) --no-print-directory $(ECO1_VIEW_VARS) ECO_ORFS="$(ECO1_ORFS) FLOW_VARIANT=eco1" handoff
 
 # OWN CHECKS
-# Those of the frozen release on the ECO's layout, the four-state run on the patched copy, and the scan shift through
-# the chains that the new registers joined.
+# Those of the frozen release on the ECO's layout, the four-state run on the patched copy, the scan shift through the
+# chains that the new registers joined, the filter's hit flag proof, and the frozen exceptions against this build.
 eco1-checks: $(ECO1_STAMPS)/eco1.done eco1-frozen-check
 	$(MAKE) --no-print-directory CHECK_RESULTS=$(ECO1_RESULTS) flow-check-clock flow-check-bands flow-check-vt
 	$(MAKE) --no-print-directory SIM_RTL_DIR=$(ECO1_COPY)/rtl SIM_BUILD=build/tb/$(ECO1_NAME) \
 	  SIM_BENCH="$(ECO1_COPY)/tb/needlefish_model.sv $(ECO1_COPY)/tb/needlefish_tb.sv" xcheck
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_REPORT=$(ECO1_REPORTS)/eco1/scan_chains.txt \
 	  SCAN_BUILD=build/scan/$(ECO1_NAME) scan-shift
+	$(MAKE) --no-print-directory FILTER_NETLIST=$(ECO1_RESULTS)/6_final.v filter-hit-proof
 
 # SIGN-OFF
 eco1-signoff-grade: eco1-layout eco1-handoff eco1-checks
