@@ -200,11 +200,17 @@ The outcome where requests meet on one address or resource:
   second is a filter hit. Walker 0 goes first within a cycle.
 - Lookups of both walkers waiting at one bank: the bank takes them in turn, so the walker that it served last goes second,
   and walker 0 goes first after reset.
+- A walker lookup and an update read at one bank in one cycle: the update read goes first, and the lookup waits. In release
+  1.1 a full write buffer also drains ahead of a waiting lookup, and a lookup can wait without bound under sustained update
+  traffic to its bank. In functional ECO 1 (below) only a drain that a write-back forces goes ahead of a lookup, and every
+  lookup waiting at a bank wins it within 8 cycles.
 - Two candidates whose pages share a filter tag (the same page bits 8:0): the later one replaces the tag when it is
   enqueued.
 - A configuration packet takes part in event order as slot 0 of its pair. It sees every event taken before it, and none
-  after, port 1's event of the same cycle included. Register writes take effect for every later event. A walk that is already
-  under way may take its next steps with either the old or the new THRESHOLD and DEPTH (the order is free).
+  after, port 1's event of the same cycle included. Register writes take effect from the next pair on. Port 1's event in the
+  packet's own pair is still taken with the old values, so a write of ENABLE neither starts nor stops that event's walk. A
+  walk that is already under way may take its next steps with either the old or the new THRESHOLD and DEPTH (the order is
+  free).
 - A response and a prefetch request ready in one cycle: the response goes first.
 
 A configuration packet leaves port 0's buffer only while the responses buffered and in flight number fewer than two.
@@ -219,6 +225,24 @@ buffer that is full. With signatures spread over 16 banks the rate is about 0.94
 whose steady signatures have different keys in one bank split every pair, and both ports then run at 0.5 events a cycle.
 Region entries are interleaved over four memories by region bits 1:0, and each memory serves one event a cycle behind a
 short queue, so region lookups cost a cycle only when more than a few events in a row fall on one memory.
+
+Functional ECO 1
+----------------
+
+The ECO layouts of both grades (configurations ``needlefish_eco1`` and ``needlefish_1g_eco1``) bound a walker's wait at a
+bank. The ports, registers, configuration, latencies without contention and every outcome above stay as they are, except
+where a walker lookup and the update pair meet on one bank:
+
+- A walker lookup waits at most 8 cycles at a bank (from the first cycle in which its request reaches the bank to the
+  cycle in which the bank takes it), whatever the update traffic, so a lookup takes at most 5 + 8 = 13 cycles.
+- In a cycle in which a lookup waits at a bank because of an update read or a forced drain there, a pair with a slot
+  that would read, write back or debug-read that bank is held for that cycle, whole, with both ports. Pairs that do not
+  touch the bank go on. Updates still apply strictly in arrival order.
+- The same holds in a cycle in which both walkers wait at one bank and either has waited seven cycles in a row behind
+  updates.
+- Under sustained update traffic to one bank that its walkers read, the event ports therefore lose a cycle each time a
+  lookup waits behind an update there. The sustained workload gives 0.9032 events a cycle on each port (release 1.1:
+  0.9285), and two streams whose steady signatures share a bank still run at 0.493.
 
 Latency
 -------
