@@ -8,6 +8,7 @@ const
   REPORT_DEPTH: 3;                                -- landing and drain reports on their way to the pipes
   LAG_LIMIT: 3;
   WALKERS: 1;
+  WALKER_TURN: 0;                                 -- 1 lets walker reads go ahead of a full buffer (ECO 1)
 
   -- fault switches, all 0 for the specified rules
   FAULT_FREE_AT_COMPLETION: 0;                    -- a draining entry stays until its macro write and takes writes
@@ -229,7 +230,8 @@ begin
 end;
 
 rule "grant walker read"
-  macro_count < MACRO_DEPTH & port[UPDATE].phase != REQUESTED & !buffer_full() & walker_waiting()
+  macro_count < MACRO_DEPTH & port[UPDATE].phase != REQUESTED & (WALKER_TURN = 1 | !buffer_full())
+  & walker_waiting()
 ==>
 var
   w: Requester;
@@ -242,11 +244,12 @@ begin
   if w = WALKER0 then turn := WALKER1; else turn := WALKER0; endif;
 end;
 
--- Any held entry may go first, which covers every drain order.
+-- Any held entry may go first, which covers every drain order. Admission
+-- reserves a row for every write, so no write forces a drain here.
 ruleset i: EntryIndex do
   rule "grant drain"
     macro_count < MACRO_DEPTH & port[UPDATE].phase != REQUESTED & entry[i].holding = HELD
-    & (buffer_full() | !walker_waiting())
+    & ((WALKER_TURN = 0 & buffer_full()) | !walker_waiting())
     & report_count < REPORT_DEPTH
   ==>
   begin

@@ -2,7 +2,7 @@
 
 MODEL_DIR := model
 MODEL_BUILD := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_TIME_LIMIT := 300
 
 # CONFIGURATIONS
@@ -20,10 +20,21 @@ bank_access.constants :=
 bank_access_two_walkers.source := bank_access
 bank_access_two_walkers.constants := ROWS=2 ENTRIES=1 WALKERS=2
 
-MODEL_RUNS := update_pipeline update_pipeline_one_entry bank_access bank_access_two_walkers
+# The walker turn runs keep one fold with two rows on one bank and a single
+# buffer entry, so that write-backs force drains, and walkers read S0 only.
+WALKER_TURN_CONSTANTS := WALKER_TURN=1 BUFFER_ENTRIES=1 FOLD_CHOICE=2 WALKER_SIGNATURES=1
+
+update_pipeline_walker_turn.source := update_pipeline
+update_pipeline_walker_turn.constants := $(WALKER_TURN_CONSTANTS)
+
+bank_access_walker_turn.source := bank_access
+bank_access_walker_turn.constants := ROWS=2 ENTRIES=1 WALKERS=2 WALKER_TURN=1
+
+MODEL_RUNS := update_pipeline update_pipeline_one_entry bank_access bank_access_two_walkers \
+  update_pipeline_walker_turn bank_access_walker_turn
 
 # FAULTS AND BOUNDS
-# Each of these must end in a counterexample. The two bounds are lowered by
+# Each of these must end in a counterexample. The three bounds are lowered by
 # one cycle to show that the stated values are the least that hold.
 
 no_split.source := update_pipeline
@@ -53,8 +64,21 @@ free_at_completion.constants := FAULT_FREE_AT_COMPLETION=1
 early_landing.source := bank_access
 early_landing.constants := FAULT_EARLY_LANDING=1
 
+walker_wait_bound.source := update_pipeline
+walker_wait_bound.constants := $(WALKER_TURN_CONSTANTS) WALKER_WAIT_LIMIT=BUFFER_STAGE
+
+turn_without_forced.source := update_pipeline
+turn_without_forced.constants := $(WALKER_TURN_CONSTANTS) FAULT_TURN_WITHOUT_FORCED=1
+
+no_long_wait.source := update_pipeline
+no_long_wait.constants := $(WALKER_TURN_CONSTANTS) FAULT_NO_LONG_WAIT=1
+
+idle_drain_estimate.source := update_pipeline
+idle_drain_estimate.constants := $(WALKER_TURN_CONSTANTS) FAULT_IDLE_DRAIN_ESTIMATE=1
+
 MODEL_FAULTS := no_split match_signature skip_on_history slot_grant uncounted_writes \
-  walker_age_bound stall_bound free_at_completion early_landing
+  walker_age_bound stall_bound free_at_completion early_landing \
+  walker_wait_bound turn_without_forced no_long_wait idle_drain_estimate
 
 # RULES
 

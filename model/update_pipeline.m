@@ -11,6 +11,13 @@ const
   STALL_LIMIT: BUFFER_STAGE + 1;
   LAG_LIMIT: 2 * LAST_STAGE + 1;
   RANK_LIMIT: 2 * ADJUST_STAGE + 1;
+  FOLD_CHOICE: 0;                                 -- 0 for every fold, 1 to 3 for one of them
+  WALKER_SIGNATURES: 2;                           -- signatures that walkers read, from S0
+
+  -- walker turn of ECO 1, 0 for release 1.1
+  WALKER_TURN: 0;
+  LOSS_LIMIT: BUFFER_STAGE;                       -- losses in a row after which two walkers at a bank hold the pipes
+  WALKER_WAIT_LIMIT: BUFFER_STAGE + 1;
 
   -- fault switches, all 0 for the specified rules
   FAULT_NO_SPLIT: 0;                              -- a pair on one bank with two keys is not split
@@ -18,6 +25,9 @@ const
   FAULT_SKIP_ON_HISTORY: 0;                       -- a read is skipped on any history hit
   FAULT_SLOT_GRANT: 0;                            -- a split holds only slot 1 and port 0 refills slot 0
   FAULT_UNCOUNTED_WRITES: 0;                      -- admission ignores writes in flight
+  FAULT_TURN_WITHOUT_FORCED: 0;                   -- a forced drain is no loss to an update, for the stall and the count
+  FAULT_NO_LONG_WAIT: 0;                          -- both walkers at a bank never hold the pipes
+  FAULT_IDLE_DRAIN_ESTIMATE: 0;                   -- admission lets a full buffer drain in every cycle without a read
 
 -- TYPES
 
@@ -27,6 +37,9 @@ type
   Signature: 0..1;
   Event: 0..2;                                    -- 0 is idle, otherwise signature plus one
   Lookups: 0..3;                                  -- walker reads of each signature, one bit each
+  Request: 0..WALKER_SIGNATURES;                  -- 0 is none, otherwise signature plus one
+  WalkerIndex: 0..1;
+  Level: 0..BUFFER_ENTRIES + 2;                   -- buffer entries as the admission estimates them
   Bank: 0..1;
   Row: 0..1;
   EntryIndex: 0..BUFFER_ENTRIES - 1;
@@ -51,6 +64,13 @@ type
     data: Lag;
   end;
 
+  Walker: record
+    valid: boolean;                               -- request held at its bank
+    signature: Signature;
+    wait: 0..WALKER_WAIT_LIMIT + 1;               -- cycles lost at the bank
+    losses: 0..LOSS_LIMIT;                        -- cycles in a row lost to an update read or forced drain
+  end;
+
 -- STATE
 
 var
@@ -60,6 +80,9 @@ var
   buffer: array [Bank] of array [EntryIndex] of Entry;
   stall: 0..STALL_LIMIT;
   open: array [Slot] of boolean;                  -- ports that take an event this cycle
+  walker: array [WalkerIndex] of Walker;
+  priority: array [Bank] of WalkerIndex;          -- walker that goes first when both ask
+  buffer_seen: array [Bank] of Occupancy;         -- buffer entries a cycle ago, as the pipes see them
 
 -- SIGNATURE FOLD
 
@@ -125,6 +148,29 @@ begin
     endif;
   end;
   return memory[b][r];
+end;
+
+-- Skip the read while an older update to the key is between its read and its
+-- buffer write, because only then is its result sure to be in the history at
+-- this slot's adjust.
+function skip_end(): Stage;
+begin
+  if FAULT_SKIP_ON_HISTORY = 1 then
+    return LAST_STAGE;
+  endif;
+  return BUFFER_STAGE;
+end;
+
+function skips(s: Signature): boolean;
+begin
+  for stage := READ_STAGE + 1 to skip_end() do
+    for k: Slot do
+      if pipe[stage][k].valid & matches(pipe[stage][k].signature, s) then
+        return true;
+      endif;
+    end;
+  end;
+  return false;
 end;
 
 procedure vacate(var u: Update);
@@ -197,18 +243,184 @@ begin
   return true;
 end;
 
+-- WALKER TURN
+
+function walker_at(w: WalkerIndex; b: Bank): boolean;
+begin
+  return walker[w].valid & bank_of(walker[w].signature) = b;
+end;
+
+function walker_wants(b: Bank): boolean;
+begin
+  return walker_at(0, b) | walker_at(1, b);
+end;
+
+function buffered(b: Bank; r: Row): boolean;
+begin
+  return exists i: EntryIndex do buffer[b][i].valid & buffer[b][i].row = r end;
+end;
+
+function read_before(b: Bank): boolean;
+begin
+  return exists k: Slot do
+    pipe[READ_STAGE + 1][k].valid & pipe[READ_STAGE + 1][k].reads
+    & bank_of(pipe[READ_STAGE + 1][k].signature) = b
+  end;
+end;
+
+function read_now(b: Bank): boolean;
+begin
+  return exists k: Slot do
+    pipe[READ_STAGE][k].valid & pipe[READ_STAGE][k].reads
+    & bank_of(pipe[READ_STAGE][k].signature) = b & !skips(pipe[READ_STAGE][k].signature)
+  end;
+end;
+
+-- The write flag is gone once the result is in the buffer, so last cycle's
+-- write is found from its pair.
+function write_before(b: Bank): boolean;
+begin
+  alias pair: pipe[BUFFER_STAGE + 1] do
+    return exists k: Slot do
+      pair[k].valid & bank_of(pair[k].signature) = b
+      & !(k = 0 & pair[1].valid & matches(pair[0].signature, pair[1].signature))
+    end;
+  end;
+end;
+
+function write_at(stage: Stage; b: Bank): boolean;
+begin
+  return exists k: Slot do
+    pipe[stage][k].valid & pipe[stage][k].writes & bank_of(pipe[stage][k].signature) = b
+  end;
+end;
+
+-- A write-back arriving at a full buffer with a row it does not hold
+function forced(b: Bank): boolean;
+begin
+  return occupancy(b) = BUFFER_ENTRIES
+       & exists k: Slot do
+           pipe[BUFFER_STAGE][k].valid & pipe[BUFFER_STAGE][k].writes
+           & bank_of(pipe[BUFFER_STAGE][k].signature) = b
+           & !buffered(b, row_of(pipe[BUFFER_STAGE][k].signature))
+         end;
+end;
+
+-- A walker at the bank loses this cycle to an update.
+function blocked(b: Bank): boolean;
+begin
+  return read_now(b) | (FAULT_TURN_WITHOUT_FORCED = 0 & forced(b));
+end;
+
+function long_wait(b: Bank): boolean;
+begin
+  return FAULT_NO_LONG_WAIT = 0 & walker_at(0, b) & walker_at(1, b)
+       & (walker[0].losses = LOSS_LIMIT | walker[1].losses = LOSS_LIMIT);
+end;
+
+function walker_pick(b: Bank): WalkerIndex;
+begin
+  if walker_at(0, b) & walker_at(1, b) then
+    return priority[b];
+  endif;
+  if walker_at(1, b) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function walker_wins(w: WalkerIndex): boolean;
+var
+  b: Bank;
+begin
+  if !walker[w].valid then
+    return false;
+  endif;
+  b := bank_of(walker[w].signature);
+  return !read_now(b) & !forced(b) & walker_pick(b) = w;
+end;
+
+function buffer_step(level: Level; read: boolean; write: boolean; asked: boolean): Level;
+var
+  next: Level;
+begin
+  next := level;
+  if level >= BUFFER_ENTRIES & !read & (write | !asked | FAULT_IDLE_DRAIN_ESTIMATE = 1) then
+    next := next - 1;
+  endif;
+  if write then
+    next := next + 1;
+  endif;
+  return next;
+end;
+
+-- The pipes see each buffer as it stood a cycle ago. They carry it through
+-- that cycle as if a walker asked for the bank, since they no longer know,
+-- and through this one with the walkers they see.
+function buffer_danger(b: Bank): boolean;
+var
+  level: Level;
+begin
+  level := buffer_step(buffer_seen[b], read_before(b), write_before(b), true);
+  level := buffer_step(level, read_now(b), write_at(BUFFER_STAGE, b), walker_wants(b));
+  return level >= BUFFER_ENTRIES & write_at(BUFFER_STAGE - 1, b);
+end;
+
+function would_read(k: Slot): boolean;
+begin
+  if k = 1 & same_key_pair() then
+    return false;
+  endif;
+  for stage := READ_STAGE to skip_end() - 1 do
+    for j: Slot do
+      if pipe[stage][j].valid & matches(pipe[stage][j].signature, pipe[0][k].signature) then
+        return false;
+      endif;
+    end;
+  end;
+  return true;
+end;
+
+-- A slot bound for a bank where a walker loses this cycle holds the pair, and
+-- so does a read that may meet a write-back at a full buffer.
+function turn_holds(first: boolean; second: boolean): boolean;
+var
+  b: Bank;
+begin
+  for k: Slot do
+    if (k = 0 & first) | (k = 1 & second) then
+      b := bank_of(pipe[0][k].signature);
+      if walker_wants(b) & (blocked(b) | long_wait(b)) then
+        return true;
+      endif;
+      if would_read(k) & buffer_danger(b) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function allowed(first: boolean; second: boolean): boolean;
+begin
+  if WALKER_TURN = 1 then
+    return !turn_holds(first, second);
+  endif;
+  return admitted(first, second);
+end;
+
 function decision(): Decision;
 begin
   if !pipe[0][0].valid & !pipe[0][1].valid then
     return EMPTY;
   endif;
   if split_needed() then
-    if admitted(true, false) then
+    if allowed(true, false) then
       return FIRST;
     endif;
     return HELD;
   endif;
-  if admitted(pipe[0][0].valid, pipe[0][1].valid) then
+  if allowed(pipe[0][0].valid, pipe[0][1].valid) then
     return WHOLE;
   endif;
   return HELD;
@@ -224,27 +436,6 @@ begin
 end;
 
 -- BANK ACCESS
-
--- Skip the read while an older update to the key is between its read and its
--- buffer write, because only then is its result sure to be in the history at
--- this slot's adjust.
-function skips(s: Signature): boolean;
-var
-  limit: Stage;
-begin
-  limit := BUFFER_STAGE;
-  if FAULT_SKIP_ON_HISTORY = 1 then
-    limit := LAST_STAGE;
-  endif;
-  for stage := READ_STAGE + 1 to limit do
-    for k: Slot do
-      if pipe[stage][k].valid & matches(pipe[stage][k].signature, s) then
-        return true;
-      endif;
-    end;
-  end;
-  return false;
-end;
 
 -- A walker read misses only results still on their way to the buffer. The
 -- first one it misses is one update newer than what it sees.
@@ -398,51 +589,109 @@ ruleset f: Fold do
       end;
     end;
     stall := 0;
+    for w: WalkerIndex do
+      walker[w].valid := false;
+      undefine walker[w].signature;
+      walker[w].wait := 0;
+      walker[w].losses := 0;
+    end;
+    for b: Bank do
+      priority[b] := 0;
+      buffer_seen[b] := 0;
+    end;
+    if FOLD_CHOICE = 1 then
+      fold := SPREAD;
+    elsif FOLD_CHOICE = 2 then
+      fold := ONE_BANK;
+    elsif FOLD_CHOICE = 3 then
+      fold := SHARED_KEY;
+    endif;
     open_ports();
   end;
 end;
 
 -- ONE CLOCK CYCLE
 
--- Walker reads carry no state here. A read that loses its bank is simply
--- offered again, in any later cycle or never.
-ruleset e0: Event; e1: Event; lookups: Lookups do
-  rule "cycle"
-    (e0 = 0 | open[0]) & (e1 = 0 | open[1])
-  ==>
-  var
-    grant: Decision;
-    shared: boolean;
-    busy: array [Bank] of boolean;
-    wrote: array [Bank] of boolean;
-    b: Bank;
-    r: Row;
-    pending: Rank;
-    arrival: array [Slot] of Event;
-    lookup: array [Signature] of boolean;
-  begin
-    grant := decision();
-
-    -- update reads
+procedure clock(e0: Event; e1: Event; lookups: Lookups; requests: array [WalkerIndex] of Request);
+var
+  grant: Decision;
+  shared: boolean;
+  busy: array [Bank] of boolean;
+  wrote: array [Bank] of boolean;
+  b: Bank;
+  r: Row;
+  pending: Rank;
+  arrival: array [Slot] of Event;
+  lookup: array [Signature] of boolean;
+  forced_now: array [Bank] of boolean;
+  lost_to_update: array [Bank] of boolean;
+  level_now: array [Bank] of Occupancy;
+  wins: array [WalkerIndex] of boolean;
+begin
+  grant := decision();
+  if WALKER_TURN = 1 then
     for bank: Bank do
-      busy[bank] := false;
+      forced_now[bank] := forced(bank);
+      lost_to_update[bank] := blocked(bank);
+      level_now[bank] := occupancy(bank);
     end;
-    for k: Slot do
-      alias u: pipe[READ_STAGE][k] do
-        if u.valid & u.reads then
-          if skips(u.signature) then
-            u.reads := false;
-          else
-            b := bank_of(u.signature);
-            assert !busy[b] "two update reads at one bank in a cycle";
-            busy[b] := true;
-            u.data := visible(b, row_of(u.signature));
+    for w: WalkerIndex do
+      wins[w] := walker_wins(w);
+    end;
+  endif;
+
+  -- update reads
+  for bank: Bank do
+    busy[bank] := false;
+  end;
+  for k: Slot do
+    alias u: pipe[READ_STAGE][k] do
+      if u.valid & u.reads then
+        if skips(u.signature) then
+          u.reads := false;
+        else
+          b := bank_of(u.signature);
+          assert !busy[b] "two update reads at one bank in a cycle";
+          busy[b] := true;
+          u.data := visible(b, row_of(u.signature));
+        endif;
+      endif;
+    end;
+  end;
+
+  -- walker reads and drains
+  if WALKER_TURN = 1 then
+    for bank: Bank do
+      if !busy[bank] & forced_now[bank] then
+        drain(bank);
+        busy[bank] := true;
+      endif;
+    end;
+    for w: WalkerIndex do
+      alias v: walker[w] do
+        if wins[w] then
+          b := bank_of(v.signature);
+          assert !busy[b] "walker granted a busy bank";
+          assert walker_age_ok(v.signature, visible(b, row_of(v.signature))) "walker read older than the stated bound";
+          busy[b] := true;
+          priority[b] := 1 - w;
+          v.valid := false;
+          undefine v.signature;
+          v.wait := 0;
+          v.losses := 0;
+        elsif v.valid then
+          if v.wait <= WALKER_WAIT_LIMIT then
+            v.wait := v.wait + 1;
+          endif;
+          if !lost_to_update[bank_of(v.signature)] then
+            v.losses := 0;
+          elsif v.losses < LOSS_LIMIT then
+            v.losses := v.losses + 1;
           endif;
         endif;
       end;
     end;
-
-    -- walker reads and drains
+  else
     lookup[0] := lookups = 1 | lookups = 3;
     lookup[1] := lookups >= 2;
     for bank: Bank do
@@ -459,85 +708,131 @@ ruleset e0: Event; e1: Event; lookups: Lookups do
         busy[b] := true;
       endif;
     end;
-    for bank: Bank do
-      if !busy[bank] & occupancy(bank) > 0 then
-        drain(bank);
-      endif;
-    end;
-
-    -- adjust
-    for k: Slot do
-      if pipe[ADJUST_STAGE][k].valid then
-        adjust(k);
-      endif;
-    end;
-
-    -- buffer writes
-    for bank: Bank do
-      wrote[bank] := false;
-    end;
-    for k: Slot do
-      alias u: pipe[BUFFER_STAGE][k] do
-        if u.valid & u.writes then
-          b := bank_of(u.signature);
-          assert !wrote[b] "two writes into one write buffer in a cycle";
-          wrote[b] := true;
-          enter(b, row_of(u.signature), u.data);
-        endif;
-        undefine u.writes;
-      end;
-    end;
-
-    -- advance
-    for s := LAST_STAGE to 2 by -1 do
-      pipe[s] := pipe[s - 1];
-    end;
-    for k: Slot do
-      vacate(pipe[1][k]);
-    end;
-    if grant = WHOLE then
-      shared := same_key_pair();
-      pipe[1] := pipe[0];
-      for k: Slot do
-        if pipe[1][k].valid then
-          pipe[1][k].reads := !(k = 1 & shared);
-          pipe[1][k].writes := !(k = 0 & shared);
-        endif;
-        vacate(pipe[0][k]);
-      end;
-    elsif grant = FIRST then
-      pipe[1][0] := pipe[0][0];
-      pipe[1][0].reads := true;
-      pipe[1][0].writes := true;
-      vacate(pipe[0][0]);
+  endif;
+  for bank: Bank do
+    if !busy[bank] & occupancy(bank) > 0 then
+      drain(bank);
     endif;
-    if grant = HELD then
-      assert stall < STALL_LIMIT "pair held too long";
-      stall := stall + 1;
-    else
-      stall := 0;
-    endif;
+  end;
 
-    -- arrivals, port 0 first
-    arrival[0] := e0;
-    arrival[1] := e1;
+  -- adjust
+  for k: Slot do
+    if pipe[ADJUST_STAGE][k].valid then
+      adjust(k);
+    endif;
+  end;
+
+  -- buffer writes
+  for bank: Bank do
+    wrote[bank] := false;
+  end;
+  for k: Slot do
+    alias u: pipe[BUFFER_STAGE][k] do
+      if u.valid & u.writes then
+        b := bank_of(u.signature);
+        assert !wrote[b] "two writes into one write buffer in a cycle";
+        wrote[b] := true;
+        enter(b, row_of(u.signature), u.data);
+      endif;
+      undefine u.writes;
+    end;
+  end;
+
+  -- advance
+  for s := LAST_STAGE to 2 by -1 do
+    pipe[s] := pipe[s - 1];
+  end;
+  for k: Slot do
+    vacate(pipe[1][k]);
+  end;
+  if grant = WHOLE then
+    shared := same_key_pair();
+    pipe[1] := pipe[0];
     for k: Slot do
-      if arrival[k] > 0 then
-        pending := 0;
-        for s := 0 to ADJUST_STAGE do
-          for j: Slot do
-            if pipe[s][j].valid & same_key(pipe[s][j].signature, arrival[k] - 1) then
-              pending := pending + 1;
-            endif;
-          end;
+      if pipe[1][k].valid then
+        pipe[1][k].reads := !(k = 1 & shared);
+        pipe[1][k].writes := !(k = 0 & shared);
+      endif;
+      vacate(pipe[0][k]);
+    end;
+  elsif grant = FIRST then
+    pipe[1][0] := pipe[0][0];
+    pipe[1][0].reads := true;
+    pipe[1][0].writes := true;
+    vacate(pipe[0][0]);
+  endif;
+  if grant = HELD then
+    assert stall < STALL_LIMIT "pair held too long";
+    stall := stall + 1;
+  else
+    stall := 0;
+  endif;
+
+  -- arrivals, port 0 first
+  arrival[0] := e0;
+  arrival[1] := e1;
+  for k: Slot do
+    if arrival[k] > 0 then
+      pending := 0;
+      for s := 0 to ADJUST_STAGE do
+        for j: Slot do
+          if pipe[s][j].valid & same_key(pipe[s][j].signature, arrival[k] - 1) then
+            pending := pending + 1;
+          endif;
         end;
-        pipe[0][k].valid := true;
-        pipe[0][k].signature := arrival[k] - 1;
-        pipe[0][k].rank := pending;
+      end;
+      pipe[0][k].valid := true;
+      pipe[0][k].signature := arrival[k] - 1;
+      pipe[0][k].rank := pending;
+    endif;
+  end;
+
+  -- walker requests for the next cycle
+  if WALKER_TURN = 1 then
+    for bank: Bank do
+      buffer_seen[bank] := level_now[bank];
+    end;
+    for w: WalkerIndex do
+      if requests[w] > 0 then
+        walker[w].valid := true;
+        walker[w].signature := requests[w] - 1;
       endif;
     end;
+  endif;
 
-    open_ports();
+  open_ports();
+end;
+
+-- Walker reads carry no state here. A read that loses its bank is simply
+-- offered again, in any later cycle or never.
+ruleset e0: Event; e1: Event; lookups: Lookups do
+  rule "cycle"
+    WALKER_TURN = 0 & (e0 = 0 | open[0]) & (e1 = 0 | open[1])
+  ==>
+  var
+    none: array [WalkerIndex] of Request;
+  begin
+    for w: WalkerIndex do
+      none[w] := 0;
+    end;
+    clock(e0, e1, lookups, none);
+  end;
+end;
+
+-- A walker holds its request until the bank grants it, and may ask again in
+-- the cycle after the grant.
+ruleset e0: Event; e1: Event; n0: Request; n1: Request do
+  rule "cycle with walker requests"
+    WALKER_TURN = 1 & (e0 = 0 | open[0]) & (e1 = 0 | open[1])
+    & (n0 = 0 | !walker[0].valid | walker_wins(0))
+    & (n1 = 0 | !walker[1].valid | walker_wins(1))
+  ==>
+  var
+    requests: array [WalkerIndex] of Request;
+  begin
+    requests[0] := n0;
+    requests[1] := n1;
+    clock(e0, e1, 0, requests);
   end;
 end;
 
@@ -561,4 +856,9 @@ invariant "one buffer entry a row"
         (i != j & buffer[b][i].valid & buffer[b][j].valid) -> buffer[b][i].row != buffer[b][j].row
       end
     end
+  end;
+
+invariant "a walker waits at most the stated bound at its bank"
+  forall w: WalkerIndex do
+    walker[w].wait <= WALKER_WAIT_LIMIT
   end;
