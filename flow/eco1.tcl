@@ -190,7 +190,17 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
-set joined [dict create]
+# The stitch report of the frozen release: flops, first and last flop a chain.
+set lengths [open $::env(SCAN_REPORT_SOURCE) r]
+set chain_header [gets $lengths]
+set chain_rows [dict create]
+while { [gets $lengths line] >= 0 } {
+  if { [string trim $line] != "" } {
+    dict set chain_rows [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $lengths
+
 dict for {name siblings} $clock_groups {
   set inst [$block findInst $name]
   set best ""
@@ -227,26 +237,25 @@ dict for {name siblings} $clock_groups {
   $scan_in connect $output
   [$inst findITerm SI] connect $link
   set chain [chain_of $inst]
-  dict incr joined $chain
+  if { ![regexp {^scan_in\[([0-9]+)\]$} $chain -> index] || ![dict exists $chain_rows $index] } {
+    utl::error FLW 1068 "ECO: $chain is not a chain of the stitch report."
+  }
+  lassign [dict get $chain_rows $index] flops first last
+  if { $first == [string map {\\ {}} [$nearest getName]] } {
+    set first [string map {\\ {}} [$inst getName]]
+  }
+  dict set chain_rows $index [list [expr {$flops + 1}] $first $last]
   utl::info FLW 1065 "ECO: $name joins $chain ahead of [$nearest getName]."
 }
 
 # CHAIN LENGTHS
-# The stitch report of the frozen release, with each chain's new flops added.
-set lengths [open $::env(SCAN_REPORT_SOURCE) r]
+# The stitch report with the new flops counted in.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [gets $lengths]
-while { [gets $lengths line] >= 0 } {
-  if { [string trim $line] == "" } {
-    continue
-  }
-  lassign $line chain flops
-  if { [dict exists $joined "scan_in\[$chain\]"] } {
-    incr flops [dict get $joined "scan_in\[$chain\]"]
-  }
-  puts $report "$chain $flops"
+puts $report $chain_header
+dict for {index row} $chain_rows {
+  lassign $row flops first last
+  puts $report "$index $flops [string map {\[ \\\[ \] \\\]} $first] [string map {\[ \\\[ \] \\\]} $last]"
 }
-close $lengths
 close $report
 
 # REPAIR OF THE NEW LOGIC
