@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. A second review of the
 plan followed and added cases C1 to C5. The 1 GHz grade and the floorplan change that it brought were reviewed the same way,
-against the requirements, the grade's limits and the specification, and added cases G1 to G5. Each row gives the failing case, its severity, the fix now in the specification, and
+against the requirements, the grade's limits and the specification, and added cases G1 to G5. Functional ECO 1's rule
+was reviewed before its patch was written, by a reviewer who did not write it, against the requirements, the
+specification and the rule with its RTL sketch, and added cases E1 and E2. Each row gives the failing case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=...``).
 
 .. list-table::
@@ -136,3 +138,21 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - low
      - The reason is now the margin: the grade meets setup with 77.8 ps at sign-off.
      - run 010
+   * - E1
+     - ECO 1's rule costs the sustained workload 2.5 points: 0.9032 events a cycle a port on the bench's workload (seed 1),
+       but 9 of 22 seeds of the same workload fall below 0.9 (worst 0.8865, seed 14), where release 1.1 gives 0.9200 to
+       0.9324. Rule 2 holds a pair in 619 of 24,317 cycles, 588 of them for a slot that reads the bank. Acting only from a
+       walker's second lost cycle gives back the rate (0.9134 to 0.9245) but lets waits of 9 and 10 cycles through.
+     - high
+     - None that keeps the bound: the 8 cycles need the stall from the first lost cycle, because a write-back issued in
+       that cycle lands seven cycles later (derivation in the specification). The requirements' workload passes at 0.9032,
+       and the spread over other seeds is stated in the specification as a limitation of ECO 1. With 12 banks the workload
+       runs at 0.7910 (release 1.1: 0.8518).
+     - ``test=workload`` on the patched RTL and the ECO netlists (sign-off bench and gatesim); seeds 1 to 22 on the RTL
+   * - E2
+     - The rule reverses the specification's "a full buffer goes ahead of walker reads" and makes its model-checking note
+       on the unbounded wait untrue, and the pipeline model lacks the new drain order and stalls.
+     - low
+     - The specification and interface notes state the ECO's order, stalls and bound. The pipeline model takes the ECO's
+       rule under a constant and checks the bound; release 1.1's runs are unchanged.
+     - ``make model``; ``test=walker_wait`` (ECO bench)

@@ -7,7 +7,10 @@ from the CXL front end on its west edge and sends prefetch requests to the media
 comes in two speed grades in the same outline: the 850 MHz part (sign-off configuration ``needlefish``) and the 1 GHz
 grade (``needlefish_1g``).
 
-These notes describe release 1.1 (commit 48769ee, tag ``v1.1``). Its release run, run 011, rebuilt both grades from a
+Release 1.2 adds functional ECO 1 to both grades, as a change to their release 1.1 layouts: ``needlefish_eco1`` and
+``needlefish_1g_eco1`` (see Functional ECO 1, which gives what changes for the integrator). Every other section describes
+the release 1.1 layouts, which release 1.2 rebuilds unchanged. These notes describe release 1.1 (commit 48769ee, tag
+``v1.1``) there. Its release run, run 011, rebuilt both grades from a
 fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
 for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which
 built both grades from the same sources (commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade``
@@ -27,6 +30,16 @@ Changes from release 1.0
 - All four region memories are mirrored, with their pins facing east. The event ports' registers, clock gates and the
   logic that feeds only them are held in the west strip, within 24 um of the middle of the edge.
 - Pins, M7 bands, supply straps and outline are unchanged.
+
+Changes in release 1.2
+----------------------
+
+- Functional ECO 1 bounds a walker lookup's wait at a pattern bank at 8 cycles, on both grades (see Functional ECO 1). Its
+  views replace release 1.1's for a top that takes the ECO.
+- The interface notes now say that port 1's event in a configuration packet's own pair is taken with the registers' old
+  values. Release 1.1 behaves so too; the notes had said otherwise.
+- The sign-off item that compared ``u_filter.filter_hit_q`` register by register is listed as a fault of the sign-off
+  command for the release 1.1 configurations, with a proof of the two registers' cones standing in (see Sign-off).
 
 Views
 -----
@@ -325,6 +338,43 @@ the clock and what is timed against it:
 
 Every figure in the other sections is given for the grade where it differs from the 850 MHz part's.
 
+Functional ECO 1
+----------------
+
+The ECO changes the pattern banks' arbitration and the update pipes' admission (specification, Functional ECO 1). For a
+top that takes it:
+
+- A walker lookup waits at most 8 cycles at a bank, so it takes at most 13 cycles. Where a lookup waits behind an update,
+  the pairs that touch that bank are held, so the event ports run a little slower under update traffic that the walkers
+  meet: 0.9032 events a cycle a port in the sustained workload (release 1.1: 0.9285), and the shared-bank case still at
+  0.493. Every other outcome at the ports is unchanged.
+- The outline, pins, pin order, M7 bands and supply straps are release 1.1's, and the abstract check found the ECO's
+  abstract equal to its grade's release 1.1 abstract in size, pins and obstructions (grade items of ``make
+  eco1-handoff``). The views have the same names as release 1.1's and stand in ``build/needlefish_eco1/handoff`` and
+  ``build/needlefish_1g_eco1/handoff``.
+- 22 registers join the scan chains: each bank's ``forced_q`` and the update pipes' two 3-bit loss counts. In the
+  850 MHz layout chain 7 grows to 895 flops and chain 8 to 899; in the 1 GHz layout chain 5 grows to 886, 6 to 896, 7 to
+  895 and 9 to 888. Each layout holds 14,195 scan flops. A chain with an odd count returns its input inverted, and scan
+  test programs must take the new lengths.
+- Hold at FF is at least 10 ps in both modes, where release 1.1 had 5.5 ps and 5.9 ps. A flat top reads a block's hold
+  4 to 6 ps worse than the block alone, so the ECO's repair round held it to 12 ps on extraction. The hold buffers are
+  most of the ECO's added cells.
+
+=====================================  ====================================  ====================================
+Figure (sign-off, run 012)             850 MHz ECO                           1 GHz ECO
+=====================================  ====================================  ====================================
+setup slack, func, SS                  +140.7 ps (release 1.1: +222.9)       +62.1 ps (release 1.1: +77.8)
+setup slack, shift, SS                 +4.57 ns                              +4.57 ns
+hold slack, FF, both modes             +10.6 ps                              +11.3 ps
+port register skew, SS                 10.1 ps                               13.1 ps
+minimum period in the view, SS         1,062.3 ps (estimate)                 956.5 ps (estimate)
+clock tree path in the view, SS        194.6 to 305.2 ps                     216.5 to 315.6 ps
+``req_valid`` after ``clk``, SS        414.5 ps (early arc)                  440.6 ps (early arc)
+IR drop, worst rail (estimate)         1.64%                                 1.93%
+power in the workload (estimate)       111.6 mW                              131.4 mW
+placed cells                           64,497                                66,616
+=====================================  ====================================  ====================================
+
 Estimates
 ---------
 
@@ -362,9 +412,11 @@ than comparing them.
 An earlier sign-off run of the 850 MHz part on the same layout failed two items. Its record item compared the layout
 with release 1.0's figures, which the changed layout no longer matches (setup slack +222.9 ps against +138.3 ps). Its
 rtl item found the next state of the filter's two ``filter_hit_q`` registers apart from the RTL's in the
-register-by-register comparison, although the filter's RTL did not change. The equivalence check proves the placed
-netlist equal to the RTL with the registers free (``make equiv-place``), so the sign-off configuration lists the two
-registers as retimed, with that reason. The grade's netlist passed the rtl item without the entry.
+register-by-register comparison, although the filter's RTL did not change. Release 1.1 listed the two registers as
+retimed. They were not moved: both are plain registers, and their next-state and clock-enable cones prove equal to the
+RTL's equations in the synthesized and final netlists of both grades (``make filter-hit-proof``, on every final netlist
+in ``make signoff``). The same cones pass the item in the ECO configurations. Release 1.2 therefore lists the item for
+``needlefish`` and ``needlefish_1g`` as a fault of the sign-off command in ``signoff/pending``, and the proof stands in.
 
 =====================================  ====================================  ====================================
 Figure                                 850 MHz                               1 GHz

@@ -67,6 +67,7 @@ before either slot passes its bank. The rules below keep updates to one key stri
   newest value. It is made in every other case. The skip frees the bank for the walkers under a steady stream.
 - A write to a row already in the write buffer replaces that entry. A bank grants the update pair first, then walker reads in
   round robin, then buffered writes. A full buffer goes ahead of walker reads. A pair that could overflow a buffer is stalled.
+  Functional ECO 1 changes the order and adds stalls for waiting walkers (see Functional ECO 1).
 
 These rules were model-checked before the update unit was written (see Model checking).
 
@@ -389,6 +390,75 @@ At 1 GHz the bank rows carry 4.2 W/mm2 from their banks' estimates alone, above 
 for. Their worst drop in run 010 is 10.9 mV on VSS (1.55%, bank 8 in the south row) and 5.7 mV on VDD. The block's worst
 stays at the south-west region memory (13.6 mV on VSS).
 
+Functional ECO 1: bounded walker wait
+-------------------------------------
+
+In release 1.1 a bank grants the update pair's read first, then drains a full write buffer, then takes walker reads in
+round robin, then drains. The update pipes take no grant, so under sustained update traffic to one bank the reads and the
+drains of a full buffer can fill every cycle, and a walker lookup waiting there can wait without bound. Three signatures of
+one bank updated in rotation are enough: each update skips its read because an older update to its key is still in the
+pipe, and each write-back needs a new entry in a full buffer. ECO 1 bounds the wait at 8 cycles, as a change to both
+grades' signed-off layouts. The frozen RTL and scripts still rebuild release 1.1; the RTL and bench changes are the
+patches in ``eco/``, and the configurations ``needlefish_eco1`` and ``needlefish_1g_eco1`` sign the ECO layouts off.
+
+Rule
+~~~~
+
+A pair decided in cycle t reads its bank in cycle t+1 and writes back in cycle t+7, read or not. A bank takes at most one
+update read and one write-back a cycle, because a pair never sends both slots to one bank.
+
+1. A bank grants, in this order: the update pair's read; a forced drain; walker reads in round robin; any other drain. A
+   drain is forced when a write-back arrives at a full buffer and its row is not in the buffer (a write to a buffered row
+   replaces that entry and forces nothing). The bank finds a forced drain one cycle ahead, from the adjust stage's
+   writer, and keeps it in ``forced_q``, which both the arbiter and the update pipes read.
+2. A walker loses to an update at bank b in cycle t when it requests b and b has an update read or a forced drain in t.
+   The update pipes see both walkers' request registers and know both causes in t. In such a cycle a pair with a slot that
+   would read, write back or debug-read b is stalled whole.
+3. Each walker counts the cycles in a row that it lost to an update, up to 7. When both walkers request one bank and
+   either count is 7, a pair that would touch that bank is stalled too.
+4. The buffer estimate that admits pairs no longer counts on a full buffer draining in every cycle without an update read.
+   It drains there only when a write-back arrives (a forced drain, so the level holds) or when no walker requests the bank.
+   Walker requests are known for the current cycle only, so the earlier of the two estimated cycles is taken as if a walker
+   asked.
+
+The adjust loop, the forwarding and history, the split rule, pairs granted or stalled whole and the 5-cycle lookup
+without contention are as in release 1.1.
+
+Bound
+~~~~~
+
+Let walker w's request reach bank b in cycle n and be granted in cycle g, so that it waits W = g - n cycles. Each cycle
+that w loses in [n, g-1] is one of two kinds: (u) an update read or forced drain at b, or (o) the other walker is
+granted. After (o) round robin gives w the next grant, so (o) happens at most once, in a cycle c.
+
+Every (u) cycle t stalls, at decision t, the pairs that touch b (rule 2). So the reads at b in [n+1, g] come only from
+decision c, in cycle c+1, and the write-backs at b in [n+7, g] only from decision c, in cycle c+7. Decision c is a stall
+too when w has lost the 7 cycles before it to updates with both walkers at b (rule 3). A forced drain needs a write-back
+in its cycle. The losses of w therefore lie in [n, n+6] and {c, c+1, c+7}:
+
+- without (o), g <= n+7;
+- c = n: losses n, n+1, n+2 to n+6, and n+7 from decision n, so g <= n+8;
+- c from n+1 to n+5: c+1 <= n+6 and c+7 >= n+8, so n+7 is free and g <= n+7;
+- c = n+6: the read from decision n+6 takes n+7, so g <= n+8;
+- c = n+7: w lost n to n+6 to updates, rule 3 stalls decision n+7, and g = n+8.
+
+So W <= 8, and a lookup takes at most 5 + 8 = 13 cycles. Without rule 3 the last case gives 9. Without the forced drain in
+rule 2, the rotation of skipped-read keys above keeps forced drains going and the wait has no bound. Rule 2 must act from
+the first lost cycle: a trigger that waits one cycle more lets a write-back decided in that cycle land at n+8, and with
+both walkers at one bank the second then waits 9 or 10 cycles.
+
+Event rate
+~~~~~~~~~~
+
+Each cycle in which a walker loses to an update costs the pairs that touch that bank one cycle. The sustained workload
+(``test=workload``) runs at 0.9032 events a cycle on each port on the patched RTL, against 0.9285 in release 1.1 and the
+limit of 0.9. Two streams whose steady signatures share a bank still run at 0.493 (``test=conflict``), because their
+updates skip their reads and their write-backs replace buffered entries, so their walkers never lose to them. The margin
+to 0.9 is small, and it depends on the workload's draw: over seeds 1 to 22 of the workload the rate lies between 0.8865
+and 0.9070, and 9 of the 22 fall below 0.9, where release 1.1 gives 0.9200 to 0.9324. The bench's workload, which the
+requirements measure, is seed 1. No form of the rule that keeps the 8-cycle bound was found to cost less (see the design
+review, row E1).
+
 Model checking
 --------------
 
@@ -403,5 +473,6 @@ they found are described with them (``make model``), and each counterexample is 
 - A write-buffer row stays reserved while it holds an entry or has a write in flight, and a pair is admitted only if the
   reserved rows and its own fit in two entries. Ignoring writes in flight overflows the buffer.
 - A buffer entry is freed when its drain is granted, or a write landing during the drain is lost.
-- A walker's wait at a bank is unbounded under sustained update traffic to that bank, so the lookup limit of 6 cycles holds
-  without contention, as the requirements state it.
+- A walker's wait at a bank is unbounded under sustained update traffic to that bank in release 1.1, so the lookup limit of
+  6 cycles holds without contention, as the requirements state it. The model takes functional ECO 1's rule under a constant
+  of its own and checks the ECO's bound on the wait in its stage names.
