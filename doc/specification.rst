@@ -459,6 +459,35 @@ and 0.9070, and 9 of the 22 fall below 0.9, where release 1.1 gives 0.9200 to 0.
 requirements measure, is seed 1. No form of the rule that keeps the 8-cycle bound was found to cost less (see the design
 review, row E1).
 
+Implementation
+~~~~~~~~~~~~~~
+
+==================  =============================================================================  ==========
+Unit                Change                                                                          Registers
+==================  =============================================================================  ==========
+``pattern_bank``    ``forced_q`` from this cycle's buffer outcome, both drain outcomes formed      1 a bank
+                    first; walker reads ahead of every drain that is not forced
+``bank_crossbar``   the adjust stage's writer (valid, bank, row) to each bank, each bank's         none
+                    ``forced_q`` back to the update pipes
+``update_pipes``    the stall terms of rules 2 and 3, the loss counts, the new buffer estimate     2 x 3
+``needlefish``      wiring of the walkers' request registers to the update pipes                   none
+==================  =============================================================================  ==========
+
+The layout change is a scripted stage on each grade's signed-off release 1.1 database (``make eco1-layout``). The
+patched RTL is synthesized with release 1.1's script and settings. Both netlists are simulated on the same random
+register states, inputs and memory outputs. An endpoint (register input, clock-gate enable, memory input) whose function
+differs, or whose new logic reads one of the new registers, is changed. Its logic is patched in place where a layout cell
+of the same function drives only it, tapped where the layout already has a net of the function, and copied from the
+patched synthesis elsewhere; layout cells that then drive nothing are removed. New cells start at the mean place of the
+cells that they connect to, and the legalizer moves only them. Their slew, load and setup are repaired on placement
+estimates with every frozen cell held, only the nets whose pins changed are routed again, and a second round repairs
+setup at SS and hold at FF on its own extraction before fill and GDS. The sign-off equivalence item proves the result
+equal to the patched synthesis register by register.
+
+Hold at FF is held to at least 10 ps in both modes, against release 1.1's 5 ps, because a flat top reads a block's hold
+4 to 6 ps worse than the block alone. The repair round takes it to 12 ps on extraction, and sign-off reads about 1 ps
+less.
+
 Model checking
 --------------
 
