@@ -129,6 +129,16 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 61,114 and 58,937
      - 54.7% and 54.3%
+   * - 012 functional ECO 1 on both grades' release 1.1 layouts
+     - b679b8e
+     - ECO edit and repair rounds, views, own checks, sign-off (850 MHz without and 1 GHz with --record)
+     - +62.1 (1 GHz), +140.7 (850 MHz), sign-off func SS
+     - 0
+     - +11.3 (1 GHz), +10.6 (850 MHz), sign-off FF
+     - incremental: none left over capacity (850 MHz edit round: 2 edges over the adjusted capacity, with free tracks)
+     - 0 (stock markers only)
+     - 66,616 and 64,497
+     - 55.6% and 55.1%
 
 Each run has a short record beside this table, under its number and title.
 
