@@ -7,28 +7,70 @@ ports, a region tracker, a 16-bank pattern table, two update pipes, two lookahea
 One RTL and one frozen outline serve two speed grades, the 850 MHz part and a 1 GHz grade for the expander's faster bin,
 with the same pins, reserved M7 bands and supply grid, so that either drops into the same place at the top.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 48769ee (tag `v1.1`). Its release run (run 011) rebuilt both grades from a fresh clone with an empty
-build folder by `make release`, which for each grade runs the flow to GDS with the ECO stage, the hand-off views and the
-project's own checks, then `signoff run ... --release`:
+Release 1.2 adds functional ECO 1 to both grades: a walker lookup that waits at a pattern bank now wins it within 8
+cycles, under any update traffic, where in release 1.1 it could wait without bound. The ECO is a scripted change of each
+grade's signed-off release 1.1 layout. The frozen RTL and scripts still rebuild release 1.1, the RTL and bench changes
+are the patches in `eco/`, and the ECO layouts have their own sign-off configurations, `needlefish_eco1` and
+`needlefish_1g_eco1`. `make signoff` and `make release` build and sign off all four.
 
-    SIGNOFF PASS needlefish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS needlefish_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The project's own checks passed for both grades in the same run: the abstract check on the views (for the grade, also
-against the 850 MHz part's abstract), clock skew and slew, the M7 bands, the Vt mix, the four-state reset run and the scan
-shift through all 16 chains. The run took 52 minutes on 8 cores. Its record is run 011 in `runs/`. Its layouts and views
-are identical to those of run 010, whose figures the tables give.
+RELEASE_RUN_PLACEHOLDER
 
 ![Final routed layout](doc/layout.png)
 
-The 850 MHz part's final routed layout in run 010: the bank rows north and south in facing pairs, the region memories at
+The 850 MHz part's release 1.1 layout in run 010: the bank rows north and south in facing pairs, the region memories at
 the west end of the central band with the event ports' registers beside them, the filter memories at the east end, and
 the reserved M7 bands in red. Wires and supply straps are left out so that the cells show. `make routed-picture-to-doc`
-draws it. The 1 GHz grade's layout is in run 010's record.
+draws it. Its ECO layout looks the same, with about 2,200 logic cells and 4,400 hold buffers more among 64,497
+(`runs/012-layout-eco1.png`).
 
-### 850 MHz part (`needlefish`)
+### Functional ECO 1
+
+| Target | Limit | 850 MHz ECO (`needlefish_eco1`) | 1 GHz ECO (`needlefish_1g_eco1`) | Source |
+|---|---|---|---|---|
+| Walker wait at a bank | at most 8 cycles, any traffic | 8 | 8 | bench `test=walker_wait` (goal), sign-off bench and gatesim |
+| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9032 and 0.9032 | 0.9032 and 0.9032 | bench `test=workload` |
+| Lookup latency, no contention | at most 6 cycles | 5 at every bank | 5 at every bank | bench `test=latency` |
+| Setup, functional, SS | 1,176 ps / 1,000 ps | +140.7 ps | +62.1 ps | sign-off |
+| Setup, scan shift, SS | 10 ns | +4.57 ns | +4.57 ns | sign-off |
+| Hold, both modes, FF | at least +10 ps (this ECO) | +10.6 ps | +11.3 ps | sign-off |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | passed, 1,084 and 22 exceptions | passed, 1,302 and 22 exceptions | sign-off `frozen` |
+| Equivalence with the patched synthesis | register by register | passed | passed | sign-off `equiv` |
+| Cells added, removed, resized, moved | keep the change small | 6,643, 1,083, 2,921, 1 | 6,804, 1,302, 2,702, 0 | sign-off `frozen` figures |
+| Of the added, hold buffers | (none) | 4,396 | 4,149 | ECO repair round |
+| Nets routed again | only touched nets | 4,592 (edit), 13,994 (repair) | 5,791 (edit), 13,127 (repair) | ECO stage |
+| New registers in the scan chains | every chain shifts | 22; all 16 chains pass | 22; all 16 chains pass | own check |
+| Static IR drop | 3% a rail | 1.64% (estimate) | 1.93% (estimate) | sign-off `ir` |
+| Power in the workload | (none) | 111.6 mW (estimate) | 131.4 mW (estimate) | sign-off |
+
+The figures are those of run 012; the release run's are below with its record. The hold target is the ECO's own: a flat
+top reads a block's hold 4 to 6 ps worse than the block alone, so the repair round held it to 12 ps on extraction.
+
+### What changed from 1.1
+
+- Function, as ECO 1 on both grades: a bank lets walker reads go ahead of every drain of its write buffer that no
+  write-back forces, and finds forced drains one cycle ahead; the update pipes stall a pair whose slot would touch a bank
+  where a walker loses a cycle to an update, and, after seven such cycles, where both walkers wait; their buffer estimate
+  no longer counts on a full buffer draining while a walker asks. The specification derives the bound. The workload's
+  rate falls from 0.9285 to 0.9032 (see Known limitations).
+- Verification: the Murphi pipeline model takes the ECO's rule under a constant and checks the bound in its stage names;
+  a new bench run in the ECO's copy hammers one bank and measures every probe lookup's wait (8 on the ECO, 158 on
+  release 1.1's RTL, which fails it); the rule's plan review added rows E1 and E2 to the design review.
+- Sign-off: the `[[retimed]]` entry for `u_filter.filter_hit_q` is gone. The two registers were never moved, and their
+  cones prove equal to the RTL's equations in every netlist (`make filter-hit-proof`, on every final netlist of
+  `make signoff`). The register-by-register item still reports them apart in the release 1.1 configurations, so it
+  stands in `signoff/pending` as a fault of the command there; the ECO configurations pass it.
+- Interface: port 1's event in a configuration packet's own pair is taken with the registers' old values (the notes had
+  said otherwise; the RTL of both releases behaves so).
+
+### Release 1.1 layouts
+
+Release 1.1 is commit 48769ee (tag `v1.1`). Its release run (run 011) gave SIGNOFF PASS with the release bars on
+`needlefish` and `needlefish_1g` (29 passed each), with the `[[retimed]]` entry above in place. Release 1.2 rebuilds both
+layouts unchanged; the tables give run 010's figures, which run 011 reproduced.
+
+#### 850 MHz part (`needlefish`)
 
 | Target | Limit | Release run | Source |
 |---|---|---|---|
@@ -48,7 +90,7 @@ draws it. The 1 GHz grade's layout is in run 010's record.
 | Scan shift, every chain | each of 16 chains returns its pattern | passed | own check |
 | Power in the workload | (none) | 111.2 mW (estimate) | sign-off |
 
-### 1 GHz grade (`needlefish_1g`)
+#### 1 GHz grade (`needlefish_1g`)
 
 | Target | Limit | Release run | Source |
 |---|---|---|---|
@@ -71,7 +113,7 @@ draws it. The 1 GHz grade's layout is in run 010's record.
 Figures that involve the SRAM macros rest on their abstract and typical-only models, so they are estimates. The runs
 table and each run's record are in `runs/`, and the hand-off to chip integration is described in the integration notes.
 
-### What changed from 1.0, and why
+#### What changed from 1.0, and why
 
 - The 1 GHz grade. Its sign-off configuration `needlefish_1g` holds the grade's locked limits (1,000 ps, the same port
   budgets in absolute time, a 3% drop limit with the memory estimates scaled to 1 GHz). `make GRADE=1g ...` builds it in
@@ -97,8 +139,13 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
 - The memories are the kit's abstracts. Their timing comes from typical-only views with a 10% derate, their power from
   their Liberty plus `macro_mw`, and the GDS holds them as empty cells, so slack into and out of the memories, power and
   the static drop are estimates, and the memories have had no DRC or LVS of their own.
-- A walker's wait at a bank is unbounded under sustained update traffic to that bank, because the update pair always
-  goes first. The lookup limit of 6 cycles is stated without contention, and the bench measures 5 at every bank.
+- In the release 1.1 layouts a walker's wait at a bank is unbounded under sustained update traffic to that bank, because
+  the update pair always goes first. ECO 1 bounds it at 8 cycles. The lookup limit of 6 cycles is stated without
+  contention, and the bench measures 5 at every bank.
+- ECO 1's rule costs the sustained workload 2.5 points, to 0.9032 events a cycle a port. The requirements' workload is the
+  bench's seed 1; over seeds 1 to 22 of the same workload the ECO's RTL gives 0.8865 to 0.9070, 9 of them under 0.9
+  (release 1.1: 0.9200 to 0.9324). No form of the rule that keeps the bound was found to cost less (design review, E1).
+  With 12 banks the ECO's workload runs at 0.7910.
 - At 12 banks, an accepted configuration, the workload runs at 0.8518 events a cycle a port (`make bench-12` at commit
   616d2a0), under the 0.9 that the requirements state for 16 banks.
 - Four mutants survive the design's bench in both grades: the two argued equivalent at the ports in the testbench notes,
@@ -108,12 +155,15 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   design's own bench counts.
 - The Murphi model of the update pipeline was checked exhaustively only at pipeline depths of 1 to 3 stages (1, 3 and 4
   for the fold), shorter than the RTL's (see the specification, Model checking).
-- Hold at FF is +5.5 ps (850 MHz) and +5.9 ps (1 GHz), on scan hops, just over the flow's 5 ps margin. Flat timing at a
-  top has read hold inside a block a few ps worse than the block alone.
-- The equivalence of `u_filter.filter_hit_q` with the RTL rests on the equivalence check and the random runs, not on the
-  register-by-register check (`[[retimed]]`).
+- In the release 1.1 layouts hold at FF is +5.5 ps (850 MHz) and +5.9 ps (1 GHz), on scan hops, just over the flow's
+  5 ps margin. Flat timing at a top has read hold inside a block a few ps worse than the block alone. The ECO layouts
+  hold at least 10 ps.
+- The sign-off command's register-by-register item finds `u_filter.filter_hit_q` apart from the RTL in the release 1.1
+  configurations, though the registers' cones prove equal to it. It stands in `signoff/pending` with a 'tool:' reason,
+  so those configurations end SIGNOFF OPEN, not PASS; `make filter-hit-proof` stands in.
 - No top has timed either grade's views, routed through the bands or timed scan shift with the constraints by mode.
-- Nothing is pending: `signoff/pending` does not exist.
+- ECO 1 adds 22 registers to two (850 MHz) or four (1 GHz) of the 16 scan chains, which no longer have equal lengths
+  (the integration notes list them).
 
 ## Use
 
@@ -123,7 +173,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the testbench as sign-off runs it, with coverage and mutants, the bench at 12 banks, and for each grade the flow
 through placement, the floorplan check (with its two bad cases for the 850 MHz part), equivalence of the placed netlist
-with the RTL, and the early sign-off run. Every target works on the 850 MHz part unless `GRADE=1g` is given, and each
+with the RTL, and the early sign-off run; then it applies the ECO's patches to a copy and runs the ECO configuration's
+lock, design and bench on it. Every target works on the 850 MHz part unless `GRADE=1g` is given, and each
 grade builds in its own folder (`build/needlefish`, `build/needlefish_1g`). Other targets:
 
 | Target | What it does |
@@ -142,6 +193,11 @@ grade builds in its own folder (`build/needlefish`, `build/needlefish_1g`). Othe
 | `make analysis-setup` | the setup endpoints under a window, by unit and cause |
 | `make handoff-figures` | the figures of the timing views that the integration notes quote |
 | `make model` | the Murphi models of the update ordering (needs the Debian package rumur; outside CI) |
+| `make eco1-source` | the ECO's copy of the RTL, bench and design descriptions, with both patches of `eco/` applied |
+| `make eco1-bench` | the ECO configuration's lock, design and bench on that copy, as CI runs it |
+| `make eco1-layout` | the patched RTL's synthesis and the ECO stage on the grade's release 1.1 database |
+| `make eco1-signoff-grade` | the ECO's layout, views, own checks and sign-off for one grade |
+| `make filter-hit-proof` | the proof of the filter's hit flags on a final netlist (`FILTER_NETLIST=...`) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes (the thread count
 `TOOL_THREADS` is one of them, 8 by default), and a whole `make signoff` from an empty folder takes about 50 minutes on 8
@@ -151,8 +207,9 @@ cores for both grades, most of it in the sign-off command.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD and
 KLayout, plus the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions.
-Only a SIGNOFF PASS from `signoff run signoff/needlefish.toml` signs the 850 MHz part off, and from
-`signoff run signoff/needlefish_1g.toml` the 1 GHz grade.
+Only a SIGNOFF PASS from `signoff run signoff/needlefish.toml` signs the 850 MHz part off, from
+`signoff run signoff/needlefish_1g.toml` the 1 GHz grade, and from `needlefish_eco1.toml` and `needlefish_1g_eco1.toml`
+their ECO layouts.
 
 ## Documents
 
