@@ -29,3 +29,35 @@ needlefish_1g,setup_slack_ns,0.077842
 needlefish_1g,synth_cells,45041
 needlefish_1g,timed_endpoints,60686
 needlefish_1g,wire_length_um,570232
+needlefish_1g_eco1,bench_event_rate_port0,0.9032
+needlefish_1g_eco1,bench_event_rate_port1,0.9032
+needlefish_1g_eco1,bench_lookup_cycles_max,5
+needlefish_1g_eco1,bench_walker_wait_max,8
+needlefish_1g_eco1,cell_area_um2,10201.4
+needlefish_1g_eco1,core_area_um2,41990.4
+needlefish_1g_eco1,die_area_um2,43828.6
+needlefish_1g_eco1,excepted_endpoints,0
+needlefish_1g_eco1,exceptions,2
+needlefish_1g_eco1,hold_slack_ns,0.011312
+needlefish_1g_eco1,period_ns,1
+needlefish_1g_eco1,power_mw,131.378
+needlefish_1g_eco1,setup_slack_ns,0.0621
+needlefish_1g_eco1,synth_cells,46063
+needlefish_1g_eco1,timed_endpoints,60774
+needlefish_1g_eco1,wire_length_um,601607
+needlefish_eco1,bench_event_rate_port0,0.9032
+needlefish_eco1,bench_event_rate_port1,0.9032
+needlefish_eco1,bench_lookup_cycles_max,5
+needlefish_eco1,bench_walker_wait_max,8
+needlefish_eco1,cell_area_um2,10015.2
+needlefish_eco1,core_area_um2,41990.4
+needlefish_eco1,die_area_um2,43828.6
+needlefish_eco1,excepted_endpoints,0
+needlefish_eco1,exceptions,2
+needlefish_eco1,hold_slack_ns,0.010555
+needlefish_eco1,period_ns,1.176
+needlefish_eco1,power_mw,111.641
+needlefish_eco1,setup_slack_ns,0.140694
+needlefish_eco1,synth_cells,45940
+needlefish_eco1,timed_endpoints,60774
+needlefish_eco1,wire_length_um,585229
