@@ -40,7 +40,24 @@
      if (!outstanding.exists(tag)) begin
        fail($sformatf("response with tag %h, which no packet is waiting for (data %h)", tag, data));
        return;
-@@ -2645,6 +2647,596 @@ module needlefish_tb;
+@@ -1859,6 +1861,8 @@ module needlefish_tb;
+ 
+   // Offers each word so that its port takes it the given number of cycles after the start, or
+   // as soon after as the port is ready. The words of one port are listed in cycle order.
++  int unsigned played_at[int];
++
+   task automatic play(int cycles[$], int ports[$], bit [47:0] words[$]);
+     int unsigned start;
+     start = sample + 1;
+@@ -1873,6 +1877,7 @@ module needlefish_tb;
+       if (ports[index] != port) continue;
+       while (sample + 1 < start + cycles[index]) drive_point();
+       offer_port(port, words[index]);
++      played_at[index] = last_accept_sample[port];
+       if (last_accept_sample[port] != start + cycles[index])
+         note($sformatf("port %0d took the word of cycle %0d at cycle %0d", port, cycles[index],
+                        int'(last_accept_sample[port] - start)));
+@@ -2645,6 +2650,887 @@ module needlefish_tb;
      check_counters();
    endtask
  
@@ -554,6 +571,289 @@
 +      fail($sformatf("%0d lookups measured, expected at least %0d", measured, WALKER_WAIT_MEASURED_MIN));
 +  endtask
 +
++  // LONE WALKER AT A BURST
++  // Walker 1 walks a chain that stays in the bank while port 0 sends distinct rows of the same
++  // bank, a read in every cycle and a new row in every write-back. The buffer is full while the
++  // walker waits there, so admission must hold back every read that would meet a write-back into
++  // a full buffer, and every write-back must reach the table. The debug reads compare each row
++  // with the model.
++  localparam int LONE_BURST_EVENTS = 14;
++
++  task automatic lone_walker_burst(int bank);
++    bit [11:0] avoid[$];
++    bit [11:0] rows[$];
++    bit [30:0] train;
++    bit [30:0] probe;
++    bit [30:0] burst[LONE_BURST_EVENTS];
++    bit [7:0] tag;
++    avoid = '{12'd0};
++    if (!plan_chain(0, bank, avoid)) begin
++      fail($sformatf("bench found no probe chain in bank %0d", bank));
++      return;
++    end
++    for (int step = 0; step < MAX_DEPTH; step++) avoid.push_back(chains[0][step]);
++    avoid.push_back(12'(chain_lead));
++    for (int value = 17; value <= 480 && rows.size() < LONE_BURST_EVENTS; value++)
++      if (key_bank(12'(value), model.banks) == bank && !key_listed(12'(value), avoid) && !key_listed(12'(value), rows))
++        rows.push_back(12'(value));
++    if (rows.size() < LONE_BURST_EVENTS) begin
++      fail($sformatf("bench found no %0d burst rows in bank %0d", LONE_BURST_EVENTS, bank));
++      return;
++    end
++
++    // chain training and steering, walkers off
++    train = wait_region(0, 7'd95);
++    steer(train, 0, chains[0][0], 0);
++    for (int step = 0; step < MAX_DEPTH; step++) offer_port(0, step_word(train, chain_deltas[0][step]));
++    probe = wait_region(1, 7'd11);
++    steer(probe, 0, 12'(chain_lead), 1);
++    foreach (burst[index]) begin
++      burst[index] = wait_region(index % 2, 7'd100);
++      steer(burst[index], 0, rows[index], index % 2);
++    end
++    settle();
++
++    // probe event, then the burst
++    tag = allocate_tag();
++    offer_pair(1, packet_word(1'b1, ADDRESS_CONTROL, 16'h1, tag), 0, '0);
++    offer_pair(0, '0, 1, step_word(probe, chain_links[0]));
++    tag = allocate_tag();
++    offer_pair(1, packet_word(1'b1, ADDRESS_CONTROL, 16'h0, tag), 0, '0);
++    for (int index = 0; index < LONE_BURST_EVENTS; index += 2)
++      offer_pair(1, step_word(burst[index], 1 + index % 7), 1, step_word(burst[index + 1], 2 + index % 5));
++    settle();
++    foreach (rows[index]) read_pattern_entry(rows[index]);
++    foreach (chains[0][step]) read_pattern_entry(chains[0][step]);
++  endtask
++
++
++  // WALKER TURN CASES
++  // Cases TB-10 to TB-12 of Update ordering models, Walker turn counterexamples. Sa, Sb, Sc and
++  // Sv are rows of one bank, and St is a fifth row there, trained with delta 2 and never updated
++  // during a case. A hammer event updates its key from a region primed onto it, with a delta
++  // whose new signature leaves the bank for an empty entry, so its walk requests nothing. A probe
++  // event takes a region primed onto a lead row of another bank to St, so its walk of depth 1
++  // makes one lookup of St,
++  // and its request comes LATENCY_OUTSIDE_LOOKUP + LOOKUP_CYCLES + W cycles after the event.
++  localparam int ROTATION_EVENTS = 24;
++  localparam int TURN_PROBE = 4;
++  localparam int TURN_LOUD = 5;
++  localparam int TURN_STEP = 2;
++
++  bit [11:0] turn_keys[4];
++  bit [11:0] turn_target;
++  int turn_loud_delta;
++  bit [11:0] turn_lead;
++  int turn_lead_delta;
++  int turn_read_latency[MAX_BANKS];
++
++  // The loud event of TB-10 updates Sa and gives its region the new signature St, so Sa is
++  // chosen to reach St by one delta.
++  function automatic bit turn_plan(int bank);
++    int count;
++    turn_target = '0;
++    for (int value = 17; value <= 480 && turn_target == '0; value++)
++      if (key_bank(12'(value), model.banks) == bank && !same_key(12'(value), 12'd0) && model.pattern_entry(12'(value)) == '0)
++        turn_target = 12'(value);
++    if (turn_target == '0) return 0;
++    turn_lead = '0;
++    for (int value = 1; value < 128 && turn_lead == '0; value++) begin
++      bit [11:0] bits;
++      int delta;
++      bits = {value[8:0], 3'b000} ^ turn_target;
++      delta = int'($signed(bits[9:0]));
++      if (key_bank(12'(value), model.banks) == bank || bits[11:10] != 2'b00 || delta == 0 || 20 + value + delta < 0 ||
++          20 + value + delta > 511) continue;
++      turn_lead = 12'(value);
++      turn_lead_delta = delta;
++    end
++    if (turn_lead == '0) return 0;
++    count = 0;
++    for (int value = 17; value <= 480 && count < 4; value++) begin
++      bit shared;
++      if (key_bank(12'(value), model.banks) != bank || same_key(12'(value), turn_target)) continue;
++      shared = 0;
++      for (int index = 0; index < count; index++) if (same_key(turn_keys[index], 12'(value))) shared = 1;
++      if (shared) continue;
++      if (count == 0) begin
++        bit [11:0] bits;
++        int delta;
++        bits = {value[8:0], 3'b000} ^ turn_target;
++        if (bits[11:10] != 2'b00) continue;
++        delta = int'($signed(bits[9:0]));
++        if (delta == 0 || 20 + value + delta < 0 || 20 + value + delta > 511) continue;
++        turn_loud_delta = delta;
++      end
++      turn_keys[count] = 12'(value);
++      count++;
++    end
++    return count == 4;
++  endfunction
++
++  function automatic int away_delta(bit [11:0] key, bit [30:0] region, int bank);
++    for (int magnitude = 1; magnitude < 120; magnitude++) begin
++      for (int sign = 0; sign < 2; sign++) begin
++        int delta;
++        int offset;
++        bit [11:0] next;
++        bit [63:0] entry;
++        bit used;
++        delta = sign ? -magnitude : magnitude;
++        offset = steer_offset[region] + delta;
++        if (offset < 0 || offset > 511) continue;
++        next = next_signature(key, delta[9:0]);
++        if (key_bank(next, model.banks) == bank || same_key(next, 12'd0)) continue;
++        entry = model.pattern_entry(next);
++        used = 0;
++        for (int way = 0; way < WAYS; way++) if (way_count(entry, way) != 0) used = 1;
++        if (!used) return delta;
++      end
++    end
++    fail($sformatf("bench found no delta that takes signature %h out of bank %0d", key, bank));
++    return 1;
++  endfunction
++
++  // Kinds 0 to 3 are hammer events on Sa to Sv. The waits come back in list order of the probes.
++  task automatic turn_case(string name, int bank, int cycles[$], int ports[$], int kinds[$], output int waits[$],
++                           output int unsigned start);
++    bit [30:0] regions[$];
++    bit [47:0] words[$];
++    bit [39:0] pages[$];
++    int probe_index[$];
++    bit [7:0] tag;
++
++    // regions, walkers off
++    foreach (kinds[index]) begin
++      bit [30:0] region;
++      region = wait_region(ports[index], 7'(40 + index % 16));
++      if (kinds[index] == TURN_PROBE) steer(region, 0, turn_lead, ports[index]);
++      else steer(region, 0, turn_keys[(kinds[index] == TURN_LOUD) ? 0 : kinds[index]], ports[index]);
++      regions.push_back(region);
++    end
++    settle();
++    write_register(ADDRESS_CONTROL, 16'h1);
++
++    // case
++    foreach (kinds[index]) begin
++      case (kinds[index])
++        TURN_PROBE: words.push_back(step_word(regions[index], turn_lead_delta));
++        TURN_LOUD: words.push_back(step_word(regions[index], turn_loud_delta));
++        default: words.push_back(step_word(regions[index], away_delta(turn_keys[kinds[index]], regions[index], bank)));
++      endcase
++      if (kinds[index] >= TURN_PROBE) begin
++        pages.push_back(make_page(regions[index], steer_offset[regions[index]] + TURN_STEP));
++        probe_index.push_back(index);
++      end
++    end
++    request_log.delete();
++    played_at.delete();
++    start = sample + 1;
++    play(cycles, ports, words);
++
++    // debug read of St just behind the case
++    send_packet(1'b0, pattern_debug_address(bank, key_row(turn_target), 1'b0), 16'h0, tag);
++    while (!responses.exists(tag)) drive_point();
++    turn_read_latency[bank] = int'(response_samples[response_samples.size() - 1] - start);
++    settle();
++    write_register(ADDRESS_CONTROL, 16'h0);
++
++    // waits
++    waits.delete();
++    foreach (pages[probe]) begin
++      int wait_cycles;
++      wait_cycles = -1000;
++      foreach (request_log[index])
++        if (request_log[index].page == pages[probe])
++          wait_cycles = int'(request_log[index].sample - played_at[probe_index[probe]]) - LATENCY_OUTSIDE_LOOKUP -
++                        LOOKUP_CYCLES;
++      if (wait_cycles == -1000) fail($sformatf("%s on bank %0d: probe %0d made no request for page %h", name, bank, probe,
++                                               pages[probe]));
++      waits.push_back(wait_cycles);
++    end
++    if (request_log.size() != pages.size())
++      fail($sformatf("%s on bank %0d: %0d requests, expected %0d", name, bank, request_log.size(), pages.size()));
++    note($sformatf("%s on bank %0d: waits %p, St read back %0d cycles after the start", name, bank, waits,
++                   turn_read_latency[bank]));
++    foreach (turn_keys[key]) read_pattern_entry(turn_keys[key]);
++    read_pattern_entry(turn_target);
++    settle();
++  endtask
++
++  task automatic turn_train(int bank);
++    bit [30:0] region;
++    region = wait_region(0, 7'd39);
++    send_event(0, make_page(region, 20), steer_host[region]);
++    send_event(0, make_page(region, 20 + int'(turn_target)), steer_host[region]);
++    send_event(0, make_page(region, 20 + int'(turn_target) + TURN_STEP), steer_host[region]);
++  endtask
++
++  // Rotation of hammer events on Sa, Sb and Sc, one a cycle, on port 0 in even cycles
++  task automatic rotation(int loud, int shift, ref int cycles[$], ref int ports[$], ref int kinds[$]);
++    for (int index = 0; index < ROTATION_EVENTS; index++) begin
++      cycles.push_back(index);
++      ports.push_back(index % 2);
++      kinds.push_back((index == loud) ? TURN_LOUD : (index + shift) % 3);
++    end
++  endtask
++
++  // Keeps the lists in cycle order, which play needs on each port
++  task automatic add_turn_event(int cycle, int port, int kind, ref int cycles[$], ref int ports[$],
++                                ref int kinds[$]);
++    int position;
++    position = cycles.size();
++    while (position > 0 && cycles[position - 1] > cycle) position--;
++    cycles.insert(position, cycle);
++    ports.insert(position, port);
++    kinds.insert(position, kind);
++  endtask
++
++  task automatic turn_cases(int bank, bit all_cases);
++    int cycles[$];
++    int ports[$];
++    int kinds[$];
++    int waits[$];
++    int unsigned start;
++    if (!turn_plan(bank)) begin
++      fail($sformatf("bench found no walker turn keys in bank %0d", bank));
++      return;
++    end
++    turn_train(bank);
++    settle();
++
++    if (all_cases) begin
++      // TB-10, both walkers look up St in cycle 18
++      rotation(3, 0, cycles, ports, kinds);
++      add_turn_event(3, 0, TURN_PROBE, cycles, ports, kinds);
++      turn_case("TB-10", bank, cycles, ports, kinds, waits, start);
++      waits.sort();
++      if (waits.size() != 2 || waits[0] != 0 || waits[1] != 8)
++        fail($sformatf("TB-10 on bank %0d: walker waits %p, expected 0 and 8", bank, waits));
++
++      // TB-11, walker 0 at cycles 18 and 19, walker 1 at 23
++      // A second lookup of walker 0 from a probe of its own is dropped for want of a context,
++      // because the hammer triggers of port 0 hold the other three. The loud event of cycle 4
++      // takes that place instead. Walker 1 then arrives with fewer losses behind it than the case
++      // states, so its wait is only bounded by the rule.
++      cycles.delete();
++      ports.delete();
++      kinds.delete();
++      rotation(4, 2, cycles, ports, kinds);
++      add_turn_event(3, 0, TURN_PROBE, cycles, ports, kinds);
++      add_turn_event(8, 1, TURN_PROBE, cycles, ports, kinds);
++      turn_case("TB-11", bank, cycles, ports, kinds, waits, start);
++      if (waits.size() != 3 || waits[0] != 0 || waits[1] != 8 || waits[2] > WALKER_WAIT_LIMIT)
++        fail($sformatf("TB-11 on bank %0d: walker waits %p, expected 0, 8 and at most %0d", bank, waits,
++                       WALKER_WAIT_LIMIT));
++    end
++
++    // TB-12, Sv must be held while Sc writes back into the full buffer
++    cycles = '{2, 3, 4, 6, 9, 10, 12};
++    ports = '{1, 1, 0, 1, 1, 1, 1};
++    kinds = '{0, 1, TURN_PROBE, 2, 0, 1, 3};
++    turn_case("TB-12", bank, cycles, ports, kinds, waits, start);
++    if (waits.size() != 1 || waits[0] != 0) fail($sformatf("TB-12 on bank %0d: walker wait %p, expected 0", bank, waits));
++  endtask
++
 +  task automatic test_walker_wait();
 +    int strides[4];
 +    bit [11:0] avoid[$];
@@ -631,13 +931,21 @@
 +    expect_register(ADDRESS_TRIGGER_DROPS, 0);
 +    expect_register(ADDRESS_QUEUE_DROPS, 0);
 +    expect_register(ADDRESS_FILTER_HITS, 0);
++    for (int bank = 0; bank < model.banks; bank++) lone_walker_burst(bank);
++    settle();
++
++    // walker turn cases, depth 1
++    write_register(ADDRESS_DEPTH, 16'h1);
++    turn_cases(11 % model.banks, 1);
++    for (int bank = 0; bank < model.banks; bank++) if (bank != 11 % model.banks) turn_cases(bank, 0);
++    settle();
 +    check_counters();
 +  endtask
 +
    // MAIN
    initial begin
      model = new();
-@@ -2669,6 +3261,7 @@ module needlefish_tb;
+@@ -2669,6 +3555,7 @@ module needlefish_tb;
        "single_stream": test_single_stream();
        "random": test_random();
        "xcheck": test_xcheck();
