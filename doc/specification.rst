@@ -504,4 +504,6 @@ they found are described with them (``make model``), and each counterexample is 
 - A buffer entry is freed when its drain is granted, or a write landing during the drain is lost.
 - A walker's wait at a bank is unbounded under sustained update traffic to that bank in release 1.1, so the lookup limit of
   6 cycles holds without contention, as the requirements state it. The model takes functional ECO 1's rule under a constant
-  of its own and checks the ECO's bound on the wait in its stage names.
+  of its own and proves the wait at most ``BUFFER_STAGE + 1`` cycles at stages 1 to 3, which is 8 in the RTL's numbering.
+  Lowering the bound, dropping the forced drain from rule 2, dropping rule 3, or counting idle drains whenever no read
+  comes each gives a counterexample. These are the cases TB-10 to TB-12 of the ECO's bench run.
