@@ -361,7 +361,7 @@ top that takes it:
   most of the ECO's added cells.
 
 =====================================  ====================================  ====================================
-Figure (sign-off, run 012)             850 MHz ECO                           1 GHz ECO
+Figure (sign-off, runs 012 and 013)    850 MHz ECO                           1 GHz ECO
 =====================================  ====================================  ====================================
 setup slack, func, SS                  +140.7 ps (release 1.1: +222.9)       +62.1 ps (release 1.1: +77.8)
 setup slack, shift, SS                 +4.57 ns                              +4.57 ns

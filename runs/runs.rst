@@ -139,6 +139,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 66,616 and 64,497
      - 55.6% and 55.1%
+   * - 013 release 1.2, make release
+     - 2ae2a07 (v1.2)
+     - all four layouts: GDS, views, own checks, sign-off with release bars (both ECOs pass; both release 1.1
+       configurations fail the item listed as a fault of the command)
+     - +62.1 and +140.7 (ECOs), +77.8 and +222.9 (1.1), sign-off func SS
+     - 0
+     - +11.3 and +10.6 (ECOs), +5.9 and +5.5 (1.1), sign-off FF
+     - 0 edges (1.1); ECOs as run 012
+     - 0 (stock markers only)
+     - 66,616, 64,497, 61,114 and 58,937
+     - 55.6%, 55.1%, 54.7% and 54.3%
 
 Each run has a short record beside this table, under its number and title.
 

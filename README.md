@@ -15,7 +15,21 @@ grade's signed-off release 1.1 layout. The frozen RTL and scripts still rebuild 
 are the patches in `eco/`, and the ECO layouts have their own sign-off configurations, `needlefish_eco1` and
 `needlefish_1g_eco1`. `make signoff` and `make release` build and sign off all four.
 
-RELEASE_RUN_PLACEHOLDER
+Release 1.2 is commit 2ae2a07 (tag `v1.2`). Its release run (run 013) rebuilt all four layouts from a fresh clone with an
+empty build folder by `make release`, which for each grade runs release 1.1's flow, views, own checks and sign-off, then
+the ECO's copy, synthesis, layout stage, views, own checks and sign-off, each with the release bars:
+
+    SIGNOFF PASS needlefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_1g_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both ECO layouts are signed off. The release 1.1 configurations fail one item alone: the register-by-register check of
+`u_filter.filter_hit_q`, which `signoff/pending` lists as a fault of the sign-off command (see What changed from 1.1),
+and with the release bars an open item fails. So release 1.2 does not give SIGNOFF PASS on all four configurations, and
+the release 1.1 layouts rest on run 011's sign-off. The project's own checks passed on all four layouts in the same run.
+The run took 95 minutes on 8 cores; its record is run 013. CI (`.ci/run` on a fresh clone, empty home) passed on the
+release commit in 14 minutes.
 
 ![Final routed layout](doc/layout.png)
 
@@ -44,8 +58,9 @@ draws it. Its ECO layout looks the same, with about 2,200 logic cells and 4,400 
 | Static IR drop | 3% a rail | 1.64% (estimate) | 1.93% (estimate) | sign-off `ir` |
 | Power in the workload | (none) | 111.6 mW (estimate) | 131.4 mW (estimate) | sign-off |
 
-The figures are those of run 012; the release run's are below with its record. The hold target is the ECO's own: a flat
-top reads a block's hold 4 to 6 ps worse than the block alone, so the repair round held it to 12 ps on extraction.
+The figures are those of run 013, which equal run 012's (the layouts are byte for byte the same). The hold target is the
+ECO's own: a flat top reads a block's hold 4 to 6 ps worse than the block alone, so the repair round held it to 12 ps on
+extraction.
 
 ### What changed from 1.1
 
@@ -153,8 +168,13 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   it stood at release 1.0, so a second bench, `tests/counter_tb.sv` (`make counter-bench`), counts past the carry and
   catches both (20 of 20 mutants in control logic). Sign-off counts it everywhere but at a release, where only the
   design's own bench counts.
+- In the ECO configurations the design's bench catches 26 of 30 mutants and 19 of 20 in control logic (run 013). The
+  survivors 2, 21 and 29 make one bank's buffer estimate or forced-drain prediction more cautious, which costs only a
+  little throughput or walker wait there and stays within every bound that the bench checks; 10 inverts a clock gate's
+  scan enable, and 110 the reset value of one bank's `forced_q`, which the memory sweep after reset clears.
 - The Murphi model of the update pipeline was checked exhaustively only at pipeline depths of 1 to 3 stages (1, 3 and 4
-  for the fold), shorter than the RTL's (see the specification, Model checking).
+  for the fold), shorter than the RTL's (see the specification, Model checking). The ECO's walker turn was checked in
+  it with one buffer entry and one fold; the other folds did not finish in five minutes.
 - In the release 1.1 layouts hold at FF is +5.5 ps (850 MHz) and +5.9 ps (1 GHz), on scan hops, just over the flow's
   5 ps margin. Flat timing at a top has read hold inside a block a few ps worse than the block alone. The ECO layouts
   hold at least 10 ps.
