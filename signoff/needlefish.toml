@@ -1,4 +1,4 @@
-include = ["signoff/needlefish.limits.toml", "signoff/needlefish_layout.toml"]
+include = ["signoff/needlefish.limits.toml", "signoff/needlefish_layout.toml", "signoff/needlefish_common.toml"]
 design = "design.json"
 
 # The flow's build folder, which make signoff fills; -D layout=... judges another.

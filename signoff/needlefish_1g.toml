@@ -1,4 +1,4 @@
-include = ["signoff/needlefish_1g.limits.toml", "signoff/needlefish_layout.toml"]
+include = ["signoff/needlefish_1g.limits.toml", "signoff/needlefish_layout.toml", "signoff/needlefish_common.toml"]
 design = "design_1g.json"
 
 # The flow's build folder, which make signoff fills; -D layout=... judges another.

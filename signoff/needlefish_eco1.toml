@@ -1,4 +1,4 @@
-include = ["signoff/needlefish_eco1.limits.toml", "signoff/needlefish_layout.toml", "signoff/needlefish_eco1_frozen.toml"]
+include = ["signoff/needlefish_eco1.limits.toml", "signoff/needlefish_layout.toml", "signoff/needlefish_common.toml", "signoff/needlefish_eco1_frozen.toml"]
 design = "build/eco1/source/design.json"
 
 # Functional ECO 1 on the signed-off layout of release 1.1: the patched copy's design and bench, the patched RTL's
