@@ -75,8 +75,11 @@ foreach inst [$block getInsts] {
     set filter_top [expr {max($filter_top, [$box yMax])}]
   }
 }
-create_blockage -region [list [expr {$filter_right / double($dbu)}] [expr {$filter_bottom / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {$filter_top / double($dbu)}]] -max_density $::env(FILTER_EAST_MAX_DENSITY)
+# A cap of 100% leaves the strip free.
+if { $::env(FILTER_EAST_MAX_DENSITY) < 100 } {
+  create_blockage -region [list [expr {$filter_right / double($dbu)}] [expr {$filter_bottom / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {$filter_top / double($dbu)}]] -max_density $::env(FILTER_EAST_MAX_DENSITY)
+}
 
 # REGION CHANNELS
 # Each lane's west memory faces a channel of its own with some 200 pins. The
@@ -89,13 +92,20 @@ foreach inst [$block getInsts] {
     lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
   }
 }
+# A channel lies between a memory and its nearest neighbour to the east at
+# the same height; memories that abut leave none.
 foreach left $region_boxes {
+  set nearest ""
   foreach right $region_boxes {
-    if { [lindex $right 1] == [lindex $left 1] && [lindex $right 0] > [lindex $left 2] } {
-      create_blockage -region [list [expr {[lindex $left 2] / double($dbu)}] [expr {[lindex $left 1] / double($dbu)}] \
-        [expr {[lindex $right 0] / double($dbu)}] [expr {[lindex $left 3] / double($dbu)}]] \
-        -max_density $::env(REGION_CHANNEL_MAX_DENSITY)
+    if { [lindex $right 1] == [lindex $left 1] && [lindex $right 0] > [lindex $left 2]
+         && ($nearest == "" || [lindex $right 0] < [lindex $nearest 0]) } {
+      set nearest $right
     }
+  }
+  if { $nearest != "" } {
+    create_blockage -region [list [expr {[lindex $left 2] / double($dbu)}] [expr {[lindex $left 1] / double($dbu)}] \
+      [expr {[lindex $nearest 0] / double($dbu)}] [expr {[lindex $left 3] / double($dbu)}]] \
+      -max_density $::env(REGION_CHANNEL_MAX_DENSITY)
   }
 }
 utl::info FLW 992 "Density cap of $::env(FILTER_EAST_MAX_DENSITY)% behind the filter memories,\
@@ -115,8 +125,12 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set strip_right [expr {$core_left + $::env(REGION_WEST_STRIP)}]
 set core_middle [expr {($core_bottom + $core_top) / 2}]
 set port_reach $::env(PORT_REGION_HEIGHT)
-set regions [list u_port0 [list $core_left $core_middle $strip_right [expr {$core_middle + $port_reach}]] u_port0. {} \
-                  u_port1 [list $core_left [expr {$core_middle - $port_reach}] $strip_right $core_middle] u_port1. {}]
+# The regions may start PORT_REGION_OFFSET (um) from the middle.
+set port_offset [expr {[info exists ::env(PORT_REGION_OFFSET)] ? $::env(PORT_REGION_OFFSET) : 0}]
+set port0_bottom [expr {$core_middle + $port_offset}]
+set port1_top [expr {$core_middle - $port_offset}]
+set regions [list u_port0 [list $core_left $port0_bottom $strip_right [expr {$port0_bottom + $port_reach}]] u_port0. {} \
+                  u_port1 [list $core_left [expr {$port1_top - $port_reach}] $strip_right $port1_top] u_port1. {}]
 
 # Takes into the group the logic ahead of the seeds that feeds nothing else,
 # level by level.

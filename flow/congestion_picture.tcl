@@ -8,14 +8,8 @@ foreach lef [concat $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/
 read_def $::env(DEF_FILE)
 
 # ROUTING LAYERS
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
-}
-close $config
+source [file join [file dirname [info script]] ../scripts/flow_settings.tcl]
+set settings [flow_settings $::env(FLOW_CONFIG)]
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
   set ::env($name) [dict get $settings $name]
 }

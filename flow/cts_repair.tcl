@@ -1,3 +1,10 @@
+# SCAN ORDER
+# Where the configuration asks for it, the chains are ordered by clock leaf
+# before any repair.
+if { [info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF) } {
+  source $::env(FLOW_DIR)/scan_reorder.tcl
+}
+
 # UNGATED TREE
 # The nets reached from clk through tree buffers and inverters alone, with
 # the number of inversions on the way. Clock gates end the walk, since a
@@ -47,10 +54,13 @@ if { [llength $taps] == 0 } {
 }
 
 # REGISTER LATENCY
+# Registers whose clock pin the tree does not reach, such as spare flops with
+# their clock tied, have no arrival and stay out of the mean.
 set latencies {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { ![get_property [get_property $pin instance] is_memory] } {
-    lappend latencies [get_property $pin arrival_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![get_property [get_property $pin instance] is_memory] && $arrival > -1e30 && $arrival < 1e30 } {
+    lappend latencies $arrival
   }
 }
 set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]

@@ -7,7 +7,7 @@ FLOW_BUILD ?= $(PROJECT_DIR)/build/needlefish
 # The DEF step runs from inside the build folder, so a relative FLOW_BUILD
 # (build/verify) is made absolute here.
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
-FLOW_DESIGN = $(PROJECT_DIR)/flow/config.mk
+FLOW_DESIGN ?= $(PROJECT_DIR)/flow/config.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RESULTS     = $(FLOW_BUILD)/results/asap7/needlefish/base
 REPORTS     = $(FLOW_BUILD)/reports/asap7/needlefish/base
@@ -27,10 +27,13 @@ SIGNOFF_HELPERS ?= /opt/signoff
 CLOCK_PERIOD_PS ?= 1176
 export NEEDLEFISH_SDC CLOCK_PERIOD_PS
 
+# FLOW_EXTRA names what a configuration adds to every stage's inputs: the
+# settings that it includes and its own hooks.
+FLOW_EXTRA ?=
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl macros.tcl bands.tcl pdn.tcl \
-                    check_grid.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN)
+                    check_grid.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN) $(FLOW_EXTRA)
 PLACE_SCRIPTS     = $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl channels.tcl post_global_place.tcl \
-                    check_place.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN)
+                    check_place.tcl check_constraints.tcl write_def.tcl) $(FLOW_DESIGN) $(FLOW_EXTRA)
 
 # Settings that a stage's sums hold besides its files. The period is the
 # grade's, which the constraints read from the environment.
@@ -158,7 +161,7 @@ flow-clean:
 # memories on it, read the constraints again and repair both corners.
 .PHONY: flow-cts flow-grt flow-route flow-final flow-eco
 CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_prepare.tcl cts_repair.tcl scan_enable.tcl) \
-              $(FLOW_DESIGN) $(TOOLS_DIR)/layout.mk
+              $(FLOW_DESIGN) $(TOOLS_DIR)/layout.mk $(FLOW_EXTRA)
 
 $(STAMPS)/cts.sums: $(STAMPS)/place.done FORCE
 	$(call input_sums,$(RESULTS)/3_place.odb $(NEEDLEFISH_SDC) $(CTS_SCRIPTS),$(STAGE_VARS))
@@ -174,7 +177,9 @@ flow-cts: $(STAMPS)/cts.done
 # Judged before any detailed route: this run's summary must find setup within
 # the floor set in the configuration and no gcell edge over capacity. The
 # summary is deleted first, so a run that writes none stops here.
-GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_prepare.tcl grt_report.tcl scan_enable.tcl congestion_picture.tcl) $(FLOW_DESIGN)
+GRT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,grt_prepare.tcl grt_report.tcl scan_enable.tcl congestion_picture.tcl) $(FLOW_DESIGN) \
+              $(PROJECT_DIR)/scripts/flow_settings.tcl \
+              $(FLOW_EXTRA)
 GRT_SUMMARY = $(REPORTS)/grt_summary.txt
 
 $(STAMPS)/grt.sums: $(STAMPS)/cts.done FORCE
@@ -200,7 +205,8 @@ flow-grt: $(STAMPS)/grt.done
 # Routing, antenna repair and fill cells; the stage passes only when the
 # router's last report holds no violation.
 $(STAMPS)/route.sums: $(STAMPS)/grt.done FORCE
-	$(call input_sums,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROJECT_DIR)/flow/route_again.tcl $(FLOW_DESIGN),$(STAGE_VARS))
+	$(call input_sums,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROJECT_DIR)/flow/route_again.tcl $(FLOW_DESIGN) \
+	  $(FLOW_EXTRA),$(STAGE_VARS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sums
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -215,7 +221,7 @@ flow-route: $(STAMPS)/route.done
 # FINISH
 # Final report with extraction, drop analysis and timing by corner, then the
 # GDS merge.
-FINAL_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_prepare.tcl final_timing.tcl) $(FLOW_DESIGN)
+FINAL_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_prepare.tcl final_timing.tcl) $(FLOW_DESIGN) $(FLOW_EXTRA)
 
 $(STAMPS)/final.sums: $(STAMPS)/route.done FORCE
 	$(call input_sums,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(NEEDLEFISH_SDC) $(FINAL_SCRIPTS),$(STAGE_VARS))
@@ -232,19 +238,19 @@ flow-final: $(STAMPS)/final.done
 # A scripted round on the routed database: parasitics from the final report,
 # repair of what is left, incremental global route, the touched nets routed
 # again, fill. Its results form the eco variant, which is finished and
-# streamed like the base run.
+# streamed like the base run. ECO_ROUND_VARS sets the round's own margins.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/needlefish/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/needlefish/eco
 ECO_ORFS    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 $(STAMPS)/eco.sums: $(STAMPS)/final.done FORCE
 	$(call input_sums,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(NEEDLEFISH_SDC) $(PROJECT_DIR)/flow/eco.tcl \
-	  $(FINAL_SCRIPTS),$(STAGE_VARS))
+	  $(FINAL_SCRIPTS),$(STAGE_VARS)$(if $(ECO_ROUND_VARS), $(ECO_ROUND_VARS)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sums
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.odb
-	env ECO_SOURCE=$(RESULTS) $(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	env ECO_SOURCE=$(RESULTS) $(ECO_ORFS) $(ECO_ROUND_VARS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	test -f $(ECO_RESULTS)/5_route.odb
 	cd $(FLOW_BUILD) && DB_FILE=$(ECO_RESULTS)/5_route.odb DEF_FILE=$(ECO_RESULTS)/5_route.def \
 	  $(PNR_CMD) $(PROJECT_DIR)/flow/write_def.tcl > $(FLOW_BUILD)/logs/asap7/needlefish/eco/5_route_def.log 2>&1

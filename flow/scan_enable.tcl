@@ -48,9 +48,12 @@ while { [llength $pending] > 0 } {
 
 set enables 0
 set strays {}
+# Spare flops (named with SPARE_PREFIX, where the configuration has spares)
+# have their enable tied and stay out of the count.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SE]
-  if { $enable == "NULL" } {
+  if { $enable == "NULL" || ($spare_prefix != "" && [string first $spare_prefix [$inst getName]] == 0) } {
     continue
   }
   incr enables

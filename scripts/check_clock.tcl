@@ -2,14 +2,8 @@
 # Targets come from the flow configuration (FLOW_CONFIG). The layout is
 # DEF_FILE with its extracted parasitics SPEF_FILE, timed at the typical
 # corner with the kit's views from PLATFORM_DIR.
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
-}
-close $config
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [flow_settings $::env(FLOW_CONFIG)]
 
 set failures 0
 proc judge { item ok detail } {
@@ -61,11 +55,25 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 # REGISTER LATENCY
-# Latency at the clock pin of every register, memories reported apart.
+# Latency at the clock pin of every register, memories reported apart. Spare
+# flops (named with the configuration's SPARE_PREFIX) have their clock tied
+# and are counted apart; any other register without a clock fails.
+set spare_prefix [expr {[dict exists $settings SPARE_PREFIX] ? [dict get $settings SPARE_PREFIX] : ""}]
 set registers {}
 set memories {}
+set spares 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set latency [get_property $pin arrival_max_rise]
+  set name [get_full_name $pin]
+  if { $spare_prefix != "" && [string first $spare_prefix $name] == 0 } {
+    incr spares
+    continue
+  }
+  if { !($latency > -1e30 && $latency < 1e30) } {
+    lappend unclocked $name
+    continue
+  }
   if { [get_property [get_property $pin instance] is_memory] } {
     lappend memories [list [get_full_name $pin] $latency]
   } else {
@@ -76,6 +84,8 @@ if { [llength $registers] == 0 } {
   puts "FAIL  clock/registers: no register is clocked"
   exit 1
 }
+judge clock/reached [expr {[llength $unclocked] == 0}] \
+  "[llength $unclocked] registers without a clock arrival[expr {[llength $unclocked] ? " ([lindex $unclocked 0])" : ""}], $spares spare flops left out"
 set registers [lsort -real -index 1 $registers]
 set earliest [lindex $registers 0]
 set latest [lindex $registers end]

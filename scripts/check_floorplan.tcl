@@ -1,18 +1,21 @@
 # SETTINGS
 # The flow's own settings are read from its configuration (FLOW_CONFIG); the
 # layout is DEF_FILE, read with the kit's views from PLATFORM_DIR.
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
-}
-close $config
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [flow_settings $::env(FLOW_CONFIG)]
 
 set failures 0
+# CHECK_SKIP names item prefixes that this run leaves out; each is reported
+# as skipped, never as passed.
+set skipped [expr {[info exists ::env(CHECK_SKIP)] ? $::env(CHECK_SKIP) : {}}]
 proc judge { item ok detail } {
-  global failures
+  global failures skipped
+  foreach prefix $skipped {
+    if { [string first $prefix $item] == 0 } {
+      puts "skip  $item: left out of this run ($detail)"
+      return
+    }
+  }
   if { $ok } {
     puts "pass  $item: $detail"
   } else {
@@ -33,9 +36,24 @@ proc setting { name } {
 judge settings/top_layer [expr {[setting MAX_ROUTING_LAYER] == "M7"}] "MAX_ROUTING_LAYER = [setting MAX_ROUTING_LAYER]"
 
 # FROZEN OUTLINE
-# Die and core as frozen at RTL freeze, in um.
+# Die and core as frozen at RTL freeze, in um, unless the configuration sets an
+# outline of its own (OUTLINE_DIE and OUTLINE_CORE), as the compact derivative
+# does.
 set frozen_die {0 0 263.52 166.32}
 set frozen_core {2.16 2.16 261.36 164.16}
+if { [dict exists $settings OUTLINE_DIE] } {
+  set frozen_die [setting OUTLINE_DIE]
+  set frozen_core [setting OUTLINE_CORE]
+}
+proc optional_setting { name default } {
+  global settings
+  return [expr {[dict exists $settings $name] ? [dict get $settings $name] : $default}]
+}
+set spare_prefix [optional_setting SPARE_PREFIX ""]
+proc is_spare { inst } {
+  global spare_prefix
+  return [expr {$spare_prefix != "" && [string first $spare_prefix [$inst getName]] == 0}]
+}
 proc same_box { box frozen } {
   if { [llength $box] != 4 } {
     return 0
@@ -107,7 +125,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge floorplan/utilization [expr {abs($utilization - 50.0) <= 3.0}] \
+set utilization_target [optional_setting FLOORPLAN_UTILIZATION_TARGET 50.0]
+judge floorplan/utilization [expr {abs($utilization - $utilization_target) <= 3.0}] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
     $utilization $cell_area $macro_area $core_width $core_height]
 set fast_cells 0
@@ -178,22 +197,45 @@ dict for {index inst} $banks {
 }
 
 # Region memories at the west end of the central band with their pins to
-# the east, filter memories at its east end with their pins to the west.
+# the east, filter memories at its east end with their pins to the west. In
+# the compact row (MACRO_STYLE row) the region memories form two facing
+# pairs in the west 45% of the core, 0 and 2 mirrored and 1 and 3 at R0, and
+# the filter memories a facing pair at the east end, all in one row.
 set band_bottom [expr {$core_bottom + 42.0}]
 set band_top [expr {$core_top - 42.0}]
+set row_style [expr {[optional_setting MACRO_STYLE stacked] == "row"}]
+set region_reach [expr {$row_style ? 0.45 : 0.2}]
 dict for {index inst} $regions {
   lassign [box_um $inst] left bottom right top
-  judge "macros/orientation/region$index" [expr {[$inst getOrient] == "MY"}] "[$inst getOrient], expected MY"
+  set expected [expr {$row_style && $index % 2 ? "R0" : "MY"}]
+  judge "macros/orientation/region$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
   judge "macros/place/region$index" \
-    [expr {$bottom >= $band_bottom && $top <= $band_top && $left < $core_left + 0.2 * $core_width}] \
+    [expr {$bottom >= $band_bottom && $top <= $band_top && $left < $core_left + $region_reach * $core_width}] \
     [format "at (%.2f %.2f)" $left $bottom]
 }
 dict for {index inst} $filters {
   lassign [box_um $inst] left bottom right top
-  judge "macros/orientation/filter$index" [expr {[$inst getOrient] == "R0"}] "[$inst getOrient], expected R0"
+  set expected [expr {$row_style && $index == 0 ? "MY" : "R0"}]
+  judge "macros/orientation/filter$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
   judge "macros/place/filter$index" \
     [expr {$bottom >= $band_bottom && $top <= $band_top && $right > $core_right - 0.2 * $core_width}] \
     [format "at (%.2f %.2f)" $left $bottom]
+}
+if { $row_style && [dict size $regions] == 4 && [dict size $filters] == 2 } {
+  set row_y [lindex [box_um [dict get $regions 0]] 1]
+  set aligned 1
+  foreach inst [concat [dict values $regions] [dict values $filters]] {
+    if { abs([lindex [box_um $inst] 1] - $row_y) > 0.001 } {
+      set aligned 0
+    }
+  }
+  judge macros/row $aligned [format "region and filter memories at y %.3f" $row_y]
+  foreach {name west east width} [list region_channel_0 [dict get $regions 0] [dict get $regions 1] REGION_CHANNEL_WIDTH \
+                                      region_channel_1 [dict get $regions 2] [dict get $regions 3] REGION_CHANNEL_WIDTH \
+                                      filter_channel [dict get $filters 0] [dict get $filters 1] FILTER_CHANNEL_WIDTH] {
+    set gap [expr {[lindex [box_um $east] 0] - [lindex [box_um $west] 2]}]
+    judge "macros/$name" [expr {$gap >= [setting $width] - 0.5}] [format "%.2f um" $gap]
+  }
 }
 
 # EVENT PORTS
@@ -201,8 +243,10 @@ dict for {index inst} $filters {
 # reach of the middle, port 0 above it and port 1 below.
 set strip_right [expr {$core_left + [setting REGION_WEST_STRIP]}]
 set reach [setting PORT_REGION_HEIGHT]
+set port_offset [optional_setting PORT_REGION_OFFSET 0]
 set middle [expr {($core_bottom + $core_top) / 2}]
-foreach {port low high} [list u_port0 $middle [expr {$middle + $reach}] u_port1 [expr {$middle - $reach}] $middle] {
+foreach {port low high} [list u_port0 [expr {$middle + $port_offset}] [expr {$middle + $port_offset + $reach}] \
+                              u_port1 [expr {$middle - $port_offset - $reach}] [expr {$middle - $port_offset}]] {
   set count 0
   set outside {}
   foreach inst [$block getInsts] {
@@ -365,9 +409,12 @@ proc scan_loads { net end_net depth } {
 
 set scan_flops 0
 set plain_flops 0
+set spare_cells {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] } {
+  if { [is_spare $inst] } {
+    lappend spare_cells $inst
+  } elseif { [string match SDFH* $master] } {
     incr scan_flops
   } elseif { [regexp {^(DFF|SDF)} $master] } {
     incr plain_flops
@@ -421,6 +468,50 @@ judge scan/coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops sc
 if { [llength $lengths] == 16 && [tcl::mathfunc::min {*}$lengths] > 0 } {
   set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
   judge scan/balance [expr {$spread <= 1.05}] [format "longest over shortest %.3f" $spread]
+  if { [dict exists $settings SCAN_BALANCE_FLOPS] } {
+    set difference [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    judge scan/balance_flops [expr {$difference <= [setting SCAN_BALANCE_FLOPS]}] \
+      "lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  }
+}
+
+# SPARE CELLS
+# Where the configuration has spares: at least SPARE_COLUMNS x SPARE_ROWS
+# islands, each with its tie cell, every spare input on a tie net and no
+# spare output loaded.
+if { $spare_prefix != "" } {
+  set islands [dict create]
+  set tied 0
+  set loose {}
+  foreach inst $spare_cells {
+    regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> island
+    dict incr islands $island
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+        set driver ""
+        if { $net != "NULL" } {
+          foreach source [$net getITerms] {
+            if { [$source isOutputSignal] } {
+              set driver [[$source getInst] getMaster]
+            }
+          }
+        }
+        if { $driver != "" && [string match TIE* [$driver getName]] } {
+          incr tied
+        } else {
+          lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      } elseif { [$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]] && [$iterm getNet] != "NULL"
+                 && [llength [[$iterm getNet] getITerms]] > 1 } {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName] loaded"
+      }
+    }
+  }
+  set wanted [expr {[setting SPARE_COLUMNS] * [setting SPARE_ROWS]}]
+  judge spares/islands [expr {[dict size $islands] >= $wanted}] "[llength $spare_cells] spare cells in [dict size $islands] islands"
+  judge spares/tied [expr {[llength $loose] == 0 && $tied > 0}] \
+    "$tied inputs tied, [llength $loose] not[expr {[llength $loose] ? " ([lindex $loose 0])" : ""}]"
 }
 
 # ROUTING LAYERS

@@ -1,14 +1,8 @@
 # SETTINGS
 # The limit comes from the flow configuration (FLOW_CONFIG); the netlist is
 # NETLIST_FILE, linked against the kit's views from PLATFORM_DIR.
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
-}
-close $config
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [flow_settings $::env(FLOW_CONFIG)]
 if { ![dict exists $settings SLVT_MAX_SHARE] } {
   puts "FAIL  settings/SLVT_MAX_SHARE: missing from the flow configuration"
   exit 1

@@ -4,14 +4,8 @@
 # both on the crossings of their own M8 and M9 straps. A bump feeds the block
 # wherever its rail's M9 strap runs under the pad, so each bump becomes a row
 # of points along that strap, 2 um apart, within the pad and the die.
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
-}
-close $config
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [flow_settings $::env(FLOW_CONFIG)]
 set pitch [dict get $settings BUMP_PITCH]
 set pad [dict get $settings BUMP_PAD_SIZE]
 set step 2.0
