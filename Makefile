@@ -25,7 +25,7 @@ SIM_PERIOD_NS   = 1.1765
 FLOW_DESIGN     = $(PROJECT_DIR)/flow/compact.mk
 FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl)
 RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/eco1/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12
+ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12 ECO_HOLD_TARGETED=20
 else
 $(error GRADE is 850, 1g or compact, not $(GRADE))
 endif

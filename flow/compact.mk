@@ -16,31 +16,35 @@ export FLOORPLAN_UTILIZATION_TARGET = 61
 
 # MACROS
 # The band between the bank rows is 63.42 um, too low for two memories of 33.6 um one above the other. Region and
-# filter memories stand in one row across the middle of the band instead, in facing pairs like the banks: region
-# memories 0 and 1 around one channel and 2 and 3 around the next, from the west strip eastward, and the two filter
-# memories around a channel of their own at the east end.
+# filter memories stand in one row across the middle of the band instead: region memory 0 facing the west strip,
+# where the placer puts its lane beside the event ports, 1 facing the first channel, which holds its lane alone, 2 and 3
+# facing each other across the second, which holds two lanes, and the two filter memories facing each other across a
+# channel of their own at the east end.
 export MACRO_STYLE           = row
+export REGION_ORIENTATIONS   = R0 R0 MY R0
 export PAIR_CHANNEL_WIDTH    = 20.0
 export REGION_CHANNEL_WIDTH  = 21.6
-export FILTER_CHANNEL_WIDTH  = 19.44
+export REGION_CHANNEL_WIDTHS = 17.28 25.92
+export FILTER_CHANNEL_WIDTH  = 28.08
 export REGION_WEST_STRIP     = 8.64
 
 # PLACEMENT
 # The filter pair's channel holds the tag check, so nothing is capped east of it; the request queue stands in the
-# east strip. Each region channel serves two lanes. The event ports are held at the height of the corridors above
-# and below the memory row, through which their data reaches the region channels.
+# east strip. The event ports are held in the west strip from the corridors above and below the memory row outward,
+# so that the strip beside region memory 0 holds its lane.
 export FILTER_EAST_MAX_DENSITY    = 100
 export REGION_CHANNEL_MAX_DENSITY = 55
-export PORT_REGION_OFFSET         = 6
+export PORT_REGION_OFFSET         = 18.8
 export PORT_REGION_HEIGHT         = 24
 
 # SPARE CELLS
-# Islands of spare gates and scan flops for metal-only ECOs, added after global placement (flow/spares.tcl). Every
+# Islands of spare gates and scan flops for metal-only ECOs, added after global placement (flow/spares.tcl): one in
+# each pair channel, one in each strip beside each bank row, and two rows of SPARE_BAND_COLUMNS over the band. Every
 # spare's name starts with SPARE_PREFIX, by which the checks find them.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_PREFIX          = spare_
-export SPARE_COLUMNS         = 6
-export SPARE_ROWS            = 4
+export SPARE_BAND_COLUMNS    = 6
+export SPARE_ISLANDS         = 24
 
 # SCAN
 # The chains may differ by one flop at most. Once the tree stands, each chain visits its flops one clock leaf at a time
@@ -55,7 +59,7 @@ export SCAN_ORDER_BY_LEAF = 1
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
-# Over the memory row M6 is the only horizontal layer, and the band's traffic between the region tracker and the rest
-# crosses it there beside the bank rows' read-data buses. The route keeps a reserve of 15% on M6 instead of 25%; the
-# edges that the 25% reserve overflowed all had free tracks (GRT-9010).
+# Over the memory row M6 is the only horizontal layer, and the lanes' east-bound traffic crosses it there beside the
+# bank rows' read-data buses. At the platform's 25% reserve on every layer this floorplan left 0 or 1 edge one track
+# over, each with free tracks (GRT-9010), so M6 keeps a reserve of 15%.
 export GRT_LAYER_ADJUSTMENTS = M6 0.15

@@ -16,10 +16,16 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
 
 # CONGESTION MAP
 # The route guides carry no usage for the viewer's map, so the viewer routes
-# the placement once more with the flow's layers and adjustments. The map is
+# the placement once more with the flow's layers and adjustments (the
+# platform's, and GRT_LAYER_ADJUSTMENTS where the configuration sets them). The map is
 # its estimate; the flow's own figures are in the global route log. The map
 # is drawn only inside the viewer's window, hence gui::show.
 source $platform/fastroute.tcl
+if { [dict exists $settings GRT_LAYER_ADJUSTMENTS] } {
+  foreach {layer share} [dict get $settings GRT_LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 global_route -allow_congestion
 
 gui::show {

@@ -63,7 +63,26 @@ if { $limits > 0 } {
 if { $setup_short } {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-if { $hold_short } {
+if { $hold_short && [info exists ::env(ECO_HOLD_TARGETED)] && $::env(ECO_HOLD_TARGETED) } {
+  # Only the endpoints under the margin get a buffer ahead of their pin, a
+  # round at a time, since the repair command also lifts every endpoint near
+  # the margin. Many such endpoints mean the flow's margin failed, and stop.
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max $::env(HOLD_SLACK_MARGIN) \
+                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    if { [llength $ends] == 0 } {
+      break
+    }
+    if { [llength $ends] > $::env(ECO_HOLD_TARGETED) } {
+      utl::error FLW 1053 "ECO: [llength $ends] endpoints under the hold margin, over the $::env(ECO_HOLD_TARGETED) that the round mends one by one."
+    }
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      utl::info FLW 1054 [format "ECO: hold buffer ahead of %s (%.1f ps)." [get_full_name $pin] [get_property $end slack]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    }
+  }
+} elseif { $hold_short } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 

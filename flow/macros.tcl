@@ -168,16 +168,19 @@ if { $style == "stacked" } {
     utl::error FLW 926 [format "Central band of %.2f um cannot hold a memory of %.2f um with its halo." \
       [expr {$band_top - $band_bottom}] $memory_height]
   }
-  # REGION_ORIENTATIONS may turn memory 3 (MY) to face east, towards the
-  # reorder buffer, instead of its pair's channel.
+  # REGION_ORIENTATIONS may turn a memory round, such as memory 0 to face
+  # the west strip (R0) or memory 3 to face east (MY).
   set orientations [expr {[info exists ::env(REGION_ORIENTATIONS)] ? $::env(REGION_ORIENTATIONS) : {MY R0 MY R0}}]
   proc shift_for { orientation } {
     return [expr {$orientation == "R0" ? 0.024 : 0.0}]
   }
-  set x0 [snap [expr {$core_left + $::env(REGION_WEST_STRIP)}]]
-  set x1 [expr {[snap [expr {$x0 + $memory_width + $region_channel}]] + [shift_for [lindex $orientations 1]]}]
+  set x0 [expr {[snap [expr {$core_left + $::env(REGION_WEST_STRIP)}]] + [shift_for [lindex $orientations 0]]}]
+  # REGION_CHANNEL_WIDTHS may give the two channels widths of their own.
+  set channels [expr {[info exists ::env(REGION_CHANNEL_WIDTHS)] ? $::env(REGION_CHANNEL_WIDTHS) \
+                        : [list $region_channel $region_channel]}]
+  set x1 [expr {[snap [expr {$x0 + $memory_width + [lindex $channels 0]}]] + [shift_for [lindex $orientations 1]]}]
   set x2 [expr {$x1 + $memory_width}]
-  set x3 [expr {[snap [expr {$x2 + $memory_width + $region_channel}]] + [shift_for [lindex $orientations 3]]}]
+  set x3 [expr {[snap [expr {$x2 + $memory_width + [lindex $channels 1]}]] + [shift_for [lindex $orientations 3]]}]
   foreach index {0 1 2 3} x [list $x0 $x1 $x2 $x3] orientation $orientations {
     place_fixed [dict get $regions $index] $x $row_y $orientation
   }

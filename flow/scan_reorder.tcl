@@ -42,7 +42,7 @@ proc chain_flops { chain } {
         dict set seen [$inst getName] 1
         lappend flops $inst
         lappend pending [[$inst findITerm QN] getNet]
-      } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] } {
             lappend pending [$output getNet]
@@ -52,6 +52,24 @@ proc chain_flops { chain } {
     }
   }
   return $flops
+}
+
+# Every scan flop but the spares must lie on a chain, or the walk missed a
+# cell on the way.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]]
+       && ($spare_prefix == "" || [string first $spare_prefix [$inst getName]] != 0) } {
+    incr scan_flops
+  }
+}
+set traced 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  incr traced [llength [chain_flops $chain]]
+}
+if { $traced != $scan_flops } {
+  utl::error FLW 1113 "Scan chains reach $traced of $scan_flops scan flops before the order by clock leaf."
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -86,9 +104,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # Stitch again, straight from QN to SI.
+  # Stitch again, straight from QN to SI, from the net on the first flop's
+  # scan input, which lies behind the port's input buffer.
   set block [ord::get_db_block]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
   set previous_leaf ""
   foreach flop $order {
     set scan_input [$flop findITerm SI]
@@ -104,15 +123,34 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_leaf $leaf
     set previous [[$flop findITerm QN] getNet]
   }
+  # The old last flop's output reaches scan_out through the port's output
+  # buffer, and maybe an inverter pair. The walk goes back from the port
+  # over cells whose output feeds only the way to the port, so that no
+  # functional net is touched, and the farthest input with an even number
+  # of inverters ahead of the port moves onto the new last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set old_end [$port getNet]
-  $port disconnect
-  $port connect $previous
-  if { $old_end != $previous && [llength [$old_end getITerms]] <= 1 && [llength [$old_end getBTerms]] == 0 } {
-    set driver [driver_of $old_end]
-    if { $driver == "" || ![string match SDFH* [[$driver getMaster] getName]] } {
-      odb::dbNet_destroy $old_end
+  set entry ""
+  set inversions 0
+  set net [$port getNet]
+  while { [llength [$net getITerms]] + [llength [$net getBTerms]] == 2 } {
+    set driver [driver_of $net]
+    if { $driver == "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]] } {
+      break
     }
+    if { [regexp {^(INV|CKINV)} [[$driver getMaster] getName]] } {
+      incr inversions
+    }
+    if { $inversions % 2 == 0 } {
+      set entry [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if { $entry == "" } {
+    $port disconnect
+    $port connect $previous
+  } else {
+    $entry disconnect
+    $entry connect $previous
   }
   puts $report [format "%d %d %s %s" $chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
@@ -123,7 +161,7 @@ set again 1
 while { $again } {
   set again 0
   foreach inst [$block getInsts] {
-    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+    if { ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
       continue
     }
     set output [$inst findITerm Y]

@@ -198,16 +198,16 @@ dict for {index inst} $banks {
 
 # Region memories at the west end of the central band with their pins to
 # the east, filter memories at its east end with their pins to the west. In
-# the compact row (MACRO_STYLE row) the region memories form two facing
-# pairs in the west 45% of the core, 0 and 2 mirrored and 1 and 3 at R0, and
-# the filter memories a facing pair at the east end, all in one row.
+# the compact row (MACRO_STYLE row) the region memories stand in the west 45%
+# of the core in the orientations that REGION_ORIENTATIONS gives, and the
+# filter memories form a facing pair at the east end, all in one row.
 set band_bottom [expr {$core_bottom + 42.0}]
 set band_top [expr {$core_top - 42.0}]
 set row_style [expr {[optional_setting MACRO_STYLE stacked] == "row"}]
 set region_reach [expr {$row_style ? 0.45 : 0.2}]
 dict for {index inst} $regions {
   lassign [box_um $inst] left bottom right top
-  set expected [expr {$row_style && $index % 2 ? "R0" : "MY"}]
+  set expected [expr {$row_style ? [lindex [optional_setting REGION_ORIENTATIONS {MY R0 MY R0}] $index] : "MY"}]
   judge "macros/orientation/region$index" [expr {[$inst getOrient] == $expected}] "[$inst getOrient], expected $expected"
   judge "macros/place/region$index" \
     [expr {$bottom >= $band_bottom && $top <= $band_top && $left < $core_left + $region_reach * $core_width}] \
@@ -230,11 +230,12 @@ if { $row_style && [dict size $regions] == 4 && [dict size $filters] == 2 } {
     }
   }
   judge macros/row $aligned [format "region and filter memories at y %.3f" $row_y]
-  foreach {name west east width} [list region_channel_0 [dict get $regions 0] [dict get $regions 1] REGION_CHANNEL_WIDTH \
-                                      region_channel_1 [dict get $regions 2] [dict get $regions 3] REGION_CHANNEL_WIDTH \
-                                      filter_channel [dict get $filters 0] [dict get $filters 1] FILTER_CHANNEL_WIDTH] {
+  set region_widths [optional_setting REGION_CHANNEL_WIDTHS [list [setting REGION_CHANNEL_WIDTH] [setting REGION_CHANNEL_WIDTH]]]
+  foreach {name west east width} [list region_channel_0 [dict get $regions 0] [dict get $regions 1] [lindex $region_widths 0] \
+                                      region_channel_1 [dict get $regions 2] [dict get $regions 3] [lindex $region_widths 1] \
+                                      filter_channel [dict get $filters 0] [dict get $filters 1] [setting FILTER_CHANNEL_WIDTH]] {
     set gap [expr {[lindex [box_um $east] 0] - [lindex [box_um $west] 2]}]
-    judge "macros/$name" [expr {$gap >= [setting $width] - 0.5}] [format "%.2f um" $gap]
+    judge "macros/$name" [expr {$gap >= $width - 0.5}] [format "%.2f um, planned %s" $gap $width]
   }
 }
 
@@ -396,7 +397,7 @@ proc scan_loads { net end_net depth } {
     set master [[$inst getMaster] getName]
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SI" } {
       lappend loads $inst
-    } elseif { $depth < 8 && [regexp {^(BUF|HB|INV)} $master] } {
+    } elseif { $depth < 8 && [regexp {^(BUF|HB|INV|CKINV)} $master] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           set loads [concat $loads [scan_loads [$output getNet] $end_net [expr {$depth + 1}]]]
@@ -465,6 +466,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr chained $length
 }
 judge scan/coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in the chains"
+
+# Each scan port keeps a buffer of its own: its net holds the port and one
+# buffer or inverter pin, so the chip's wire never loads a functional net.
+set bare {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set port [$block findBTerm $name]
+    if { $port == "NULL" || [$port getNet] == "NULL" } {
+      continue
+    }
+    set iterms [[$port getNet] getITerms]
+    if { [llength $iterms] != 1 || ![regexp {^(BUF|HB|INV|CKINV)} [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+      lappend bare "$name at [[[lindex $iterms 0] getInst] getName]"
+    }
+  }
+}
+judge scan/port_buffers [expr {[llength $bare] == 0}] \
+  "[llength $bare] scan ports without their own buffer[expr {[llength $bare] ? " ([lindex $bare 0])" : ""}]"
 if { [llength $lengths] == 16 && [tcl::mathfunc::min {*}$lengths] > 0 } {
   set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
   judge scan/balance [expr {$spread <= 1.05}] [format "longest over shortest %.3f" $spread]
@@ -476,9 +495,8 @@ if { [llength $lengths] == 16 && [tcl::mathfunc::min {*}$lengths] > 0 } {
 }
 
 # SPARE CELLS
-# Where the configuration has spares: at least SPARE_COLUMNS x SPARE_ROWS
-# islands, each with its tie cell, every spare input on a tie net and no
-# spare output loaded.
+# Where the configuration has spares: SPARE_ISLANDS islands, every spare
+# input on a tie net and no spare output loaded.
 if { $spare_prefix != "" } {
   set islands [dict create]
   set tied 0
@@ -508,8 +526,8 @@ if { $spare_prefix != "" } {
       }
     }
   }
-  set wanted [expr {[setting SPARE_COLUMNS] * [setting SPARE_ROWS]}]
-  judge spares/islands [expr {[dict size $islands] >= $wanted}] "[llength $spare_cells] spare cells in [dict size $islands] islands"
+  set wanted [setting SPARE_ISLANDS]
+  judge spares/islands [expr {[dict size $islands] == $wanted}] "[llength $spare_cells] spare cells in [dict size $islands] islands"
   judge spares/tied [expr {[llength $loose] == 0 && $tied > 0}] \
     "$tied inputs tied, [llength $loose] not[expr {[llength $loose] ? " ([lindex $loose 0])" : ""}]"
 }
