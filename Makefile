@@ -113,11 +113,11 @@ ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equ
 layout: flow-eco handoff
 
 FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift filter-hit-proof
-# The derivative runs the four-state reset run on the patched copy, and also its floorplan and scan check and the
-# utilization on the final layout.
+# The derivative runs the four-state reset run on the patched copy, and also its floorplan and scan check on the final
+# layout, with its bad case for the scan port buffers, and the utilization.
 ifeq ($(GRADE),compact)
 FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt compact-xcheck scan-shift filter-hit-proof \
-               flow-check-final flow-utilization
+               flow-check-final check-port-buffers-bad flow-utilization
 endif
 signoff-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
@@ -140,7 +140,7 @@ release:
 	$(call all_configs,release-grade eco1-release-grade,release-grade)
 
 # CHECKS OF THE DERIVATIVE
-.PHONY: compact-xcheck flow-check-final flow-utilization
+.PHONY: compact-xcheck flow-check-final flow-utilization check-port-buffers-bad
 compact-xcheck: $(ECO1_SOURCE)/.applied
 	$(MAKE) --no-print-directory SIM_RTL_DIR=$(ECO1_COPY)/rtl SIM_BUILD=build/tb/$(NAME) \
 	  SIM_BENCH="$(ECO1_COPY)/tb/needlefish_model.sv $(ECO1_COPY)/tb/needlefish_tb.sv" xcheck
@@ -151,6 +151,15 @@ compact-xcheck: $(ECO1_SOURCE)/.applied
 flow-check-final:
 	env $(CHECK_VARS) DEF_FILE=$(CHECK_RESULTS)/6_final.def CHECK_SKIP="channels/density floorplan/utilization bands/" \
 	  $(CHECK_FLOORPLAN)
+
+# The final layout with scan_out[0] moved off its buffer onto the functional net behind it must be refused.
+check-port-buffers-bad:
+	mkdir -p $(CHECK_BAD)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(CHECK_RESULTS)/6_final.def OUT_FILE=$(CHECK_BAD)/port_buffers.def \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/unbuffer_scan_port.tcl > $(CHECK_BAD)/port_buffers.log 2>&1
+	env $(CHECK_VARS) DEF_FILE=$(CHECK_BAD)/port_buffers.def CHECK_SKIP="channels/density floorplan/utilization bands/" \
+	  $(CHECK_FLOORPLAN) | $(CHECK_REFUSED) > $(CHECK_BAD)/port_buffers.txt; status=$$?; cat $(CHECK_BAD)/port_buffers.txt; \
+	  [ $$status -eq 0 ] && grep -q '^FAIL  scan/port_buffers' $(CHECK_BAD)/port_buffers.txt
 
 flow-utilization:
 	env $(CHECK_VARS) DEF_FILE=$(CHECK_RESULTS)/6_final.def REPORT_FILE=$(FLOW_BUILD)/utilization.txt \

@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan followed and added cases C1 to C5. The 1 GHz grade and the floorplan change that it brought were reviewed the same way,
 against the requirements, the grade's limits and the specification, and added cases G1 to G5. Functional ECO 1's rule
 was reviewed before its patch was written, by a reviewer who did not write it, against the requirements, the
-specification and the rule with its RTL sketch, and added cases E1 and E2. Each row gives the failing case, its severity, the fix now in the specification, and
+specification and the rule with its RTL sketch, and added cases E1 and E2. The compact derivative's floorplan, which
+changes the plan's outline rule and macro places, was reviewed by a reviewer who did not write it, against the
+requirements, the plan, the specification's section on the derivative and its first routed layout, and added cases D1 to
+D5. Each row gives the failing case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=...``).
 
 .. list-table::
@@ -156,3 +159,46 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - The specification and interface notes state the ECO's order, stalls and bound. The pipeline model takes the ECO's
        rule under a constant and checks the bound; release 1.1's runs are unchanged.
      - ``make model``; ``test=walker_wait`` (ECO bench)
+   * - D1
+     - The derivative starts at 61.5% of its core and ends near 65%, on an outline that was not fixed at RTL freeze, so it
+       breaks the requirements' outline rule as written while the section said it keeps the block's limits. The
+       placement density (58%) and the channel caps were set for the block's final 54%.
+     - high
+     - The specification states the derivative's own outline rule (1.6 to 1, at most 36,500 um2, a start of at most 63%)
+       as a change of the requirements' rule for this configuration, and gives its final utilization. The caps stay; the
+       pair channels reach 40 to 43% after placement, under their 60% cap.
+     - floorplan check (``OUTLINE_DIE``, ``OUTLINE_CORE``, the 63% stop); sign-off ``die_area_um2``;
+       ``make GRADE=compact flow-utilization``
+   * - D2
+     - Region memory 0 faced east while 229 to 242 of its lane's cells stood west of it, so about 100 nets crossed it on
+       M6, as in run 009. The event ports' regions overlapped the memory row, where the west strip has the fewest rows,
+       and the route closed only with M6's reserve cut to 15% (tightest area 102%).
+     - medium
+     - Region memory 0 faces the west strip (R0), where its lane stands; the event ports are held from the corridors
+       outward (18.8 um off the middle); the filter channel is 28.08 um. Global route then has no overflow at the
+       platform's 25% reserve on every layer (tightest area 101%), and detailed routing no marker.
+     - global route gate (overflow and GRT-9011 in the log); floorplan check (orientations, ``ports/u_port0`` and
+       ``ports/u_port1``)
+   * - D3
+     - The scan order by clock leaf reconnected each chain's end straight to its ports, past the port buffers, so four
+       ``scan_out`` ports sat on functional nets (sign-off ``electrical``, ``port_buffers``) and the chip's wire would
+       load a functional path.
+     - medium
+     - The reorder keeps the input buffer ahead of the first flop and moves only the output buffer's input onto the new
+       last flop. The floorplan check holds each scan port to a buffer of its own.
+     - floorplan check ``scan/port_buffers`` (it failed 11 ports on the first layout); sign-off ``electrical``;
+       ``scan-shift``
+   * - D4
+     - The integration notes gave the block's bumps, bands and pins only. The derivative has 12 ground bumps (the column
+       at x = 250 um lies off the die and the row at y = 150 um is cut by the die edge), 10 bands, other pin positions
+       and about 3.0 W/mm2 against the block's 2.5, with no drop measured on it.
+     - medium
+     - The integration notes give the derivative's pins, bands, straps and bumps, and its static drop from sign-off.
+     - sign-off ``ir`` and ``grid``; the abstract check
+   * - D5
+     - The spare mix had no XOR or XNOR, though the block's one real ECO was built around bank-number compares, and the
+       6 x 4 grid left two pair channels of each row without an island.
+     - low
+     - Each island adds two XNOR2 and one XOR2, and the islands stand one in every pair channel, one in each strip beside
+       each bank row and twelve over the band. The specification states the size of fix that an island covers.
+     - floorplan check ``spares/islands`` and ``spares/tied``; a trial metal-only ECO from the spares was not run

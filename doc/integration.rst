@@ -8,9 +8,10 @@ comes in two speed grades in the same outline: the 850 MHz part (sign-off config
 grade (``needlefish_1g``).
 
 Release 1.2 adds functional ECO 1 to both grades, as a change to their release 1.1 layouts: ``needlefish_eco1`` and
-``needlefish_1g_eco1`` (see Functional ECO 1, which gives what changes for the integrator). Every other section describes
-the release 1.1 layouts, which release 1.2 rebuilds unchanged. These notes describe release 1.1 (commit 48769ee, tag
-``v1.1``) there. Its release run, run 011, rebuilt both grades from a
+``needlefish_1g_eco1`` (see Functional ECO 1, which gives what changes for the integrator). Release 1.3 adds the compact
+derivative ``needlefish_compact``, a smaller block of its own with release 1.2's function at 850 MHz (see Compact
+derivative). Every other section describes the release 1.1 layouts, which releases 1.2 and 1.3 rebuild unchanged, as
+release 1.1 (commit 48769ee) built them. Its release run, run 011, rebuilt both grades from a
 fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
 for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which
 built both grades from the same sources (commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade``
@@ -40,6 +41,12 @@ Changes in release 1.2
   values. Release 1.1 behaves so too; the notes had said otherwise.
 - The sign-off item that compared ``u_filter.filter_hit_q`` register by register is listed as a fault of the sign-off
   command for the release 1.1 configurations, with a proof of the two registers' cones standing in (see Sign-off).
+
+Changes in release 1.3
+----------------------
+
+- The compact derivative, on a die of 240.192 x 151.74 um with its own pins, bands, supply straps and views (see Compact
+  derivative). The earlier layouts and views are unchanged.
 
 Views
 -----
@@ -374,6 +381,106 @@ IR drop, worst rail (estimate)         1.64%                                 1.9
 power in the workload (estimate)       111.6 mW                              131.4 mW
 placed cells                           64,497                                66,616
 =====================================  ====================================  ====================================
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.2's function (functional ECO 1 included) on a smaller block, at 850 MHz only, for a
+top that needs the area (specification, Compact derivative). Its interface, ports, modes, constraints and port budgets
+are release 1.2's at 850 MHz, and its function and rates are the 850 MHz ECO's. Its outline, pin positions, bands, supply
+straps and views are its own, so it does not drop into the block's place, and its views stand in
+``build/needlefish_compact/handoff`` under the same names as the block's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 240.192 x 151.74 um (36,446.7 um2), with the core 2.16 um in from each edge. The abstract declares no
+symmetry and is placed in R0. Pins keep the block's layers, size, edges and order:
+
+=====================  =====  ====================================================================  ====================
+Edge, direction        Layer  Pins in order                                                         Position (um)
+=====================  =====  ====================================================================  ====================
+west, middle upward    M4     ``rst_n``, ``ev0_valid``, ``ev0_ready``, ``ev0_data[0]`` to ``[47]``  y 78.540 to 146.892
+west, middle downward  M4     ``ev1_valid``, ``ev1_ready``, ``ev1_data[0]`` to ``[47]``             y 73.164 to 4.860
+east, upward           M4     ``req_valid``, ``req_ready``, ``req_data[0]`` to ``[47]``             y 46.476 to 105.276
+south, eastward        M5     ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[15]``, ``scan_out[15]``,  x 5.292 to 234.876
+                              with ``scan_en`` (x 100.236) and ``clk`` (x 139.980) between chains
+                              7 and 8
+=====================  =====  ====================================================================  ====================
+
+West pins are 1.344 to 1.440 um apart, with 5.376 um between ``ev1_valid`` and ``rst_n``, and east pins 1.2 um. South
+pins lie 2.256 to 2.304 um apart in the strips and the channels between the south banks.
+
+Reserved M7 bands
+~~~~~~~~~~~~~~~~~
+
+Ten bands of 8.000 um (125 tracks each) hold 1,250 of the 3,753 M7 tracks over the block (33.3%), over its full height,
+with the same rules as the block's: an M7 obstruction in the layout, open in the abstract, nothing of the block drawn in
+them, and the obstructions 16 nm short of each band.
+
+====  ===========  =========
+Band  From x (um)  To x (um)
+====  ===========  =========
+1     7.984        15.984
+2     31.984       39.984
+3     56.048       64.048
+4     80.048       88.048
+5     104.048      112.048
+6     128.112      136.112
+7     152.112      160.112
+8     176.112      184.112
+9     200.176      208.176
+10    224.176      232.176
+====  ===========  =========
+
+Power
+~~~~~
+
+The grid has the block's form and the chip grid's phase: M8 and M9 bundles of five 1.92 um fingers on 4.4 um, each rail
+every 50 um from the block's lower-left corner, which must lie on the chip grid's 50 um lattice.
+
+====  ==================================  =====================================
+Rail  M8 straps, horizontal, y (um)       M9 straps, vertical, x (um)
+====  ==================================  =====================================
+VDD   25, 75, 125                         25, 75, 125, 175, 225
+VSS   50, 100, 143.4 (two fingers)        50, 100, 150, 200
+====  ==================================  =====================================
+
+The top VSS bundle keeps the two fingers that lie inside the die, so its centre moves to 143.4 um. Over the block that is
+15 power bumps at (25 + 50i, 25 + 50j) um for i from 0 to 4 and j from 0 to 2, and 12 ground bumps at (50 + 50i,
+50 + 50j) um for i from 0 to 3; the ground column at x = 250 um lies off the die. The 16 um pads give 135 feed points on
+VDD and 92 on VSS (the bumps at y = 150 um feed 5 points each), which are the power sources of the configuration.
+
+Clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is at least 10 ps in both modes, as for the ECO, and the configuration holds it as a goal.
+- The 16 chains have 887 or 888 flops (14,195 in all), each visiting its flops one clock leaf at a time, and each
+  scan port has a buffer of its own. A chain with an odd count returns its input inverted.
+- 648 spare cells in 24 islands with 24 tie cells are named ``spare_NN_KIND_N`` and ``spare_NN_tielo``; their inputs are
+  tied low and their outputs open. The 48 spare flops have their clock tied low, so timing reports them as unclocked
+  registers, and no chain holds them.
+
+Figures
+~~~~~~~
+
+=====================================  ====================================
+Figure (sign-off and views, run 014)   Compact derivative
+=====================================  ====================================
+setup slack, func, SS                  +211.0 ps
+setup slack, shift, SS                 +4.50 ns
+hold slack, FF, both modes             +12.4 ps
+port register skew, SS                 10.3 ps
+minimum period in the view, SS         969.6 ps (estimate)
+clock tree path in the view, SS        194.1 to 291.4 ps
+``req_valid`` after ``clk``, SS        405.4 ps (early arc)
+IR drop, VSS and VDD (estimate)        1.72% (12.0 mV) and 0.72% (5.0 mV)
+power in the workload (estimate)       112.2 mW
+placed cells                           58,810
+=====================================  ====================================
+
+The worst VSS point lies at region memory 0 in the west strip, as in the block. The figures of the views come from
+``make GRADE=compact handoff-figures``.
 
 Estimates
 ---------

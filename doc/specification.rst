@@ -507,3 +507,172 @@ they found are described with them (``make model``), and each counterexample is 
   of its own and proves the wait at most ``BUFFER_STAGE + 1`` cycles at stages 1 to 3, which is 8 in the RTL's numbering.
   Lowering the bound, dropping the forced drain from rule 2, dropping rule 3, or counting idle drains whenever no read
   comes each gives a counterexample. These are the cases TB-10 to TB-12 of the ECO's bench run.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.2's function, the base RTL with functional ECO 1's patch (``eco/rtl.patch``), taken
+through a full build of its own at 850 MHz on a smaller outline. It keeps the block's interface, the pins' edges and
+order, the rule for the M7 bands (a third of the tracks in evenly spaced bands), the supply grid's form, and the limits
+and goals, to which its limits add a die area of at most 36,500 um2 (16.7% under the block's frozen 43,828.7 um2) and
+functional ECO 1's walker wait. No RTL change was made for it. Its sign-off configuration is ``needlefish_compact`` and
+its build folder is separate (``make GRADE=compact ...``); its settings are the block's flow with the changes in
+``flow/compact.mk``. Release 1.1 and release 1.2 build as before from the same RTL, patches and scripts.
+
+For this configuration the derivative replaces the outline rule of the requirements (50% starting utilization, fixed at
+RTL freeze) with its own: a width of 1.6 times the height, a die of at most 36,500 um2, and a start of at most 63% of the
+core. The floorplan plan changes with it (below), so the plan was reviewed again before release (rows D1 to D5 of the
+design review).
+
+Outline
+~~~~~~~
+
+The 1.2 netlist (the patched RTL's synthesis) has 8,462.1 um2 of cells after the scan swap, 205 um2 more than the block's
+first synthesis, and the macros take 12,921.2 um2. At 60% starting utilization the core would need 35,640 um2, and at a
+width of 1.6 times the height 238.8 x 149.2 um; with the margin of 2.16 um kept, that die is 243.1 x 153.4 um, over the
+36,500 um2. The largest core at 1.6 to 1 whose die stays within 36,500 um2 in whole rows (0.27 um) and sites (0.054 um)
+is 546 rows by 4,368 sites:
+
+=========================  ============================  ============================
+Figure                     Block (frozen at RTL freeze)  Compact derivative
+=========================  ============================  ============================
+core                       259.2 x 162.0 um              235.872 x 147.42 um
+die                        263.52 x 166.32 um            240.192 x 151.74 um
+die area                   43,828.7 um2                  36,446.7 um2 (-16.8%)
+starting utilization       50.4% (8,257 um2 of cells)    61.50% (8,462 um2 of cells)
+central band               78.0 um                       63.42 um
+west and east strips       22.5 um                       10.8 um
+M7 bands                   11 of 8.0 um                  10 of 8.0 um
+=========================  ============================  ============================
+
+The floorplan stops a netlist that would start above 63% of this core, and the floorplan check holds every placed layout to
+this die and core (``OUTLINE_DIE`` and ``OUTLINE_CORE`` in its settings). The tree, repair, hold buffers and spares take
+the final utilization to 65.1%, against 54.3% in the block.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The bank rows keep their form: north and south rows of eight in facing pairs around 20.1 um channels. Four pairs take
+214.3 um of the 235.9 um core, so the strips shrink to 10.8 um. The north row stands on the 0.048 um M4 grid of the macro
+pins, 0.012 um under the core's top edge, which is off that grid at this height (the first route found no access point
+for any of its pins). The band between the rows is too low for two 33.6 um memories one above the other, which is how the
+block stacks them at each end, so the six two-port memories stand in one row across the middle of the band, at
+y = 59.088 um. That leaves corridors of 14.9 um between the row and each bank row, 10.9 um of rows between the halos.
+
+=================  =========  ==============  =========================================================================
+Memory             x (um)     Orientation     Reason from the data flow
+=================  =========  ==============  =========================================================================
+region 0           10.82      R0, pins west   the placer puts its lane in the west strip beside the event ports
+region 1           36.31      R0, pins west   its lane stands alone in the 17.2 um channel west of it
+region 2           44.67      MY, pins east   back to back with region 1, its lane in the 26.1 um channel east of it
+region 3           79.08      R0, pins west   faces region 2 across that channel, which holds both lanes
+filter 0           182.74     MY, pins east   faces filter 1 across a 28.0 um channel that holds the tag check
+filter 1           219.05     R0, pins west   at the east end of the bank rows, beside the request queue
+=================  =========  ==============  =========================================================================
+
+Every region lane takes ops from both event ports (the memory is chosen by address bits, not by port), and each lane's
+logic stands on its memory's pin side: lane 0 in the west strip and the corridors beside it (233 of its 325 cells west of
+the memory, 35 east of it), lane 1 in the first channel (all 325), lane 2 mostly in the second (188 east of its memory,
+72 west) and lane 3 in the second (all 325). The event
+ports' registers are held in the west strip from the corridors outward (``PORT_REGION_OFFSET`` of 18.8 um from the
+middle, 24 um high), port 0 above the row and port 1 below it, which leaves the strip beside region memory 0 to its lane.
+The filter's tag check takes both walkers' candidates and both of its memories' read data, so it stands in the filter
+pair's channel, and the request queue east of it in the east strip beside the request port. Nothing is capped east of
+the filter memories, since the queue stands there.
+
+The pins keep their edges and order: reset and event port 0 on the west edge above the middle, port 1 below it, the
+request port across the middle of the east edge, and scan and the clock on the south edge in the strips and channels
+between the south banks. On the shorter edges (151.74 um) the 101 west pins are 1.34 to 1.39 um apart (5.4 um between
+``ev1_valid`` and ``rst_n``) and the 50 east pins 1.2 um, against the M4 track pitch of 0.048 um.
+
+Channels from the congestion of runs 005 and 009
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 005's overflow sat at the pair channels' mouths and along the band's edges, where every bank's read-data bus runs to
+its row mux, and none inside a channel (the channels were at 21 to 26% density). The derivative keeps the 20 um pair
+channels, their 60% density cap and the 45% caps on the mouths and row centres; its channels reach 40 to 43% after
+placement. Run 009's overflow sat on M6 over the region memories, the only horizontal layer there (their obstructions
+cover M1 to M4), wherever a memory's lane logic stood on the far side of it from its pins. Here every region memory faces
+its lane. The widths came from global route at the platform's 25% reserve on every layer (run 014):
+
+- With 25.92 um region channels and every region memory facing a channel, 23 edges over region memory 3 went one track
+  over, where the lanes' east-bound traffic crossed it on M6 beside the west bank pairs' read-data buses in the corridors.
+  Turned to face east, memory 3 gave 56 edges there.
+- At 21.6 um the row ends 8.6 um further west, and one edge was left, at filter memory 1's pin edge (capacity 6 of a gcell
+  whose M2 and M4 the pins take). Region memory 0 then faced east with 229 of its lane's cells west of it, so about 100
+  nets crossed it on M6.
+- Turning region memory 0 to face the west strip, and moving the event ports to the corridors, kept one edge at the filter
+  pin edge. A filter channel of 28.08 um, which spreads the tag check, left none, with the tightest area at 101% of what
+  detailed routing can fill.
+- With region memory 0 facing the strip, the first channel holds lane 1 alone and the second lanes 2 and 3, so they
+  became 17.28 and 25.92 um. That raised setup at global route from +175.6 to +205.0 ps and took the tightest area to 98%,
+  with one edge left one track over at the second channel's south mouth.
+
+The route sits at the edge of the platform's reserve: rebuilds that differed only in a few buffers left 0 or 1 edge one
+track over, each with free tracks (GRT-9010), at memory pin edges or channel mouths. M6, the only horizontal layer over
+the memory row, therefore keeps a reserve of 15% instead of 25% (``GRT_LAYER_ADJUSTMENTS``). The route then has no
+overflow and detailed routing no marker.
+
+Bands and grid
+~~~~~~~~~~~~~~
+
+The M7 bands take a third of the M7 tracks in evenly spaced bands over the new outline: the band count follows the 24 um
+trial pitch (10 over 240.2 um), and each band is 8.0 um (125 tracks), 1,250 of 3,753 tracks (33.3%). The M7 straps fill
+the 11 gaps between them in 38 pairs. The grid is the block's, derived again on the new outline by the same script: M1 and
+M2 rails, M5 and M6 straps over logic and macros, and the chip's M8 and M9 straps of five fingers at the 50 um bump pitch,
+counted from the die corner. Over this die that is 15 power bumps and 12 ground bumps: the ground column at x = 250 um lies
+off the die, and the ground row at y = 150 um lies 1.74 um inside its top edge, where 5 of its 9 feed points fall on the
+strap. The feed points are the M9 strap points under each 16 um pad, generated from the placed layout into the
+configuration's own file (``make GRADE=compact power-sources-update``).
+
+Hold margin at its causes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FF hold must be at least +10 ps in both modes, which the configuration states as a goal on sign-off's hold slack. In the
+block most hold buffers lie on scan hops, and the derivative's first build showed why: chains stitched by location after
+global placement crossed from one clock leaf to another at 81% of their hops, and those hops took 5,624 of the 5,776 hops
+that hold repair buffered. Once the tree stands, each chain now visits its flops one leaf at a time
+(``flow/scan_reorder.tcl``), in the order of the stitch by location, and keeps its flops, its length and its port
+buffers; 11,667 of its 14,179 hops then stay on one leaf. Hold is repaired to a 15 ps margin on the flow's estimates after
+the tree and again at global route. The last round on extracted parasitics keeps 12 ps, and mends only the endpoints
+under it, one buffer each, since the repair command also lifts every endpoint near the margin (it had added 938 buffers
+for one endpoint); more than 20 such endpoints stop the round as a failure of the flow's margin. Built so, the flow added
+4,838 hold buffers (3,502 after the tree, 1,336 at global route) and the round on extraction none, since extraction read
+13.0 ps. ECO 1's round alone added 4,396 to the 850 MHz layout, after the flow's 7,910 at a 5 ps margin. On an earlier
+floorplan of run 014 extraction read 8.7 ps on one scan hop between two banks' registers whose clocks arrive 32 ps apart,
+and the round added one buffer there. The first floorplan of run 014 took 16,345 at the 15 ps margin without the leaf order and
+5,501 with it.
+
+The chains are 16 of 887 or 888 flops, stitched by location after global placement into vertical strips of equal count
+and ordered by leaf after the tree. The floorplan check traces every chain on the final layout, holds their lengths to
+within one flop and each scan port to a buffer of its own, and the scan shift runs through every chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for later metal-only ECOs stand in 24 islands: one in every pair channel beside its banks' registers, one in
+each strip beside each bank row, and two rows of six over the central band, each at the row point nearest its aim so
+that none falls on a macro. Each island has 27 spares and one tie-low cell that holds all their inputs; their outputs are
+open. The mix follows the fixes that a metal-only ECO is expected to need, and functional ECO 1 (16 per-bank compares of
+a bank number, 22 registers) is the block's one example:
+
+=========================  =====  ===============================================================================
+Cell                       Each   Fix
+=========================  =====  ===============================================================================
+INVx2                      4      a polarity or an enable sense, and the select of a mux built from AO22
+NAND2x1, NOR2x1            3, 3   gating a condition in or out, the most common logic fix
+AOI21x1, OAI21x1           2, 2   adding a term to an AND-OR or OR-AND cone
+AOI22x1                    2      a two-way select or merge with inverted output
+AO22x1                     2      a 2:1 mux with an inverter (the library has no mux cell)
+XNOR2x1, XOR2x1            2, 1   a compare of a bank number or a key bit, as in functional ECO 1
+BUFx2, BUFx4               2, 2   a slew, load or hold repair, or a detour
+SDFHx1                     2      a state bit that stays a scan flop, stitched into a chain by hand
+=========================  =====  ===============================================================================
+
+That is 648 spares and 24 tie cells, 672 cells or 1.1% of the final 58,810. Every spare is named ``spare_NN_KIND_N``
+(island, kind, index), the tie ``spare_NN_tielo``. An island covers a fix of about ten gates and two registers in its
+part of the block; a fix the size of functional ECO 1 (about 2,000 gates) needs the base layers. The spares are added
+after global placement, so that placement legalizes them among the logic. The gates and tie nets are dont_touch, so that
+repair neither sizes nor removes them, and the flops are left free with their clock tied low, which keeps them off the
+tree. The memory clock feed, the scan enable check, the constraint check and the clock check leave the spare flops out by
+name, and the floorplan check finds every island and every tied input.

@@ -1,7 +1,7 @@
 007 Release 1.0
 ===============
 
-A fresh clone of commit 2813ccf (tag ``v1.0``), with an empty build folder, was rebuilt with ``make release`` at 8
+A fresh clone of commit 2813ccf, with an empty build folder, was rebuilt with ``make release`` at 8
 threads: synthesis, the flow to GDS with the frozen outline and the ECO round, the hand-off views with the abstract
 check, the project's own checks, and ``signoff run signoff/needlefish.toml --release``. The run took 25.4 minutes, 21.5
 of them in the sign-off command, and exited 0.

@@ -1,7 +1,7 @@
 011 Release 1.1
 ===============
 
-A fresh clone of commit 48769ee (tag ``v1.1``), with an empty build folder and an empty home directory, was rebuilt with
+A fresh clone of commit 48769ee, with an empty build folder and an empty home directory, was rebuilt with
 ``make release`` at 8 threads. For each grade in turn, 850 MHz first, it ran synthesis, the flow to GDS with the frozen
 outline and the ECO round, the hand-off views with the abstract check (for the grade also against the 850 MHz part's
 abstract), the project's own checks, and ``signoff run ... --release``. The whole run took 51.7 minutes.

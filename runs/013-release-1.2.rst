@@ -1,7 +1,7 @@
 013 Release 1.2
 ===============
 
-A fresh clone of commit 2ae2a07 (tag ``v1.2``), with an empty build folder, was rebuilt with ``make release`` at 8
+A fresh clone of commit 2ae2a07, with an empty build folder, was rebuilt with ``make release`` at 8
 threads. For each grade in turn, 850 MHz first, it ran release 1.1's flow to GDS with its ECO round, views and own checks
 and ``signoff run ... --release``, then functional ECO 1: the patched copy, the patched RTL's synthesis, the ECO stage on
 the release 1.1 database, its views with the abstract check against release 1.1's, its own checks (with the frozen

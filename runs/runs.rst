@@ -78,7 +78,7 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 63,704
      - 54.9%
    * - 007 release 1.0, make release
-     - 2813ccf (v1.0)
+     - 2813ccf
      - GDS, ECO, views, own checks, sign-off with release bars
      - +138.3 (sign-off, func SS)
      - 0
@@ -120,7 +120,7 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 54.7% and 54.3%
 
    * - 011 release 1.1, make release
-     - 48769ee (v1.1)
+     - 48769ee
      - GDS, ECO, views, own checks, sign-off with release bars, both grades
      - +77.8 (1 GHz), +222.9 (850 MHz), sign-off func SS
      - 0
@@ -140,7 +140,7 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 66,616 and 64,497
      - 55.6% and 55.1%
    * - 013 release 1.2, make release
-     - 2ae2a07 (v1.2)
+     - 2ae2a07
      - all four layouts: GDS, views, own checks, sign-off with release bars (both ECOs pass; both release 1.1
        configurations fail the item listed as a fault of the command)
      - +62.1 and +140.7 (ECOs), +77.8 and +222.9 (1.1), sign-off func SS
@@ -150,6 +150,16 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 66,616, 64,497, 61,114 and 58,937
      - 55.6%, 55.1%, 54.7% and 54.3%
+   * - 014 compact derivative: floorplans, hold margin, spares
+     - 66465a6
+     - 14 floorplans to global route, three of them to GDS; the final one signed off (PASS, ``--record``)
+     - +211.0, sign-off func SS
+     - 0
+     - +12.4, sign-off FF
+     - 1 to 56 edges in the variants; 0 in the final one (M6 at a 15% reserve)
+     - 0 (stock markers only)
+     - 58,810
+     - 61.5% at floorplan, 65.6% final
 
 Each run has a short record beside this table, under its number and title.
 

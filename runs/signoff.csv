@@ -45,6 +45,22 @@ needlefish_1g_eco1,setup_slack_ns,0.0621
 needlefish_1g_eco1,synth_cells,46063
 needlefish_1g_eco1,timed_endpoints,60774
 needlefish_1g_eco1,wire_length_um,601607
+needlefish_compact,bench_event_rate_port0,0.9032
+needlefish_compact,bench_event_rate_port1,0.9032
+needlefish_compact,bench_lookup_cycles_max,5
+needlefish_compact,bench_walker_wait_max,8
+needlefish_compact,cell_area_um2,9721.61
+needlefish_compact,core_area_um2,34772.3
+needlefish_compact,die_area_um2,36446.7
+needlefish_compact,excepted_endpoints,0
+needlefish_compact,exceptions,2
+needlefish_compact,hold_slack_ns,0.012407
+needlefish_compact,period_ns,1.176
+needlefish_compact,power_mw,112.195
+needlefish_compact,setup_slack_ns,0.210992
+needlefish_compact,synth_cells,45940
+needlefish_compact,timed_endpoints,60774
+needlefish_compact,wire_length_um,649288
 needlefish_eco1,bench_event_rate_port0,0.9032
 needlefish_eco1,bench_event_rate_port1,0.9032
 needlefish_eco1,bench_lookup_cycles_max,5

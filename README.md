@@ -7,6 +7,61 @@ ports, a region tracker, a 16-bank pattern table, two update pipes, two lookahea
 One RTL and one frozen outline serve two speed grades, the 850 MHz part and a 1 GHz grade for the expander's faster bin,
 with the same pins, reserved M7 bands and supply grid, so that either drops into the same place at the top.
 
+## Release 1.3
+
+Release 1.3 adds the compact derivative, `needlefish_compact`: release 1.2's function, functional ECO 1 included, taken
+through a full build of its own at 850 MHz on a die of 240.192 x 151.74 um, 16.8% smaller than the block's. Its
+floorplan is planned again for the smaller outline (specification, Compact derivative): the band between the bank rows
+is too low for stacked memories, so the region and filter memories stand in one row across its middle, each facing its
+lane's logic. Its scan chains visit their flops one clock leaf at a time, so that FF hold is met with margin by the flow
+itself, and it carries 648 spare cells for metal-only ECOs. The RTL and bench are release 1.2's, and release 1.1 and
+release 1.2 build unchanged. `make signoff` and `make release` build and judge all five configurations.
+
+Run 014 developed the derivative's floorplan and signed its layout off: `signoff run signoff/needlefish_compact.toml`
+gave SIGNOFF PASS, 28 passed, with the own checks passing on the same layout. Release 1.3's run from a fresh clone,
+`make release` over all five configurations, is recorded as run 015.
+
+![Compact derivative, routed](runs/014-layout-final.png)
+
+The derivative's routed layout in run 014: the bank rows north and south in facing pairs, the memory row across the
+middle of the band (region memories at the west, filter memories at the east), the event ports' registers in the west
+strip above and below it, and the reserved M7 bands in red. `make GRADE=compact routed-picture` draws it.
+
+### Compact derivative (`needlefish_compact`)
+
+| Target | Limit | Figure (run 014) | Source |
+|---|---|---|---|
+| Die area | at most 36,500 um2, 1.6 to 1 | 36,446.7 um2: die 240.192 x 151.74 um, core 235.872 x 147.42 um | sign-off goal, floorplan check |
+| Utilization | start at most 63% | 61.5% at the floorplan, 65.1% final (65.6% by sign-off, taps included) | floorplan, `flow-utilization` |
+| Setup, functional, SS with OCV | 1,176 ps, no violation | +211.0 ps | sign-off |
+| Setup, scan shift, SS | 10 ns, no violation | +4.50 ns | sign-off |
+| Hold, both modes, FF | at least +10 ps | +12.4 ps | sign-off goal |
+| Static IR drop | 3% a rail | VSS 1.72%, VDD 0.72% (estimate) | sign-off `ir` with `macro_mw` |
+| Cells | (about 50,000 planned after scan) | 45,940 synthesized, 58,810 placed | sign-off |
+| Spare cells | about 1% of the cells, in islands | 648 and 24 tie cells (1.1%) in 24 islands | floorplan check |
+| Hold buffers | margin from the flow; ECO 1's round added 4,396 | 4,838 in the flow, none after routing | flow logs |
+| Scan chains | 16, within one flop of each other | 887 to 888 flops, every chain shifts | own checks |
+| Event rate, port 0 and port 1 | at least 0.9 events a cycle | 0.9032 and 0.9032 | bench `test=workload`, sign-off bench and gatesim |
+| Lookup latency | at most 6 cycles | 5 at every bank | bench `test=latency` |
+| Walker wait at a bank | at most 8 cycles | 8 | bench `test=walker_wait` (goal) |
+| Global route, DRC, LVS, router | no overflow, nothing beyond stock blocks | 0 edges (M6 at a 15% reserve), 0, pass, 0 markers | flow gate, sign-off |
+| Power in the workload | (none) | 112.2 mW (estimate) | sign-off |
+
+### What changed from 1.2
+
+- The compact derivative, with its own configuration (`signoff/needlefish_compact.toml` with its locked limits and a
+  generated file of bump feed points), settings (`flow/compact.mk`) and build folder (`make GRADE=compact ...`). Its
+  outline rule replaces the requirements' for this configuration (specification, Compact derivative).
+- Flow, shared by all configurations but leaving the earlier layouts unchanged (the 850 MHz part rebuilt to global route
+  byte for byte): a memory row as a second macro style, spare islands, the scan order by clock leaf after the tree, a last
+  round on extraction that can mend single hold endpoints, and a memory clock feed that leaves unclocked registers out.
+- Checks: the floorplan check takes a configuration's own outline, macro row, port regions, spares, chain balance and
+  scan port buffers, and runs on the derivative's final layout too; a utilization script; the clock check leaves the
+  spare flops out. The five check scripts read the flow settings through one reader that follows included files.
+- Sign-off configurations: the sections that all share (memory models, the extra bench, the scan ports) stand in a file
+  of their own. The rtl item's two 'tool:' rows were tried again with the command's version 1.6d and stay open.
+- The derivative's plan review added rows D1 to D5 to the design review.
+
 ## Release 1.2
 
 Release 1.2 adds functional ECO 1 to both grades: a walker lookup that waits at a pattern bank now wins it within 8
@@ -15,7 +70,7 @@ grade's signed-off release 1.1 layout. The frozen RTL and scripts still rebuild 
 are the patches in `eco/`, and the ECO layouts have their own sign-off configurations, `needlefish_eco1` and
 `needlefish_1g_eco1`. `make signoff` and `make release` build and sign off all four.
 
-Release 1.2 is commit 2ae2a07 (tag `v1.2`). Its release run (run 013) rebuilt all four layouts from a fresh clone with an
+Release 1.2 is commit 2ae2a07. Its release run (run 013) rebuilt all four layouts from a fresh clone with an
 empty build folder by `make release`, which for each grade runs release 1.1's flow, views, own checks and sign-off, then
 the ECO's copy, synthesis, layout stage, views, own checks and sign-off, each with the release bars:
 
@@ -81,7 +136,7 @@ extraction.
 
 ### Release 1.1 layouts
 
-Release 1.1 is commit 48769ee (tag `v1.1`). Its release run (run 011) gave SIGNOFF PASS with the release bars on
+Release 1.1 is commit 48769ee. Its release run (run 011) gave SIGNOFF PASS with the release bars on
 `needlefish` and `needlefish_1g` (29 passed each), with the `[[retimed]]` entry above in place. Release 1.2 rebuilds both
 layouts unchanged; the tables give run 010's figures, which run 011 reproduced.
 
@@ -128,7 +183,7 @@ layouts unchanged; the tables give run 010's figures, which run 011 reproduced.
 Figures that involve the SRAM macros rest on their abstract and typical-only models, so they are estimates. The runs
 table and each run's record are in `runs/`, and the hand-off to chip integration is described in the integration notes.
 
-#### What changed from 1.0, and why
+### What changed from 1.0, and why
 
 - The 1 GHz grade. Its sign-off configuration `needlefish_1g` holds the grade's locked limits (1,000 ps, the same port
   budgets in absolute time, a 3% drop limit with the memory estimates scaled to 1 GHz). `make GRADE=1g ...` builds it in
@@ -183,7 +238,15 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   so those configurations end SIGNOFF OPEN, not PASS; `make filter-hit-proof` stands in.
 - No top has timed either grade's views, routed through the bands or timed scan shift with the constraints by mode.
 - ECO 1 adds 22 registers to two (850 MHz) or four (1 GHz) of the 16 scan chains, which no longer have equal lengths
-  (the integration notes list them).
+  (the integration notes list them). The compact derivative's chains are rebuilt and differ by one flop at most.
+- The compact derivative carries ECO 1's rate (0.9032, 9 of 22 seeds under 0.9) and its mutant survivors. It replaces
+  the requirements' outline rule (50% starting utilization, fixed at RTL freeze) with its own, starts at 61.5% and ends
+  at 65.3%. Its global route has no overflow at the platform's reserves, with the tightest area near 100% of what
+  detailed routing can fill, so a larger netlist on this outline would need its channels planned again.
+- The compact derivative's spares have not been tried in a metal-only ECO. An island covers a fix of about ten gates
+  and two registers; a fix the size of ECO 1 needs the base layers.
+- No top has used the compact derivative's views; its pins, bands and straps differ from the block's (integration
+  notes, Compact derivative).
 
 ## Use
 
@@ -194,8 +257,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench as sign-off runs it, with coverage and mutants, the bench at 12 banks, and for each grade the flow
 through placement, the floorplan check (with its two bad cases for the 850 MHz part), equivalence of the placed netlist
 with the RTL, and the early sign-off run; then it applies the ECO's patches to a copy and runs the ECO configuration's
-lock, design and bench on it. Every target works on the 850 MHz part unless `GRADE=1g` is given, and each
-grade builds in its own folder (`build/needlefish`, `build/needlefish_1g`). Other targets:
+lock, design and bench on it; then the compact derivative's flow through placement, its floorplan check, its bump feed
+points against the committed file and its early sign-off run. Every target works on the 850 MHz part unless `GRADE=1g`
+or `GRADE=compact` is given, and each builds in its own folder (`build/needlefish`, `build/needlefish_1g`,
+`build/needlefish_compact`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -206,7 +271,7 @@ grade builds in its own folder (`build/needlefish`, `build/needlefish_1g`). Othe
 | `make place` | synthesis, floorplan, grid, scan and placement into `build/needlefish` |
 | `make early` | the early sign-off run on the placed DEF |
 | `make layout` | the whole flow to GDS with the ECO stage and the hand-off views |
-| `make signoff` | for both grades in turn: `make layout`, the project's own checks on the final layout, and the sign-off command |
+| `make signoff` | for both grades in turn and then the derivative: `make layout`, the project's own checks on the final layout, and the sign-off command, with each grade's ECO after it |
 | `make release` | the same, with the sign-off command's release bars |
 | `make signoff-grade` | `make signoff` for one grade |
 | `make analysis` | the memory clock lead and the hold endpoints by class on the final layout |
@@ -218,6 +283,8 @@ grade builds in its own folder (`build/needlefish`, `build/needlefish_1g`). Othe
 | `make eco1-layout` | the patched RTL's synthesis and the ECO stage on the grade's release 1.1 database |
 | `make eco1-signoff-grade` | the ECO's layout, views, own checks and sign-off for one grade |
 | `make filter-hit-proof` | the proof of the filter's hit flags on a final netlist (`FILTER_NETLIST=...`) |
+| `make GRADE=compact signoff-grade` | the derivative's layout, views, own checks (with its floorplan check and utilization on the final layout) and sign-off |
+| `make GRADE=compact power-sources-update` | the derivative's bump feed points, generated into `signoff/needlefish_compact_power.toml` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes (the thread count
 `TOOL_THREADS` is one of them, 8 by default), and a whole `make signoff` from an empty folder takes about 50 minutes on 8
@@ -228,8 +295,8 @@ cores for both grades, most of it in the sign-off command.
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD and
 KLayout, plus the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions.
 Only a SIGNOFF PASS from `signoff run signoff/needlefish.toml` signs the 850 MHz part off, from
-`signoff run signoff/needlefish_1g.toml` the 1 GHz grade, and from `needlefish_eco1.toml` and `needlefish_1g_eco1.toml`
-their ECO layouts.
+`signoff run signoff/needlefish_1g.toml` the 1 GHz grade, from `needlefish_eco1.toml` and `needlefish_1g_eco1.toml`
+their ECO layouts, and from `needlefish_compact.toml` the compact derivative.
 
 ## Documents
 
