@@ -166,7 +166,7 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - high
      - The specification states the derivative's own outline rule (1.6 to 1, at most 36,500 um2, a start of at most 63%)
        as a change of the requirements' rule for this configuration, and gives its final utilization. The caps stay; the
-       pair channels reach 40 to 43% after placement, under their 60% cap.
+       pair channels hold 39 to 42% of cell area on the final layout, under their 60% cap.
      - floorplan check (``OUTLINE_DIE``, ``OUTLINE_CORE``, the 63% stop); sign-off ``die_area_um2``;
        ``make GRADE=compact flow-utilization``
    * - D2

@@ -403,9 +403,9 @@ Edge, direction        Layer  Pins in order                                     
 west, middle upward    M4     ``rst_n``, ``ev0_valid``, ``ev0_ready``, ``ev0_data[0]`` to ``[47]``  y 78.540 to 146.892
 west, middle downward  M4     ``ev1_valid``, ``ev1_ready``, ``ev1_data[0]`` to ``[47]``             y 73.164 to 4.860
 east, upward           M4     ``req_valid``, ``req_ready``, ``req_data[0]`` to ``[47]``             y 46.476 to 105.276
-south, eastward        M5     ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[15]``, ``scan_out[15]``,  x 5.292 to 234.876
-                              with ``scan_en`` (x 100.236) and ``clk`` (x 139.980) between chains
-                              7 and 8
+south, eastward        M5     ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[15]``,                   x 5.292 to 234.876
+                              ``scan_out[15]``, with ``scan_en`` (x 100.236) and ``clk``
+                              (x 139.980) between chains 7 and 8
 =====================  =====  ====================================================================  ====================
 
 West pins are 1.344 to 1.440 um apart, with 5.376 um between ``ev1_valid`` and ``rst_n``, and east pins 1.2 um. South

@@ -573,8 +573,8 @@ filter 1           219.05     R0, pins west   at the east end of the bank rows, 
 Every region lane takes ops from both event ports (the memory is chosen by address bits, not by port), and each lane's
 logic stands on its memory's pin side: lane 0 in the west strip and the corridors beside it (233 of its 325 cells west of
 the memory, 35 east of it), lane 1 in the first channel (all 325), lane 2 mostly in the second (188 east of its memory,
-72 west) and lane 3 in the second (all 325). The event
-ports' registers are held in the west strip from the corridors outward (``PORT_REGION_OFFSET`` of 18.8 um from the
+72 west) and lane 3 in the second (all 325). The event ports' registers are held in the west strip from the corridors
+outward (``PORT_REGION_OFFSET`` of 18.8 um from the
 middle, 24 um high), port 0 above the row and port 1 below it, which leaves the strip beside region memory 0 to its lane.
 The filter's tag check takes both walkers' candidates and both of its memories' read data, so it stands in the filter
 pair's channel, and the request queue east of it in the east strip beside the request port. Nothing is capped east of
@@ -590,9 +590,9 @@ Channels from the congestion of runs 005 and 009
 
 Run 005's overflow sat at the pair channels' mouths and along the band's edges, where every bank's read-data bus runs to
 its row mux, and none inside a channel (the channels were at 21 to 26% density). The derivative keeps the 20 um pair
-channels, their 60% density cap and the 45% caps on the mouths and row centres; its channels reach 40 to 43% after
-placement. Run 009's overflow sat on M6 over the region memories, the only horizontal layer there (their obstructions
-cover M1 to M4), wherever a memory's lane logic stood on the far side of it from its pins. Here every region memory faces
+channels, their 60% density cap and the 45% caps on the mouths and row centres; its channels hold 39 to 42% of cell
+area on the final layout. Run 009's overflow sat on M6 over the region memories, the only horizontal layer there (their
+obstructions cover M1 to M4), wherever a memory's lane logic stood on the far side of it from its pins. Here every region memory faces
 its lane. The widths came from global route at the platform's 25% reserve on every layer (run 014):
 
 - With 25.92 um region channels and every region memory facing a channel, 23 edges over region memory 3 went one track
@@ -623,7 +623,9 @@ M2 rails, M5 and M6 straps over logic and macros, and the chip's M8 and M9 strap
 counted from the die corner. Over this die that is 15 power bumps and 12 ground bumps: the ground column at x = 250 um lies
 off the die, and the ground row at y = 150 um lies 1.74 um inside its top edge, where 5 of its 9 feed points fall on the
 strap. The feed points are the M9 strap points under each 16 um pad, generated from the placed layout into the
-configuration's own file (``make GRADE=compact power-sources-update``).
+configuration's own file (``make GRADE=compact power-sources-update``). Sign-off reads a static drop of 1.72% on VSS
+(12.0 mV, at region memory 0, beside the west strip) and 0.72% on VDD, against 1.64% and 0.76% in the block, with the
+same memory powers.
 
 Hold margin at its causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
