@@ -461,6 +461,25 @@ Clock, scan and spares
   tied low and their outputs open. The 48 spare flops have their clock tied low, so timing reports them as unclocked
   registers, and no chain holds them.
 
+Each island holds 27 spares (4 INVx2, 3 NAND2x1, 3 NOR2x1, 2 each of AOI21x1, OAI21x1, AOI22x1, AO22x1, XNOR2x1,
+BUFx2, BUFx4 and SDFHx1, and one XOR2x1) and its tie cell. The islands stand, in the final layout:
+
+=====================  ==================================================  ==============  ==============
+Islands                Place                                               x (um)          y (um)
+=====================  ==================================================  ==============  ==============
+00, 04, 05, 06         north pair channels (banks 0-1, 2-3, 4-5, 6-7)      40 to 207       127.4 to 130.1
+07, 01, 02, 03         south pair channels (banks 8-9, 10-11, 12-13,       40 to 207       21.9 to 24.8
+                       14-15)
+10, 08                 west strip beside the north and the south row       7.3 to 10.3     as above
+11, 09                 east strip beside the north and the south row       232.6 to 237.5  as above
+12 to 17               band, west to east, below the memory row's middle   24 to 226       56.2 to 61.3
+18 to 23               band, west to east, above the memory row's middle   24 to 226       91.0 to 95.8
+=====================  ==================================================  ==============  ==============
+
+An island in a pair channel stands at the channel's middle (x 40.1 to 46.7, 93.9 to 99.6, 146.7 to 153.3 and 201.0
+to 206.8 um); the band's islands stand about 39 um apart, the first in region channel 0 and the last in the filter
+channel. ``reports/asap7/needlefish/base/spare_cells.txt`` in the build folder lists each island's place.
+
 Figures
 ~~~~~~~
 

@@ -161,6 +161,29 @@ configurations. The own checks passed on the same layout: clock (skew 23.4 ps an
 out), bands, Vt mix, the four-state reset run, the scan shift through all 16 chains, the filter's hit flag proof, and the
 floorplan check on the final DEF (scan chains of 887 and 888 flops, port buffers, 24 islands, every spare input tied).
 
+Setup on the smaller outline
+----------------------------
+
+The 850 MHz ECO's worst path ran from the update pipe's ``pair_q`` into the enable of ``u_update.u_gate_head``
+(+140.7 ps), and the crossbar's paths cross the widest part of the band. On the final layout, with its extracted
+parasitics at SS (``make GRADE=compact analysis-setup SETUP_WINDOW=240``), neither class comes within 240 ps; every
+endpoint under that window is listed here:
+
+.. code-block:: text
+
+   unit cause endpoints worst_ps worst_endpoint
+   event_ports from_input 5 216.5 u_port0.ev_ready$_SDFF_PP0_/D
+   region_tracker gate_enable 1 236.2 u_region.gen_reorder[6].u_word_gate.u_cell/ENA
+   region_tracker to_memory 2 236.9 u_region.gen_macro[3].u_memory.u_macro/wdata_in[40]
+   request_queue from_input 2 219.8 u_queue.read_pointer_q[4]$_DFF_P_/D
+   request_queue gate_from_input 1 210.0 u_queue.u_port_gate.u_cell/ENA
+   update_pipes gate_enable 1 210.8 u_update.gen_stage[0].u_gate.u_cell/ENA
+   update_pipes register_to_register 17 206.5 u_update.result_data_q[1][41]$_DFF_P_/D
+   walkers gate_enable 8 221.5 u_walker0.gen_context[3].u_context_gate.u_cell/ENA
+   walkers register_to_register 3 216.9 u_walker0.lookup_context_q[1]$_DFF_P_/D
+
+The worst is the update pipes' adjust loop into ``result_data_q`` (+206.5 ps here); sign-off's worst is +211.0 ps.
+
 Figures of the final layout
 ---------------------------
 
