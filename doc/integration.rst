@@ -574,3 +574,9 @@ These items are open for both grades:
 
 For the 1 GHz grade the memories' power estimates are also open, because the requirements give them at 850 MHz only and
 the grade's figures scale them with the clock. The 850 MHz part has no open item of its own.
+
+The compact derivative passed every applicable check in run 014 (28 passed, with frozen, antenna, rebuilt, levels and
+faults not applicable and record written), the rtl item included: on its netlist the register-by-register check proves
+``u_filter.filter_hit_q`` equal to the RTL, as in the ECO configurations. Its open items are those of the block above,
+with the DRC deck run on 80 of the die's 400 windows, and two of its own: its spares have not been used in a trial
+metal-only ECO, and no top has used its views.
