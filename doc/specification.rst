@@ -608,6 +608,11 @@ its lane. The widths came from global route at the platform's 25% reserve on eve
   became 17.28 and 25.92 um. That raised setup at global route from +175.6 to +205.0 ps and took the tightest area to 98%,
   with one edge left one track over at the second channel's south mouth.
 
+The halos stay at 2 um: the edges that overflowed at a memory's pin edge in run 014 lie in the gcell over the pins,
+whose M2 and M4 the pins take, which a wider halo would not free, and no other overflow of runs 005, 009 or 014 lay in
+a halo. The pin-access rules stay the block's: every memory facing west (R0) stands 24 nm off the 0.432 um grid, which centres its 24 nm pins between M5
+tracks, and every memory lies on the M4 grid of its pins.
+
 The route sits at the edge of the platform's reserve: rebuilds that differed only in a few buffers left 0 or 1 edge one
 track over, each with free tracks (GRT-9010), at memory pin edges or channel mouths. M6, the only horizontal layer over
 the memory row, therefore keeps a reserve of 15% instead of 25% (``GRT_LAYER_ADJUSTMENTS``). The route then has no
