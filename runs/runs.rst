@@ -160,6 +160,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 58,810
      - 61.5% at floorplan, 65.6% final
+   * - 015 release 1.3, make release
+     - 7ea3edf
+     - all five layouts: GDS, views, own checks, sign-off with release bars (compact and both ECOs pass; both release
+       1.1 configurations fail the item listed as a fault of the command)
+     - +211.0 (compact), +62.1 and +140.7 (ECOs), +77.8 and +222.9 (1.1), sign-off func SS
+     - 0
+     - +12.4 (compact), +11.3 and +10.6 (ECOs), +5.9 and +5.5 (1.1), sign-off FF
+     - 0 edges (compact, 1.1); ECOs as run 012
+     - 0 (stock markers only)
+     - 58,810, 66,616, 64,497, 61,114 and 58,937
+     - 65.6%, 55.6%, 55.1%, 54.7% and 54.3%
 
 Each run has a short record beside this table, under its number and title.
 

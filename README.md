@@ -17,9 +17,22 @@ lane's logic. Its scan chains visit their flops one clock leaf at a time, so tha
 itself, and it carries 648 spare cells for metal-only ECOs. The RTL and bench are release 1.2's, and release 1.1 and
 release 1.2 build unchanged. `make signoff` and `make release` build and judge all five configurations.
 
-Run 014 developed the derivative's floorplan and signed its layout off: `signoff run signoff/needlefish_compact.toml`
-gave SIGNOFF PASS, 28 passed, with the own checks passing on the same layout. Release 1.3's run from a fresh clone,
-`make release` over all five configurations, is recorded as run 015.
+Release 1.3 is commit 7ea3edf. Its release run (run 015) rebuilt all five layouts from a fresh clone with an empty build
+folder and an empty home by `make release`, which for each grade runs release 1.1's flow, views, own checks and
+sign-off, then functional ECO 1's, and last the compact derivative's, each with the release bars:
+
+    SIGNOFF PASS needlefish_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_1g_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The derivative and both ECO layouts are signed off. The release 1.1 configurations fail only the rtl item that
+`signoff/pending` lists with a 'tool:' reason (tried again with the command's version 1.6d, with the same result), as in
+release 1.2. On the derivative's netlist the same item passes. The project's own checks passed on all five layouts in
+the same run, which took 123 minutes on 8 cores; its record is run 015, and run 014 records the derivative's floorplans.
+All five final layouts are byte for byte those of the development runs. CI (`make ci` on a fresh clone, empty home)
+passed in 16 minutes at 6 threads beside the release run.
 
 ![Compact derivative, routed](runs/014-layout-final.png)
 
@@ -29,7 +42,7 @@ strip above and below it, and the reserved M7 bands in red. `make GRADE=compact 
 
 ### Compact derivative (`needlefish_compact`)
 
-| Target | Limit | Figure (run 014) | Source |
+| Target | Limit | Figure (runs 014 and 015) | Source |
 |---|---|---|---|
 | Die area | at most 36,500 um2, 1.6 to 1 | 36,446.7 um2: die 240.192 x 151.74 um, core 235.872 x 147.42 um | sign-off goal, floorplan check |
 | Utilization | start at most 63% | 61.5% at the floorplan, 65.1% final (65.6% by sign-off, taps included) | floorplan, `flow-utilization` |
@@ -287,8 +300,8 @@ or `GRADE=compact` is given, and each builds in its own folder (`build/needlefis
 | `make GRADE=compact power-sources-update` | the derivative's bump feed points, generated into `signoff/needlefish_compact_power.toml` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes (the thread count
-`TOOL_THREADS` is one of them, 8 by default), and a whole `make signoff` from an empty folder takes about 50 minutes on 8
-cores for both grades, most of it in the sign-off command.
+`TOOL_THREADS` is one of them, 8 by default), and a whole `make release` from an empty folder takes about two hours on 8
+cores for the five configurations, most of it in the sign-off command.
 
 ## Tools
 
