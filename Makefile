@@ -45,6 +45,7 @@ include tools/sim.mk
 -include tools/filter_proof.mk
 include tests/counter.mk
 include eco/eco.mk
+include eco/eco2.mk
 -include model/model.mk
 -include flow/analysis.mk
 
@@ -96,12 +97,14 @@ routed-picture-to-doc: flow-routed-picture
 
 # CI
 # What every landing runs: the bench with coverage and mutants, the bench at 12 pattern banks, and for each grade the flow
-# through placement with its checks, equivalence of the placed netlist, and the early sign-off run; then the patched copy
-# of functional ECO 1 with its design and bench; then the compact derivative's flow through placement with its
-# floorplan and scan checks, its power sources against the committed file, and the early sign-off run.
+# through placement with its checks, equivalence of the placed netlist, and the early sign-off run; then the patched
+# copies of functional ECO 1 and ECO 2 with their design and bench; then the compact derivative's flow through placement
+# with its floorplan and scan checks, its power sources against the committed file, and the early sign-off run. ECO 2's
+# layout stage needs the derivative's routed database and runs with sign-off only.
 ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equiv-place early
 	$(MAKE) --no-print-directory GRADE=1g place flow-check equiv-place early
 	$(MAKE) --no-print-directory eco1-bench
+	$(MAKE) --no-print-directory eco2-bench
 	$(MAKE) --no-print-directory GRADE=compact place flow-check power-sources-check early
 
 # SIGN-OFF
@@ -109,7 +112,8 @@ ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equ
 # layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain, the
 # proof of the filter's hit flags, which stands in for the sign-off item listed as a fault of the command), then
 # the sign-off command. signoff and release do, for each grade in turn, release 1.1 and then functional ECO 1 on its
-# layout with its views and the same checks, and fail if any fails.
+# layout with its views and the same checks, then the compact derivative and functional ECO 2 on its layout, and fail
+# if any fails.
 layout: flow-eco handoff
 
 FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift filter-hit-proof
@@ -122,13 +126,13 @@ endif
 signoff-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
 
-# Release 1.1 and functional ECO 1 for each grade in turn, then the compact derivative.
+# Release 1.1 and functional ECO 1 for each grade in turn, then the compact derivative and functional ECO 2 on it.
 all_configs = status=0; for grade in 850 1g; do for goal in $(1); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade $$goal || status=1; done; done; \
-	  $(MAKE) --no-print-directory GRADE=compact $(2) || status=1; exit $$status
+	  for goal in $(2); do $(MAKE) --no-print-directory GRADE=compact $$goal || status=1; done; exit $$status
 
 signoff:
-	$(call all_configs,signoff-grade eco1-signoff-grade,signoff-grade)
+	$(call all_configs,signoff-grade eco1-signoff-grade,signoff-grade eco2-signoff-grade)
 
 # RELEASE
 # The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
@@ -137,7 +141,7 @@ release-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --release -j $(TOOL_THREADS)
 
 release:
-	$(call all_configs,release-grade eco1-release-grade,release-grade)
+	$(call all_configs,release-grade eco1-release-grade,release-grade eco2-release-grade)
 
 # CHECKS OF THE DERIVATIVE
 .PHONY: compact-xcheck flow-check-final flow-utilization check-port-buffers-bad

@@ -58,7 +58,19 @@ set_timing_derate -late 1.0
 # Latency at the clock pin of every register, memories reported apart. Spare
 # flops (named with the configuration's SPARE_PREFIX) have their clock tied
 # and are counted apart; any other register without a clock fails.
+# Spares that a metal-only ECO has put to use (SPARE_USED, a file with one
+# instance name a line first) are logic and are judged with the rest.
 set spare_prefix [expr {[dict exists $settings SPARE_PREFIX] ? [dict get $settings SPARE_PREFIX] : ""}]
+set spares_used {}
+if { [info exists ::env(SPARE_USED)] } {
+  set used_file [open $::env(SPARE_USED) r]
+  foreach line [split [read $used_file] \n] {
+    if { [string trim $line] != "" } {
+      lappend spares_used [lindex $line 0]
+    }
+  }
+  close $used_file
+}
 set registers {}
 set memories {}
 set spares 0
@@ -66,7 +78,8 @@ set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set latency [get_property $pin arrival_max_rise]
   set name [get_full_name $pin]
-  if { $spare_prefix != "" && [string first $spare_prefix $name] == 0 } {
+  if { $spare_prefix != "" && [string first $spare_prefix $name] == 0
+       && [lindex [split $name /] 0] ni $spares_used } {
     incr spares
     continue
   }

@@ -49,10 +49,23 @@ proc optional_setting { name default } {
   global settings
   return [expr {[dict exists $settings $name] ? [dict get $settings $name] : $default}]
 }
+# Spares that a metal-only ECO has put to use (SPARE_USED, a file with one
+# instance name a line first) count as logic.
 set spare_prefix [optional_setting SPARE_PREFIX ""]
+set spares_used {}
+if { [info exists ::env(SPARE_USED)] } {
+  set used_file [open $::env(SPARE_USED) r]
+  foreach line [split [read $used_file] \n] {
+    if { [string trim $line] != "" } {
+      lappend spares_used [lindex $line 0]
+    }
+  }
+  close $used_file
+}
 proc is_spare { inst } {
-  global spare_prefix
-  return [expr {$spare_prefix != "" && [string first $spare_prefix [$inst getName]] == 0}]
+  global spare_prefix spares_used
+  return [expr {$spare_prefix != "" && [string first $spare_prefix [$inst getName]] == 0
+                && [$inst getName] ni $spares_used}]
 }
 proc same_box { box frozen } {
   if { [llength $box] != 4 } {
