@@ -120,3 +120,6 @@ else
 eco2-layout eco2-handoff eco2-checks eco2-picture eco2-signoff-grade eco2-release-grade:
 	$(MAKE) --no-print-directory GRADE=compact $@
 endif
+
+# RATE SWEEP
+include eco/eco2_seeds.mk
