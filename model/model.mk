@@ -30,11 +30,19 @@ update_pipeline_walker_turn.constants := $(WALKER_TURN_CONSTANTS)
 bank_access_walker_turn.source := bank_access
 bank_access_walker_turn.constants := ROWS=2 ENTRIES=1 WALKERS=2 WALKER_TURN=1
 
+# The update-first runs take the walker turn constants, let the bit change in
+# any cycle and merge states that differ only in the walkers' numbers, which
+# halves them.
+UPDATE_FIRST_CONSTANTS := $(WALKER_TURN_CONSTANTS) UPDATE_FIRST=1 WALKER_SYMMETRY=1
+
+update_pipeline_update_first.source := update_pipeline
+update_pipeline_update_first.constants := $(UPDATE_FIRST_CONSTANTS)
+
 MODEL_RUNS := update_pipeline update_pipeline_one_entry bank_access bank_access_two_walkers \
-  update_pipeline_walker_turn bank_access_walker_turn
+  update_pipeline_walker_turn bank_access_walker_turn update_pipeline_update_first
 
 # FAULTS AND BOUNDS
-# Each of these must end in a counterexample. The three bounds are lowered by
+# Each of these must end in a counterexample. The bounds are lowered by
 # one cycle to show that the stated values are the least that hold.
 
 no_split.source := update_pipeline
@@ -76,9 +84,23 @@ no_long_wait.constants := $(WALKER_TURN_CONSTANTS) FAULT_NO_LONG_WAIT=1
 idle_drain_estimate.source := update_pipeline
 idle_drain_estimate.constants := $(WALKER_TURN_CONSTANTS) FAULT_IDLE_DRAIN_ESTIMATE=1
 
+update_first_idle_drain_estimate.source := update_pipeline
+update_first_idle_drain_estimate.constants := $(UPDATE_FIRST_CONSTANTS) FAULT_IDLE_DRAIN_WHILE_SET=1
+
+update_first_bound_at_clear.source := update_pipeline
+update_first_bound_at_clear.constants := $(UPDATE_FIRST_CONSTANTS) FAULT_BOUND_AT_CLEAR=1
+
+update_first_wait_bound.source := update_pipeline
+update_first_wait_bound.constants := $(UPDATE_FIRST_CONSTANTS) WALKER_WAIT_LIMIT=BUFFER_STAGE
+
+update_first_bound_while_set.source := update_pipeline
+update_first_bound_while_set.constants := $(UPDATE_FIRST_CONSTANTS) FAULT_BOUND_WHILE_SET=1
+
 MODEL_FAULTS := no_split match_signature skip_on_history slot_grant uncounted_writes \
   walker_age_bound stall_bound free_at_completion early_landing \
-  walker_wait_bound turn_without_forced no_long_wait idle_drain_estimate
+  walker_wait_bound turn_without_forced no_long_wait idle_drain_estimate \
+  update_first_idle_drain_estimate update_first_bound_at_clear update_first_wait_bound \
+  update_first_bound_while_set
 
 # RULES
 

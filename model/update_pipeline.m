@@ -19,6 +19,10 @@ const
   LOSS_LIMIT: BUFFER_STAGE;                       -- losses in a row after which two walkers at a bank hold the pipes
   WALKER_WAIT_LIMIT: BUFFER_STAGE + 1;
 
+  -- update-first bit of ECO 2, 0 keeps the bit cleared
+  UPDATE_FIRST: 0;
+  WALKER_SYMMETRY: 0;                             -- 1 merges states that differ only in the walkers' numbers
+
   -- fault switches, all 0 for the specified rules
   FAULT_NO_SPLIT: 0;                              -- a pair on one bank with two keys is not split
   FAULT_MATCH_SIGNATURE: 0;                       -- pairing, forwarding and skipping compare signatures
@@ -28,6 +32,9 @@ const
   FAULT_TURN_WITHOUT_FORCED: 0;                   -- a forced drain is no loss to an update, for the stall and the count
   FAULT_NO_LONG_WAIT: 0;                          -- both walkers at a bank never hold the pipes
   FAULT_IDLE_DRAIN_ESTIMATE: 0;                   -- admission lets a full buffer drain in every cycle without a read
+  FAULT_IDLE_DRAIN_WHILE_SET: 0;                  -- as above, only while the update-first bit is set
+  FAULT_BOUND_AT_CLEAR: 0;                        -- the wait after a clear is counted from the clear's own cycle
+  FAULT_BOUND_WHILE_SET: 0;                       -- the wait is counted while the update-first bit is set too
 
 -- TYPES
 
@@ -83,6 +90,7 @@ var
   walker: array [WalkerIndex] of Walker;
   priority: array [Bank] of WalkerIndex;          -- walker that goes first when both ask
   buffer_seen: array [Bank] of Occupancy;         -- buffer entries a cycle ago, as the pipes see them
+  update_first: boolean;                          -- CONTROL bit 1 as the grant stage sees it this cycle
 
 -- SIGNATURE FOLD
 
@@ -340,12 +348,17 @@ begin
   return !read_now(b) & !forced(b) & walker_pick(b) = w;
 end;
 
+function idle_drains(): boolean;
+begin
+  return FAULT_IDLE_DRAIN_ESTIMATE = 1 | (FAULT_IDLE_DRAIN_WHILE_SET = 1 & update_first);
+end;
+
 function buffer_step(level: Level; read: boolean; write: boolean; asked: boolean): Level;
 var
   next: Level;
 begin
   next := level;
-  if level >= BUFFER_ENTRIES & !read & (write | !asked | FAULT_IDLE_DRAIN_ESTIMATE = 1) then
+  if level >= BUFFER_ENTRIES & !read & (write | !asked | idle_drains()) then
     next := next - 1;
   endif;
   if write then
@@ -390,7 +403,7 @@ begin
   for k: Slot do
     if (k = 0 & first) | (k = 1 & second) then
       b := bank_of(pipe[0][k].signature);
-      if walker_wants(b) & (blocked(b) | long_wait(b)) then
+      if !update_first & walker_wants(b) & (blocked(b) | long_wait(b)) then
         return true;
       endif;
       if would_read(k) & buffer_danger(b) then
@@ -567,6 +580,42 @@ begin
   end;
 end;
 
+-- SYMMETRY
+
+-- Both walkers follow the same rules and only the priority tells them apart,
+-- so swapping them and turning every priority round gives an equivalent state.
+function walker_key(w: WalkerIndex): 0..2 * (LOSS_LIMIT + 1) * (WALKER_WAIT_LIMIT + 2);
+begin
+  if !walker[w].valid then
+    return 0;
+  endif;
+  return 1 + walker[w].signature + 2 * (walker[w].losses + (LOSS_LIMIT + 1) * walker[w].wait);
+end;
+
+function walked(b: Bank): boolean;
+begin
+  return exists s: Signature do s < WALKER_SIGNATURES & bank_of(s) = b end;
+end;
+
+procedure order_walkers();
+var
+  swap: Walker;
+begin
+  if walker_key(1) < walker_key(0) | (walker_key(1) = walker_key(0) & priority[0] = 1) then
+    swap := walker[0];
+    walker[0] := walker[1];
+    walker[1] := swap;
+    for b: Bank do
+      priority[b] := 1 - priority[b];
+    end;
+  endif;
+  for b: Bank do
+    if !walked(b) then
+      priority[b] := 0;
+    endif;
+  end;
+end;
+
 -- STARTING STATE
 
 ruleset f: Fold do
@@ -599,6 +648,7 @@ ruleset f: Fold do
       priority[b] := 0;
       buffer_seen[b] := 0;
     end;
+    update_first := false;
     if FOLD_CHOICE = 1 then
       fold := SPREAD;
     elsif FOLD_CHOICE = 2 then
@@ -680,7 +730,11 @@ begin
           v.wait := 0;
           v.losses := 0;
         elsif v.valid then
-          if v.wait <= WALKER_WAIT_LIMIT then
+          -- The bit set bounds no wait, so the count starts again in the
+          -- cycle after the clear, the first whose decisions see the bit at 0.
+          if update_first & FAULT_BOUND_WHILE_SET = 0 then
+            v.wait := FAULT_BOUND_AT_CLEAR;
+          elsif v.wait <= WALKER_WAIT_LIMIT then
             v.wait := v.wait + 1;
           endif;
           if !lost_to_update[bank_of(v.signature)] then
@@ -800,6 +854,15 @@ begin
     end;
   endif;
 
+  -- The bit acts only through waiting walkers, so without one it is kept at 0
+  -- to merge states. The faulty estimate reads it directly.
+  if FAULT_IDLE_DRAIN_WHILE_SET = 0 & !walker[0].valid & !walker[1].valid then
+    update_first := false;
+  endif;
+  if WALKER_SYMMETRY = 1 then
+    order_walkers();
+  endif;
+
   open_ports();
 end;
 
@@ -834,6 +897,16 @@ ruleset e0: Event; e1: Event; n0: Request; n1: Request do
     requests[1] := n1;
     clock(e0, e1, 0, requests);
   end;
+end;
+
+-- A CONTROL write executed in the cycle just taken sets or clears the bit for
+-- the decisions of the next one.
+rule "update-first bit changes"
+  UPDATE_FIRST = 1 & (FAULT_IDLE_DRAIN_WHILE_SET = 1 | walker[0].valid | walker[1].valid)
+==>
+begin
+  update_first := !update_first;
+  open_ports();
 end;
 
 -- PROPERTIES
