@@ -22,8 +22,8 @@ export FLOORPLAN_UTILIZATION_TARGET = 61
 # channel of their own at the east end.
 export MACRO_STYLE           = row
 export REGION_ORIENTATIONS   = R0 R0 MY R0
+# In the row style the two channels take REGION_CHANNEL_WIDTHS; the block's single REGION_CHANNEL_WIDTH is not used.
 export PAIR_CHANNEL_WIDTH    = 20.0
-export REGION_CHANNEL_WIDTH  = 21.6
 export REGION_CHANNEL_WIDTHS = 17.28 25.92
 export FILTER_CHANNEL_WIDTH  = 28.08
 export REGION_WEST_STRIP     = 8.64
