@@ -377,6 +377,7 @@ utl::info FLW 1211 "ECO 2: [dict size $used] spares used, [dict size $touched] n
   $extended of them extended, [llength $kept_layers] with wire above $highest ($kept_layers)."
 
 # ROUTE
+# Without -allow_congestion an overflow of the global route stops the stage.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco2_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco2_drc.rpt -verbose 1
 set markers [drt::detailed_route_num_drvs]

@@ -61,6 +61,26 @@ needlefish_compact,setup_slack_ns,0.210992
 needlefish_compact,synth_cells,45940
 needlefish_compact,timed_endpoints,60774
 needlefish_compact,wire_length_um,649288
+needlefish_compact_eco2,bench_event_rate_port0,0.9032
+needlefish_compact_eco2,bench_event_rate_port0_update_first,0.9263
+needlefish_compact_eco2,bench_event_rate_port1,0.9032
+needlefish_compact_eco2,bench_event_rate_port1_update_first,0.9263
+needlefish_compact_eco2,bench_lookup_cycles_max,5
+needlefish_compact_eco2,bench_walker_wait_max,8
+needlefish_compact_eco2,bench_walker_wait_max_after_clear,7
+needlefish_compact_eco2,bench_walker_wait_max_update_first,41
+needlefish_compact_eco2,cell_area_um2,9721.61
+needlefish_compact_eco2,core_area_um2,34772.3
+needlefish_compact_eco2,die_area_um2,36446.7
+needlefish_compact_eco2,excepted_endpoints,0
+needlefish_compact_eco2,exceptions,2
+needlefish_compact_eco2,hold_slack_ns,0.012407
+needlefish_compact_eco2,period_ns,1.176
+needlefish_compact_eco2,power_mw,112.197
+needlefish_compact_eco2,setup_slack_ns,0.213394
+needlefish_compact_eco2,synth_cells,45995
+needlefish_compact_eco2,timed_endpoints,60778
+needlefish_compact_eco2,wire_length_um,649721
 needlefish_eco1,bench_event_rate_port0,0.9032
 needlefish_eco1,bench_event_rate_port1,0.9032
 needlefish_eco1,bench_lookup_cycles_max,5
