@@ -8,8 +8,10 @@ was reviewed before its patch was written, by a reviewer who did not write it, a
 specification and the rule with its RTL sketch, and added cases E1 and E2. The compact derivative's floorplan, which
 changes the plan's outline rule and macro places, was reviewed by a reviewer who did not write it, against the
 requirements, the plan, the specification's section on the derivative and its first routed layout, and added cases D1 to
-D5. Each row gives the failing case, its severity, the fix now in the specification, and
-the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=...``).
+D5. Functional ECO 2's plan was reviewed by a reviewer who did not write it, against the request for the bit, the
+specification and its RTL and gate-level change, and added cases U1 to U4. Each row gives the failing case, its
+severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,47 @@ the bench run or flow run that covers it. Bench runs are named by their plusargs
      - Each island adds two XNOR2 and one XOR2, and the islands stand one in every pair channel, one in each strip beside
        each bank row and twelve over the band. The specification states the size of fix that an island covers.
      - floorplan check ``spares/islands`` and ``spares/tied``; a trial metal-only ECO from the spares was not run
+   * - U1
+     - Release 1.3 dropped bit 1 of a CONTROL write, and its bench's ``test=config`` writes 0xFFFE and 0xFFFF and expects
+       0x0 and 0x1 back. On the ECO 2 copy those writes set ``UPDATE_FIRST``, and the test fails with 11 errors (0x2 and
+       0x3, then 0x3 on every later CONTROL read). A top that writes unused bits, or writes ENABLE alone, turns the walker
+       bound off or clears the mode without meaning to, so the block at 0 is not exactly release 1.3.
+     - high
+     - The specification's ECO 2 section states that every CONTROL write loads bit 1, and that a top writes it on purpose,
+       reading CONTROL first where it changes ENABLE alone, and the interface notes say the same. The ECO's bench patch
+       only adds lines: every CONTROL answer that ``test=config`` expects takes bit 1 from the written data or the
+       reference model's copy of the bit, and a write of 0x0001 comes before the reads that expect 0x1.
+     - ``test=config`` on the patched copy (``make eco2-bench``); ``test=update_first`` (writes of 0xFFFE, 0xFFFC,
+       0xFFFF and 0x5556)
+   * - U2
+     - The plan says that with the bit set the pairs run as in release 1.1 and the rate returns, and gives no rate with
+       the bit set. Rules 1 and 4 stay, so a full buffer does not drain while a walker asks for its bank, and admission
+       holds pairs that release 1.1 lets go. The workload gives 0.9263 on seed 1 (release 1.1: 0.9285), and 0.9180 to
+       0.9298 over seeds 1 to 22 (release 1.1: 0.9200 to 0.9324).
+     - medium
+     - The specification gives the rates with the bit set and their cause (Event rate with the bit set). Every seed
+       reaches 0.9 on both ports. The interface notes no longer say "as in release 1.1" and give the rate.
+     - ``test=update_first`` (seed 1); ``make eco2-rate-seeds`` (seeds 1 to 22, each judged against 0.9);
+       ``make eco2-rate-seeds-clear``
+   * - U3
+     - The bound after a clear, max(n, t_e + 1) + 8, is stated without condition in the specification and the interface
+       note. A set executed before cycle max(n, t_e + 1) + 7 frees a decision that can still read or write back at the
+       bank before the grant, and the request is then unbounded. The bench measures at most 7 cycles after a clear, so
+       only the model reaches 8, and the plan cited one of its runs.
+     - medium
+     - The specification gives the condition, and the model's runs for the bit: no error with the bit flipped in any
+       cycle, a set and a clear in successive cycles included, and a counterexample when the bound is counted from the
+       clear's own cycle, lowered by one, counted while the bit is set, or when admission counts idle drains while it is
+       set. The interface notes take the same condition.
+     - ``make model`` (``update_pipeline_update_first``; faults ``update_first_bound_at_clear``,
+       ``update_first_wait_bound``, ``update_first_bound_while_set``, ``update_first_idle_drain_estimate``);
+       ``test=update_first`` (switch windows)
+   * - U4
+     - Both directions of the change count from t_e, which nothing at the ports shows, and the interface note's event
+       order says that register writes take effect from the next pair on. For ``UPDATE_FIRST`` the pairs taken after the
+       packet that reached the head by t_e keep the old rule. The bench times the switch from the write's response,
+       three cycles after execution, which no document states.
+     - low
+     - The specification says that those pairs follow the old value, and that the write's response is offered on the
+       request port no earlier than cycle t_e + 3, and the interface notes say both.
+     - ``test=update_first`` (switch windows, timed from the third response of each window)

@@ -98,7 +98,8 @@ error bit.
 =======  ==============  ======  ==========  ==================================================================
 Address  Name            Access  Reset       Meaning
 =======  ==============  ======  ==========  ==================================================================
-0x0000   CONTROL         RW      0x0001      bit 0 ENABLE: the walkers take triggers. Bits 15:1 read as 0.
+0x0000   CONTROL         RW      0x0001      bit 0 ENABLE: the walkers take triggers. Bits 15:1 read as 0, except
+                                               bit 1 UPDATE_FIRST where functional ECO 2 has it (below).
 0x0001   THRESHOLD       RW      0x0004      bits 3:0: the least confidence counter that is predicted. 0 acts as 1.
 0x0002   DEPTH           RW      0x0004      bits 2:0: lookahead steps of a walk. 0 stops new walks; 5 to 7 act as 4.
 0x0003   ID              RO      see text    bits 31:16 0x4E46, bits 15:8 PATTERN_BANKS, bits 7:0 0x01
@@ -243,6 +244,37 @@ where a walker lookup and the update pair meet on one bank:
 - Under sustained update traffic to one bank that its walkers read, the event ports therefore lose a cycle each time a
   lookup waits behind an update there. The sustained workload gives 0.9032 events a cycle on each port (release 1.1:
   0.9285), and two streams whose steady signatures share a bank still run at 0.493.
+
+Functional ECO 2
+----------------
+
+The compact derivative's ECO layout (configuration ``needlefish_compact_eco2``) adds one register bit. No other
+configuration has it: in ``needlefish``, ``needlefish_1g``, ``needlefish_eco1``, ``needlefish_1g_eco1`` and
+``needlefish_compact`` bit 1 reads as 0 and writes to it are dropped.
+
+=======  ==============  ======  ======  ==================================================================
+Address  Bits            Access  Reset   Meaning
+=======  ==============  ======  ======  ==================================================================
+0x0000   1 UPDATE_FIRST  RW      0       1: a walker that waits behind an update holds no pair (update-first mode)
+=======  ==============  ======  ======  ==================================================================
+
+After reset CONTROL reads 0x0001 (ENABLE set, UPDATE_FIRST clear), and bits 15:2 still read as 0. Every write to
+CONTROL sets both bits from bits 1:0 of its data, and its response carries the written bits, so a write of 0xFFFF now
+sets UPDATE_FIRST, and a write that only means to change ENABLE must give bit 1 its intended value.
+
+- At 0 the block behaves as described under functional ECO 1: a walker lookup waits at most 8 cycles at a bank.
+- At 1 no pair is held for a waiting walker. The bank still takes a drain that a write-back forces ahead of a walker
+  lookup, and admission still holds a pair that could meet a full write buffer, so the event ports run close to, not
+  exactly at, release 1.1's rate: 0.9263 events a cycle on each port in the sustained workload. A walker lookup under
+  sustained update traffic to its bank can wait without bound. Updates still apply strictly in arrival order.
+- A write to CONTROL takes effect when its packet is executed, in cycle t_e as it leaves the update pipes; its response
+  is offered on the request port no earlier than cycle t_e + 3. Pairs held or let go at the head of the update pipes
+  from cycle t_e + 1 on follow the new value. Pairs that reached the head by t_e, including some taken after the
+  packet, follow the old one.
+- After a write that clears the bit, a walker lookup whose request reaches a bank in cycle n is taken by the bank no
+  later than cycle max(n, t_e + 1) + 8, provided that no write setting the bit again is executed before that. A lookup
+  that was already waiting when the bit was cleared therefore waits at most 8 more cycles.
+- Reset returns the bit to 0.
 
 Latency
 -------

@@ -650,6 +650,26 @@ floorplan of run 014 extraction read 8.7 ps on one scan hop between two banks' r
 and the round added one buffer there. The first floorplan of run 014 took 16,345 at the 15 ps margin without the leaf order and
 5,501 with it.
 
+The final layout's 4,838 hold buffers by the kind of path that each string of buffers lies on, from
+``scripts/hold_buffer_classes.tcl`` on the signed-off database (the register that launches, the logic between, the pin
+that captures), are the starting point for a later job on power or area:
+
+=========================  =======  =======
+Path                       Strings  Buffers
+=========================  =======  =======
+register to scan input     1,775    2,200
+logic to register input    1,245    1,760
+register to logic          546      653
+port to logic              62       133
+logic to scan input        14       45
+logic to memory pin        30       31
+port to scan input         2        8
+logic to logic             7        8
+=========================  =======  =======
+
+Scan inputs still take 2,253 (47%), and register inputs behind logic 1,760 (36%). Which scan hops these are, on one leaf
+or across two, was not counted.
+
 The chains are 16 of 887 or 888 flops, stitched by location after global placement into vertical strips of equal count
 and ordered by leaf after the tree. The floorplan check traces every chain on the final layout, holds their lengths to
 within one flop and each scan port to a buffer of its own, and the scan shift runs through every chain.
@@ -683,3 +703,126 @@ after global placement, so that placement legalizes them among the logic. The ga
 repair neither sizes nor removes them, and the flops are left free with their clock tied low, which keeps them off the
 tree. The memory clock feed, the scan enable check, the constraint check and the clock check leave the spare flops out by
 name, and the floorplan check finds every island and every tied input.
+
+Functional ECO 2: update-first mode
+-----------------------------------
+
+Functional ECO 1 bounds a walker's wait at a bank at 8 cycles and costs the sustained workload 2.5 points of event rate
+(design review, row E1). ECO 2 lets a top choose: CONTROL bit 1, ``UPDATE_FIRST``, turns ECO 1's walker stalls off, so that
+a walker that loses to an update no longer holds the pairs, and most of the rate returns (see Event rate with the bit set),
+at the price of an unbounded wait under sustained update traffic to one bank. The bit resets to 0, where the block
+behaves as release 1.3, except that a CONTROL write now loads bit 1 as well (see Rule). ECO 2 is made on the compact
+derivative's signed-off layout as a metal-only change from its spare cells. Its RTL and bench changes are the patches
+``eco/eco2_rtl.patch`` and ``eco/eco2_bench.patch``, applied after ECO 1's to a copy, and its sign-off configuration is
+``needlefish_compact_eco2``. Releases 1.1 to 1.3 build as before from the same files.
+
+Rule
+~~~~
+
+``update_first_q`` belongs to the configuration unit's settings group, behind its clock gate. Every write to CONTROL
+loads it with bit 1 of the write data, as ENABLE takes bit 0, and reset clears it. A CONTROL access answers with it in
+bit 1, and a write answers with the written value.
+
+Release 1.3 dropped bit 1 of a CONTROL write. A top written for it that sets unused bits (a write of 0xFFFF, say) now
+turns the walker bound off, and a write that only means to change ENABLE also loads ``UPDATE_FIRST``. A top must
+therefore write bit 1 on purpose in every CONTROL write, reading CONTROL first where it changes ENABLE alone.
+
+=========================  ====================================  ====================================
+ECO 1 rule                 ``UPDATE_FIRST`` = 0                  ``UPDATE_FIRST`` = 1
+=========================  ====================================  ====================================
+1, bank grant order        forced drain ahead of walker reads    the same
+2, stall on a lost cycle   pairs that touch the bank stall       no stall
+3, stall after 7 losses    pairs that touch the bank stall       no stall
+4, buffer estimate         ECO 1's form                          ECO 1's form
+loss counts                count                                 count
+=========================  ====================================  ====================================
+
+Rule 1 stays because it lives in the 16 banks. Rule 4 stays in ECO 1's form in both states, because it is the estimate
+that holds under rule 1. Release 1.1's estimate counts a full buffer as draining in every cycle without an update read,
+and under rule 1 a walker request takes that cycle instead, so with it a pair could be admitted whose write-back meets a
+full buffer in the cycle of an update read, and overflow it (the model's fault ``update_first_idle_drain_estimate``).
+
+A packet that writes CONTROL is executed in cycle t_e, as it leaves the update pipes. The register holds the new value
+from cycle t_e + 1, and every pair decided (granted or stalled at the head of the update pipes) from cycle t_e + 1 on
+follows the new state, in both directions. Pairs decided up to t_e follow the old one, and those already past the head
+keep their reads and write-backs. Those include the pairs taken after the packet that reached the head before t_e + 1,
+so for this bit the change does not start at the packet's next pair. At the ports, t_e is tied to the write's response,
+which is offered on the request port no earlier than cycle t_e + 3 (response register, response buffer, port register).
+
+Bound after a clear
+~~~~~~~~~~~~~~~~~~~
+
+While the bit is 1 a walker's wait has no bound. After a write that clears it is executed in t_e, a walker request that
+reaches bank b in cycle n is granted by cycle max(n, t_e + 1) + 8. The proof of ECO 1's bound holds from
+n' = max(n, t_e + 1) in place of n. Every cycle from n' on in which the walker loses to an update stalls, at its
+decision, the pairs that touch b. Reads and write-backs decided before n' land by n' and n' + 6. The loss counts kept
+counting while the bit was set, so rule 3 acts from n' as well, and a round-robin loss before n' only gives the walker
+the next grant. A request that waited through the clear therefore waits at most 8 cycles more.
+
+The bound needs the bit to stay 0 for the decisions that can still reach b before the grant, which are those up to
+n' + 7. A write that sets the bit again and is executed before cycle n' + 7 frees the decisions from its own execution
+cycle plus one, and the request is then bounded by nothing until the next clear.
+
+Write buffer
+~~~~~~~~~~~~
+
+The buffer cannot overflow in either state. Admission, the estimate of rule 4 with the stall of a pair that could meet
+a full buffer in the cycle of its read, is the same in both states and never understates the entries under rule 1.
+Rules 2 and 3 only hold pairs back, and holding a pair never adds an entry, so turning them off in any cycle, or on
+again, leaves the estimate's argument as it is.
+
+Event rate with the bit set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bit set the pairs run without ECO 1's walker stalls, but not exactly as in release 1.1. Rules 1 and 4 stay, so
+a full buffer does not drain while a walker asks for its bank, and admission holds a pair for it where release 1.1
+would not. The workload runs at 0.9263 events a cycle on each port (``test=update_first``, seed 1), against 0.9285 in
+release 1.1. Over seeds 1 to 22 (``make eco2-rate-seeds``) it lies between 0.9180 (seed 14) and 0.9298, where release
+1.1 gives 0.9200 to 0.9324, so every seed reaches the 0.9 of the request on both ports. With the bit clear the rates are
+ECO 1's (0.9032 on seed 1, 0.8865 to 0.9070 over the seeds).
+
+Model checking of the bit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model takes the bit under a constant of its own and lets a CONTROL write flip it in any cycle in which a
+walker waits, so a set and a clear in successive cycles are included. With ECO 1's walker constants (buffer stage 3) it
+finds no error in the ordering, the buffer or the bound counted from the cycle after each clear (``make model``). Each of
+these gives a counterexample: counting the bound from the clear's own cycle, lowering it by one cycle, counting it while
+the bit is set, and letting admission count idle drains while the bit is set. The bench's switch windows
+(``test=update_first``) measure at most 7 cycles after a clear, so the model alone shows that 8 can be reached.
+
+Implementation
+~~~~~~~~~~~~~~
+
+In the RTL the bit is one register and one term: ``config_regs`` holds ``update_first_q`` and reads it back, and in
+``update_pipes`` each slot's walker turn (rules 2 and 3) is ANDed with its complement. The layout change is a scripted
+stage on the compact derivative's signed-off database (``make GRADE=compact eco2-layout``, ``flow/eco2.tcl`` with the
+patch ``eco/eco2_patch.tcl``). The derivative's synthesis of ECO 1's RTL left the two walker turns as two nets of one
+fanout each, which feed the AO221 that ORs them into the stall. The patch gates those two nets and builds the register,
+its next state and its read-back from seven spares:
+
+=====================  ==========  ======  ===================================================================
+Function               Spare       Island  Connection
+=====================  ==========  ======  ===================================================================
+``update_first_q``     SDFHx1      22      clock from ENABLE's leaf behind the settings gate, QN is the complement
+next state, hold       AO22x1      22      (write to CONTROL or reset) ? not write data bit 1 : QN
+next state, reset      NOR2x1      22      the above NOR the unit's reset, into D
+read-back              AOI22x1     22      write ? write data bit 1 : bit, from the packet's write flag
+response bit 1         AO22x1      22      ORs (address is CONTROL and the read-back) into response bit 1
+slot 0 walker turn     AO22x1      20      walker turn 0 AND QN, second pair on the island's tie-low net
+slot 1 walker turn     AO22x1      20      walker turn 1 AND QN, second pair on the island's tie-low net
+=====================  ==========  ======  ===================================================================
+
+Every net that the patch taps was found by function: the two walker turns by simulating the layout's netlist against
+the synthesis of the patched RTL on the same random states, and the configuration unit's nets from ENABLE's own
+next-state logic, which already forms (CONTROL write or reset), its complement, the write flag and the address decode.
+Each gate takes the free spare of its kind nearest to the cells that it connects to. The register's complement counts
+for none of them, because it changes only on a CONTROL write, so the two stall gates stay beside the stall logic, in
+island 20, 25 um from it. The flop takes the leaf net of ENABLE's register, so it joins the settings group behind the
+settings gate, and it joins chain 11 ahead of the nearest flop of a chain one flop short, which makes that chain 888
+flops long.
+
+No cell is added, removed, moved or resized, and the fill stays. Only the nets whose pins changed are routed again: a
+net that lost a pin anew, and a net that only gained pins by extending its wire. New wiring keeps to M2 to M6 so that
+M7, where the bands lie, and every layer above it keep their masks. Every other net is held with dont_touch, though the
+router may still move a held net a little to make way.

@@ -254,8 +254,10 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   (the integration notes list them). The compact derivative's chains are rebuilt and differ by one flop at most.
 - The compact derivative carries ECO 1's rate (0.9032, 9 of 22 seeds under 0.9) and its mutant survivors. It replaces
   the requirements' outline rule (50% starting utilization, fixed at RTL freeze) with its own, starts at 61.5% and ends
-  at 65.3%. Its global route has no overflow at the platform's reserves, with the tightest area near 100% of what
-  detailed routing can fill, so a larger netlist on this outline would need its channels planned again.
+  at 65.1% by the project's script (65.6% by sign-off, which counts the taps). At the platform's 25% reserve its
+  floorplan left 0 or 1 global-route edge one track over, so the final build keeps M6 at a 15% reserve, and its
+  tightest area is near 100% of what detailed routing can fill. A larger netlist on this outline would need its
+  channels planned again.
 - The compact derivative's spares have not been tried in a metal-only ECO. An island covers a fix of about ten gates
   and two registers; a fix the size of ECO 1 needs the base layers.
 - No top has used the compact derivative's views; its pins, bands and straps differ from the block's (integration
