@@ -68,7 +68,57 @@
      foreach (fixed_tags[index]) begin
        send_packet_tagged(0, ADDRESS_CONTROL, 16'h0, fixed_tags[index]);
        wait_response(fixed_tags[index], data, error);
-@@ -3531,6 +3534,479 @@
+@@ -3236,6 +3239,14 @@
+   int turn_lead_delta;
+   int turn_read_latency[MAX_BANKS];
+ 
++  // UPDATE_FIRST in the turn cases: set before the case, and a CONTROL write of 'turn_switch_data'
++  // that port 0 takes in case cycle 'turn_switch_cycle' (none when negative)
++  bit turn_update_first = 0;
++  int turn_switch_cycle = -1;
++  bit [15:0] turn_switch_data;
++  int unsigned turn_switch_answered;
++  int turn_first_response;
++
+   // The loud event of TB-10 updates Sa and gives its region the new signature St, so Sa is
+   // chosen to reach St by one delta.
+   function automatic bit turn_plan(int bank);
+@@ -3321,6 +3332,7 @@
+     end
+     settle();
+     write_register(ADDRESS_CONTROL, 16'h1);
++    if (turn_update_first) write_register(ADDRESS_CONTROL, 16'h3);
+ 
+     // case
+     foreach (kinds[index]) begin
+@@ -3334,15 +3346,26 @@
+         probe_index.push_back(index);
+       end
+     end
++    if (turn_switch_cycle >= 0) begin
++      int position;
++      position = 0;
++      while (position < cycles.size() && cycles[position] <= turn_switch_cycle) position++;
++      cycles.insert(position, turn_switch_cycle);
++      ports.insert(position, 0);
++      words.insert(position, packet_word(1'b1, ADDRESS_CONTROL, turn_switch_data, allocate_tag()));
++      foreach (probe_index[probe]) if (probe_index[probe] >= position) probe_index[probe]++;
++    end
+     request_log.delete();
+     played_at.delete();
+     start = sample + 1;
++    turn_first_response = response_samples.size();
+     play(cycles, ports, words);
+ 
+     // debug read of St just behind the case
+     send_packet(1'b0, pattern_debug_address(bank, key_row(turn_target), 1'b0), 16'h0, tag);
+     while (!responses.exists(tag)) drive_point();
+     turn_read_latency[bank] = int'(response_samples[response_samples.size() - 1] - start);
++    if (turn_switch_cycle >= 0) turn_switch_answered = response_samples[turn_first_response];
+     settle();
+     write_register(ADDRESS_CONTROL, 16'h0);
+ 
+@@ -3531,6 +3554,649 @@
      check_counters();
    endtask
  
@@ -79,6 +129,7 @@
 +  task automatic test_update_first();
 +    watchdog_limit = 120000;
 +    update_first_register();
++    update_first_turn_cases();
 +    update_first_switches();
 +
 +    // the workload's streams as +test=workload draws them for the seed
@@ -545,10 +596,179 @@
 +    check_counters();
 +  endtask
 +
++  // TURN CASES WITH THE BIT
++  // TB-10 to TB-12 of the walker turn cases at depth 1. A lookup of St reaches the bank
++  // TURN_REACH_AFTER_EVENT cycles after its event, and a CONTROL write taken by port 0 in case cycle
++  // c is executed in c + 14 unless it is held, which its response shows. Sv of TB-12 is decided in
++  // case cycle TURN_SV_DECISION.
++  localparam int TURN_REACH_AFTER_EVENT = 15;
++  localparam int TURN_SV_DECISION = 19;
++  localparam int TURN_CLEAR_LAST = 29;
++
++  task automatic turn_setup();
++    start_test(16);
++    req_ready_percent = 100;
++    write_register(ADDRESS_CONTROL, 16'h0);
++    write_register(ADDRESS_THRESHOLD, 16'h1);
++    write_register(ADDRESS_DEPTH, 16'h1);
++    wait_regions_used = '{0, 0};
++  endtask
++
++  task automatic turn_tb12(int bank);
++    int cycles[$];
++    int ports[$];
++    int kinds[$];
++    int waits[$];
++    int unsigned start;
++    string name;
++    name = turn_update_first ? "TB-12, set before" : $sformatf("TB-12, set in cycle %0d", turn_switch_cycle);
++    cycles = '{2, 3, 4, 6, 9, 10, 12};
++    ports = '{1, 1, 0, 1, 1, 1, 1};
++    kinds = '{0, 1, TURN_PROBE, 2, 0, 1, 3};
++    turn_case(name, bank, cycles, ports, kinds, waits, start);
++    if (waits.size() != 1 || waits[0] != 0) fail($sformatf("%s on bank %0d: walker wait %p, expected 0", name, bank, waits));
++    if (turn_switch_cycle >= 0) begin
++      int executed;
++      executed = int'(turn_switch_answered - start) - RESPONSE_AFTER_EXECUTION;
++      note($sformatf("%s on bank %0d: the set executed in case cycle %0d", name, bank, executed));
++      if (executed >= TURN_SV_DECISION)
++        fail($sformatf("%s on bank %0d: the set executed in case cycle %0d, not before the decision of Sv in %0d", name,
++                       bank, executed, TURN_SV_DECISION));
++    end
++  endtask
++
++  // One case with the bit set before it and a clear that port 0 takes in case cycle 'clear_cycle'. A
++  // lookup still waiting when the clear is executed in t, or reaching St later, is judged from
++  // max(n, t + 1).
++  task automatic turn_clear_case(string kind, int bank, int cycles[$], int ports[$], int kinds[$], int clear_cycle,
++                                 ref int clear_worst, ref int at_bound);
++    int reach[$];
++    int waits[$];
++    int unsigned start;
++    int executed;
++    int judged;
++    string name;
++    foreach (kinds[index]) if (kinds[index] >= TURN_PROBE) reach.push_back(cycles[index] + TURN_REACH_AFTER_EVENT);
++    turn_update_first = 1;
++    turn_switch_cycle = clear_cycle;
++    turn_switch_data = 16'h1;
++    name = $sformatf("%s, clear in cycle %0d", kind, clear_cycle);
++    turn_case(name, bank, cycles, ports, kinds, waits, start);
++    executed = int'(turn_switch_answered - start) - RESPONSE_AFTER_EXECUTION;
++    judged = 0;
++    foreach (waits[probe]) begin
++      int granted;
++      int from;
++      if (probe >= reach.size()) break;
++      granted = reach[probe] + waits[probe];
++      if (granted <= executed) continue;
++      from = (executed + 1 > reach[probe]) ? executed + 1 : reach[probe];
++      judged++;
++      if (granted - from > clear_worst) clear_worst = granted - from;
++      if (executed + 1 >= reach[probe] && granted - from == WALKER_WAIT_LIMIT) at_bound++;
++      if (granted - from > WALKER_WAIT_LIMIT)
++        fail($sformatf("%s on bank %0d: a walker reached St in %0d and was granted in %0d, bound %0d", name, bank,
++                       reach[probe], granted, from + WALKER_WAIT_LIMIT));
++    end
++    note($sformatf("%s: executed in %0d, St reached in %p, walker waits %p, %0d judged from the clear", name, executed,
++                   reach, waits, judged));
++  endtask
++
++  task automatic update_first_turn_cases();
++    int cycles[$];
++    int ports[$];
++    int kinds[$];
++    int waits[$];
++    int unsigned start;
++    int bank;
++    int set_worst;
++    int clear_worst;
++    int at_bound;
++
++    // TB-12 with the bit set before the case, on every bank
++    turn_setup();
++    turn_update_first = 1;
++    turn_switch_cycle = -1;
++    for (int number = 0; number < model.banks; number++) begin
++      if (!turn_plan(number)) begin
++        fail($sformatf("bench found no walker turn keys in bank %0d", number));
++        continue;
++      end
++      turn_train(number);
++      settle();
++      turn_tb12(number);
++    end
++
++    // TB-12 with a set that port 0 takes in cycle 3, the last cycle it has free before the probe,
++    // so that the set is executed one cycle before the decision of Sv
++    turn_setup();
++    turn_update_first = 0;
++    turn_switch_cycle = 3;
++    turn_switch_data = 16'h3;
++    for (int number = 0; number < model.banks; number++) begin
++      if (!turn_plan(number)) begin
++        fail($sformatf("bench found no walker turn keys in bank %0d", number));
++        continue;
++      end
++      turn_train(number);
++      settle();
++      turn_tb12(number);
++    end
++
++    // TB-10 with the bit set, no bound
++    turn_setup();
++    bank = 11 % model.banks;
++    if (!turn_plan(bank)) begin
++      fail($sformatf("bench found no walker turn keys in bank %0d", bank));
++      return;
++    end
++    turn_train(bank);
++    settle();
++    turn_update_first = 1;
++    turn_switch_cycle = -1;
++    rotation(3, 0, cycles, ports, kinds);
++    add_turn_event(3, 0, TURN_PROBE, cycles, ports, kinds);
++    turn_case("TB-10, bit set", bank, cycles, ports, kinds, waits, start);
++    waits.sort();
++    if (waits.size() != 2) fail($sformatf("TB-10 with the bit set on bank %0d: walker waits %p", bank, waits));
++    set_worst = (waits.size() != 0) ? waits[waits.size() - 1] : -1;
++    if (set_worst > update_first_worst) update_first_worst = set_worst;
++    if (set_worst <= WALKER_WAIT_LIMIT)
++      fail($sformatf("TB-10 with the bit set on bank %0d: walker waits %p, none above %0d", bank, waits, WALKER_WAIT_LIMIT));
++
++    // TB-10 with the bit set and a clear taken in each free cycle of port 0
++    clear_worst = -1;
++    at_bound = 0;
++    for (int cycle = 0; cycle <= TURN_CLEAR_LAST; cycle++)
++      if ((cycle >= ROTATION_EVENTS || cycle % 2 == 1) && cycle != 3)
++        turn_clear_case("TB-10", bank, cycles, ports, kinds, cycle, clear_worst, at_bound);
++
++    // TB-11 with the bit set, walker 1 reaching St in the cycle of the clear or two cycles either side
++    for (int probe = 6; probe < ROTATION_EVENTS; probe += 2) begin
++      cycles.delete();
++      ports.delete();
++      kinds.delete();
++      rotation(4, 2, cycles, ports, kinds);
++      add_turn_event(3, 0, TURN_PROBE, cycles, ports, kinds);
++      add_turn_event(probe, 1, TURN_PROBE, cycles, ports, kinds);
++      for (int cycle = probe - 1; cycle <= probe + 3; cycle += 2)
++        turn_clear_case($sformatf("TB-11, walker 1 in %0d", probe), bank, cycles, ports, kinds, cycle, clear_worst,
++                        at_bound);
++    end
++    turn_update_first = 0;
++    turn_switch_cycle = -1;
++    if (clear_worst > after_clear_worst) after_clear_worst = clear_worst;
++    note($sformatf("turn cases with the bit set: longest wait %0d, longest from a clear %0d", set_worst, clear_worst));
++    note($sformatf("%0d lookups waited exactly %0d cycles from the cycle after a clear", at_bound, WALKER_WAIT_LIMIT));
++    if (at_bound == 0) fail($sformatf("no lookup at St waited %0d cycles from the cycle after a clear", WALKER_WAIT_LIMIT));
++    settle();
++    check_counters();
++  endtask
++
    // MAIN
    initial begin
      model = new();
-@@ -3556,6 +4032,8 @@
+@@ -3556,6 +4222,8 @@
        "random": test_random();
        "xcheck": test_xcheck();
        "walker_wait": test_walker_wait();

@@ -67,7 +67,7 @@ needlefish_compact_eco2,bench_event_rate_port1,0.9032
 needlefish_compact_eco2,bench_event_rate_port1_update_first,0.9263
 needlefish_compact_eco2,bench_lookup_cycles_max,5
 needlefish_compact_eco2,bench_walker_wait_max,8
-needlefish_compact_eco2,bench_walker_wait_max_after_clear,7
+needlefish_compact_eco2,bench_walker_wait_max_after_clear,8
 needlefish_compact_eco2,bench_walker_wait_max_update_first,41
 needlefish_compact_eco2,cell_area_um2,9721.61
 needlefish_compact_eco2,core_area_um2,34772.3
