@@ -229,8 +229,8 @@ plusargs (``test=...``).
    * - U3
      - The bound after a clear, max(n, t_e + 1) + 8, is stated without condition in the specification and the interface
        note. A set executed before cycle max(n, t_e + 1) + 7 frees a decision that can still read or write back at the
-       bank before the grant, and the request is then unbounded. The bench measures at most 7 cycles after a clear, so
-       only the model reaches 8, and the plan cited one of its runs.
+       bank before the grant, and the request is then unbounded. The bench's switch windows measured at most 7 cycles
+       after a clear, so only the model reached 8, and the plan cited one of its runs.
      - medium
      - The specification gives the condition, and the model's runs for the bit: no error with the bit flipped in any
        cycle, a set and a clear in successive cycles included, and a counterexample when the bound is counted from the
@@ -238,7 +238,7 @@ plusargs (``test=...``).
        set. The interface notes take the same condition.
      - ``make model`` (``update_pipeline_update_first``; faults ``update_first_bound_at_clear``,
        ``update_first_wait_bound``, ``update_first_bound_while_set``, ``update_first_idle_drain_estimate``);
-       ``test=update_first`` (switch windows)
+       ``test=update_first`` (switch windows, and TB-10 and TB-11 with a clear in every cycle, which reach 8)
    * - U4
      - Both directions of the change count from t_e, which nothing at the ports shows, and the interface note's event
        order says that register writes take effect from the next pair on. For ``UPDATE_FIRST`` the pairs taken after the

@@ -10,7 +10,9 @@ grade (``needlefish_1g``).
 Release 1.2 adds functional ECO 1 to both grades, as a change to their release 1.1 layouts: ``needlefish_eco1`` and
 ``needlefish_1g_eco1`` (see Functional ECO 1, which gives what changes for the integrator). Release 1.3 adds the compact
 derivative ``needlefish_compact``, a smaller block of its own with release 1.2's function at 850 MHz (see Compact
-derivative). Every other section describes the release 1.1 layouts, which releases 1.2 and 1.3 rebuild unchanged, as
+derivative). Release 1.4 adds functional ECO 2 to the derivative, a metal-only change of its layout that adds CONTROL
+bit 1 (``needlefish_compact_eco2``, see Functional ECO 2). Every other section describes the release 1.1 layouts, which
+releases 1.2 to 1.4 rebuild unchanged, as
 release 1.1 (commit 48769ee) built them. Its release run, run 011, rebuilt both grades from a
 fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
 for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which
@@ -47,6 +49,14 @@ Changes in release 1.3
 
 - The compact derivative, on a die of 240.192 x 151.74 um with its own pins, bands, supply straps and views (see Compact
   derivative). The earlier layouts and views are unchanged.
+
+Changes in release 1.4
+----------------------
+
+- Functional ECO 2 on the compact derivative: CONTROL bit 1 (``UPDATE_FIRST``) turns functional ECO 1's walker stalls
+  off (see Functional ECO 2). It is a metal-only change, so the derivative's base layers, pins and outline stay, and a
+  top that takes it needs new masks for M1 to M6 and V1 to V5 only. Its views replace the derivative's for such a top.
+- The earlier layouts and views are unchanged.
 
 Views
 -----
@@ -501,6 +511,68 @@ placed cells                           58,810
 The worst VSS point lies at region memory 0 in the west strip, as in the block. The figures of the views come from
 ``make GRADE=compact handoff-figures``.
 
+Functional ECO 2
+----------------
+
+``needlefish_compact_eco2`` is the compact derivative with CONTROL bit 1, ``UPDATE_FIRST`` (interface notes, Functional
+ECO 2). At reset the bit is 0 and the block behaves as the derivative, with functional ECO 1's bound on a walker's
+wait. A top that needs the event rate more than lookahead freshness sets it: the sustained workload then runs at 0.9263
+events a cycle on each port against 0.9032, and a walker lookup can wait without bound under sustained update traffic
+to its bank. Every CONTROL write now loads the bit, so software that wrote 0xFFFF to CONTROL must write 0x0001.
+
+The change is metal-only. Every cell, tap and fill cell stands where it stood in the derivative, with its master, and
+the pins, their order, the outline, the M7 bands and the supply grid are the derivative's. Views are written from the
+ECO's layout (``make GRADE=compact eco2-handoff``, ``build/needlefish_compact_eco2/handoff``) and replace the
+derivative's views; the abstract is checked against the derivative's pin for pin and band for band.
+
+Masks
+~~~~~
+
+The change redraws M1 to M6 and V1 to V5, which a top must make again. M1 changes only at the landings of V1 on the
+cells' pins. V6, M7 and every layer above it, and every base layer, are unchanged, which the sign-off command's frozen
+item checks against the derivative's final layout.
+
+Spares
+~~~~~~
+
+Seven of the 648 spares are used, in two islands. The rest keep their inputs on their islands' tie nets.
+
+======  ===================================================  ==================================================
+Island  Used                                                 Left
+======  ===================================================  ==================================================
+22      SDFHx1 (``UPDATE_FIRST``), AO22x1 x2, AOI22x1,       4 INVx2, 3 NAND2x1, 2 NOR2x1, 2 AOI21x1, 2 OAI21x1,
+        NOR2x1: the register, its next state, the read-back  1 AOI22x1, 2 XNOR2x1, 1 XOR2x1, 2 BUFx2, 2 BUFx4,
+                                                             1 SDFHx1 (22 cells)
+20      AO22x1 x2: the two walker-turn gates of the update   every kind but AO22x1 (25 cells)
+        pipes' stall
+others  none                                                 all 27 each (594 cells)
+======  ===================================================  ==================================================
+
+``reports/asap7/needlefish/eco2/spares_used.txt`` in the ECO's build folder lists each used spare with its place and
+function. The used flop hangs on the settings group's gated clock leaf, beside ENABLE's register, and is stitched into
+chain 11 just ahead of ``u_update.gen_stage[4].pair_q[64]``, which takes that chain from 887 to 888 flops and changes
+its inversion. The 16 chains now hold 887 or 888 flops, 14,196 in all. Timing reports 47 spare flops as unclocked registers, one fewer than the derivative.
+
+Figures
+~~~~~~~
+
+=====================================  ====================================  ====================================
+Figure (sign-off, run 016)             Compact derivative                    ECO 2
+=====================================  ====================================  ====================================
+setup slack, func, SS                  +211.0 ps                             +213.4 ps
+setup slack, shift, SS                 +4.50 ns                              +4.51 ns
+hold slack, FF, both modes             +12.4 ps                              +12.4 ps
+cells added, removed, moved, resized   (none)                                0, 0, 0, 0
+nets rerouted                          (none)                                28 (22 with changed pins)
+IR drop, VSS and VDD (estimate)        1.72% and 0.72%                       1.72% (12.0 mV) worst rail
+power in the workload (estimate)       112.2 mW                              112.2 mW
+placed cells                           58,810                                58,810
+=====================================  ====================================  ====================================
+
+The new paths (the bit into the stall, the next state and the read-back) are timed as ordinary single-cycle paths.
+The update pipes' clock-gate enables, the derivative's worst class inside the block, lose 18 ps through the two stall
+gates and stay above +190 ps on the flow's timing.
+
 Estimates
 ---------
 
@@ -580,3 +652,10 @@ faults not applicable and record written), the rtl item included: on its netlist
 ``u_filter.filter_hit_q`` equal to the RTL, as in the ECO configurations. Its open items are those of the block above,
 with the DRC deck run on 80 of the die's 400 windows, and two of its own: its spares have not been used in a trial
 metal-only ECO, and no top has used its views.
+
+Functional ECO 2 on the derivative passed 28 checks in run 016, its frozen item included (no cell added, removed, moved
+or resized, pins, their order and the outline unchanged, and V6 to Pad unchanged), and the equivalence item proves its
+netlist equal to the synthesis of the patched RTL. Its rtl item finds ``u_filter.filter_hit_q`` apart from the RTL as
+in the release 1.1 configurations, though the ECO touches no filter net; ``signoff/pending`` lists it with a 'tool:'
+reason and ``make filter-hit-proof`` on the ECO's netlist stands in, so the configuration ends SIGNOFF OPEN. Its spares
+are now tried; its other open items are the derivative's, and no top has used its views.

@@ -788,8 +788,20 @@ The pipeline model takes the bit under a constant of its own and lets a CONTROL 
 walker waits, so a set and a clear in successive cycles are included. With ECO 1's walker constants (buffer stage 3) it
 finds no error in the ordering, the buffer or the bound counted from the cycle after each clear (``make model``). Each of
 these gives a counterexample: counting the bound from the clear's own cycle, lowering it by one cycle, counting it while
-the bit is set, and letting admission count idle drains while the bit is set. The bench's switch windows
-(``test=update_first``) measure at most 7 cycles after a clear, so the model alone shows that 8 can be reached.
+the bit is set, and letting admission count idle drains while the bit is set. Each counterexample is a case of the
+bench's ``test=update_first`` run, which observes the block at its ports only:
+
+- TB-12's traffic with the bit set before the case, and with a set executed just ahead of the write-back that would
+  meet the full buffer, on every bank: no event is lost and every entry read back equals the model's.
+- TB-10 with the bit set and a clear taken in every free cycle of port 0, and TB-11 with the clear around walker 1's
+  request: every lookup that waits through the clear or arrives after it is granted by max(n, t_e + 1) + 8, and 18 of
+  them take exactly 8 cycles after t_e + 1, which a bound counted from t_e would refuse.
+- TB-10 with the bit at 0 gives the waits 8 and 0 of ECO 1 (``test=walker_wait``), so a bound one cycle lower fails.
+- TB-10's rotation with the bit set before it starts gives a wait of 21 cycles, so no bound of 8 holds while it is set.
+
+The same run writes and reads the bit back, resets the block with the bit set and makes an access in the first ready
+cycle after reset, switches the bit both ways under sustained traffic to one bank with one walker and with both at
+one bank, and runs the workload with the bit set.
 
 Implementation
 ~~~~~~~~~~~~~~

@@ -258,10 +258,21 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   floorplan left 0 or 1 global-route edge one track over, so the final build keeps M6 at a 15% reserve, and its
   tightest area is near 100% of what detailed routing can fill. A larger netlist on this outline would need its
   channels planned again.
-- The compact derivative's spares have not been tried in a metal-only ECO. An island covers a fix of about ten gates
-  and two registers; a fix the size of ECO 1 needs the base layers.
-- No top has used the compact derivative's views; its pins, bands and straps differ from the block's (integration
-  notes, Compact derivative).
+- An island of spares covers a fix of about ten gates and two registers; a fix the size of ECO 1 needs the base layers.
+  ECO 2 took seven spares from islands 20 and 22, which have no AO22 left.
+- No top has used the compact derivative's views or ECO 2's; their pins, bands and straps differ from the block's
+  (integration notes, Compact derivative).
+- On ECO 2's netlist the register-by-register item finds `u_filter.filter_hit_q` apart from the RTL, as in the release 1.1
+  configurations, though the ECO touches no filter net and the derivative's netlist passes it. It stands in
+  `signoff/pending` with a 'tool:' reason, `make filter-hit-proof` stands in on the ECO netlist, and the equivalence item
+  proves the netlist equal to the patched synthesis. So `needlefish_compact_eco2` ends SIGNOFF OPEN, not PASS.
+- ECO 2's route is run only on the nets whose pins changed, with every other net held, but the router still moved 6 held
+  nets a little (a jog or a via each) to make way, so sign-off counts 28 nets rerouted for 22 touched.
+- With ECO 2's bit set a walker's wait is unbounded; the bench sees 41 cycles. Every CONTROL write loads the bit, so
+  software that wrote unused CONTROL bits as ones now sets it.
+- ECO 2's bench observes the block at its ports only, as sign-off requires, and times the bit's change from the write's
+  response with offsets measured on the design. A mutant that clears the bit one cycle late survived the bench before
+  the model's counterexamples joined it as cases; it was not run again since.
 
 ## Use
 
@@ -271,8 +282,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the testbench as sign-off runs it, with coverage and mutants, the bench at 12 banks, and for each grade the flow
 through placement, the floorplan check (with its two bad cases for the 850 MHz part), equivalence of the placed netlist
-with the RTL, and the early sign-off run; then it applies the ECO's patches to a copy and runs the ECO configuration's
-lock, design and bench on it; then the compact derivative's flow through placement, its floorplan check, its bump feed
+with the RTL, and the early sign-off run; then it applies ECO 1's patches to a copy and runs the ECO configuration's
+lock, design and bench on it, and the same for ECO 2's copy; then the compact derivative's flow through placement, its floorplan check, its bump feed
 points against the committed file and its early sign-off run. Every target works on the 850 MHz part unless `GRADE=1g`
 or `GRADE=compact` is given, and each builds in its own folder (`build/needlefish`, `build/needlefish_1g`,
 `build/needlefish_compact`). Other targets:
@@ -299,11 +310,17 @@ or `GRADE=compact` is given, and each builds in its own folder (`build/needlefis
 | `make eco1-signoff-grade` | the ECO's layout, views, own checks and sign-off for one grade |
 | `make filter-hit-proof` | the proof of the filter's hit flags on a final netlist (`FILTER_NETLIST=...`) |
 | `make GRADE=compact signoff-grade` | the derivative's layout, views, own checks (with its floorplan check and utilization on the final layout) and sign-off |
+| `make eco2-bench` | ECO 2's lock, design and bench on its patched copy (ECO 1's patches, then `eco/eco2_*.patch`), as CI runs it |
+| `make GRADE=compact eco2-layout` | ECO 2's metal-only stage on the derivative's signed-off database (`flow/eco2.tcl`, `eco/eco2_patch.tcl`) |
+| `make GRADE=compact eco2-signoff-grade` | ECO 2's layout, views, own checks with the used spares as logic, and sign-off |
+| `make GRADE=compact eco2-picture` | the pictures of the ECO layout with the used spares and the routed nets highlighted |
+| `make eco2-rate-seeds` | the workload with ECO 2's bit set over seeds 1 to 22, each judged against 0.9 (outside CI; its simulator build takes long) |
 | `make GRADE=compact power-sources-update` | the derivative's bump feed points, generated into `signoff/needlefish_compact_power.toml` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes (the thread count
 `TOOL_THREADS` is one of them, 8 by default), and a whole `make release` from an empty folder takes about two hours on 8
-cores for the five configurations, most of it in the sign-off command.
+cores for the six configurations, most of it in the sign-off command. ECO 2's layout stage needs the derivative's routed
+database, so it runs in `make signoff` and `make release` and not in CI.
 
 ## Tools
 
@@ -311,7 +328,8 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
 KLayout, plus the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions.
 Only a SIGNOFF PASS from `signoff run signoff/needlefish.toml` signs the 850 MHz part off, from
 `signoff run signoff/needlefish_1g.toml` the 1 GHz grade, from `needlefish_eco1.toml` and `needlefish_1g_eco1.toml`
-their ECO layouts, and from `needlefish_compact.toml` the compact derivative.
+their ECO layouts, from `needlefish_compact.toml` the compact derivative, and from `needlefish_compact_eco2.toml`
+its ECO 2 layout.
 
 ## Documents
 
