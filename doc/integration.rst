@@ -657,5 +657,6 @@ Functional ECO 2 on the derivative passed 28 checks in run 016, its frozen item 
 or resized, pins, their order and the outline unchanged, and V6 to Pad unchanged), and the equivalence item proves its
 netlist equal to the synthesis of the patched RTL. Its rtl item finds ``u_filter.filter_hit_q`` apart from the RTL as
 in the release 1.1 configurations, though the ECO touches no filter net; ``signoff/pending`` lists it with a 'tool:'
-reason and ``make filter-hit-proof`` on the ECO's netlist stands in, so the configuration ends SIGNOFF OPEN. Its spares
-are now tried; its other open items are the derivative's, and no top has used its views.
+reason and ``make filter-hit-proof`` on the ECO's netlist stands in, so the configuration ends SIGNOFF OPEN, and with
+the release bars of run 017 (release 1.4) it fails that item alone. Its spares are now tried; its other open items are
+the derivative's, and no top has used its views.

@@ -777,7 +777,8 @@ Event rate with the bit set
 With the bit set the pairs run without ECO 1's walker stalls, but not exactly as in release 1.1. Rules 1 and 4 stay, so
 a full buffer does not drain while a walker asks for its bank, and admission holds a pair for it where release 1.1
 would not. The workload runs at 0.9263 events a cycle on each port (``test=update_first``, seed 1), against 0.9285 in
-release 1.1. Over seeds 1 to 22 (``make eco2-rate-seeds``) it lies between 0.9180 (seed 14) and 0.9298, where release
+release 1.1. Over seeds 1 to 22 (``make eco2-rate-seeds``, run before the model's cases joined the bench, which left
+the workload's code as it was) it lies between 0.9180 (seed 14) and 0.9298, where release
 1.1 gives 0.9200 to 0.9324, so every seed reaches the 0.9 of the request on both ports. With the bit clear the rates are
 ECO 1's (0.9032 on seed 1, 0.8865 to 0.9070 over the seeds).
 

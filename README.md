@@ -5,7 +5,81 @@ the expander's two CXL links, learns which page deltas follow which within a 2 M
 requests for the pages it expects next. It is one flat ASAP7 block with 22 SRAM macros around a bank crossbar: two event
 ports, a region tracker, a 16-bank pattern table, two update pipes, two lookahead walkers, a filter and a request queue.
 One RTL and one frozen outline serve two speed grades, the 850 MHz part and a 1 GHz grade for the expander's faster bin,
-with the same pins, reserved M7 bands and supply grid, so that either drops into the same place at the top.
+with the same pins, reserved M7 bands and supply grid, so that either drops into the same place at the top. A compact
+derivative on a 16.8% smaller die carries functional ECO 1 in a build of its own, and functional ECO 2 as a metal-only
+change of its layout.
+
+## Release 1.4
+
+Release 1.4 adds functional ECO 2 to the compact derivative, `needlefish_compact_eco2`. CONTROL bit 1, `UPDATE_FIRST`,
+turns functional ECO 1's walker stalls off, so that a top can trade the 8-cycle bound on a walker's wait for the event
+rate: with the bit set the sustained workload runs at 0.9263 events a cycle a port instead of 0.9032. The bit resets to
+0. The change is metal-only, made on the derivative's signed-off layout from seven of its spare cells: no cell is added,
+removed, moved or resized, and only M1 to M6 and V1 to V5 are drawn again (specification, Functional ECO 2). The RTL
+and bench changes are the patches `eco/eco2_rtl.patch` and `eco/eco2_bench.patch`, applied after ECO 1's to a copy,
+and the Murphi model of the update pipeline checks the bit changing in any cycle. Releases 1.1 to 1.3 build unchanged,
+and `make signoff` and `make release` build and judge all six configurations.
+
+Release 1.4 is commit 17460f3. Its release run (run 017) rebuilt all six layouts from a fresh clone with an empty build folder
+and an empty home by `make release`, which for each grade runs release 1.1's flow, views, own checks and sign-off, then
+functional ECO 1's, then the compact derivative's, and last ECO 2's stage on the derivative's new layout, each with the
+release bars:
+
+    SIGNOFF PASS needlefish_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_1g_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_compact_eco2 (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO 2 passes every check but one, its frozen, equivalence and record items included. That one is the rtl item, which
+finds the filter's two `filter_hit_q` registers apart from the RTL on ECO 2's netlist, as on release 1.1's, though the
+ECO touches no filter net and the derivative's identical filter passes it. `signoff/pending` lists it with a 'tool:'
+reason, `make filter-hit-proof` stands in, and with the release bars an open item fails, so ECO 2 is not signed off by
+the command; the release 1.1 configurations stay as in release 1.3. The project's own checks passed on all six layouts
+in the same run, which took 171.0 minutes on 8 cores; all six final layouts are byte for byte those of the
+development runs. CI (`make ci` on another fresh clone, empty home) passed in 24 minutes at 6 threads beside the release
+run.
+
+![ECO 2 on the compact derivative](runs/016-eco2-layout.png)
+
+The compact derivative with ECO 2 in run 016: the 22 nets that the ECO routed in yellow and its seven spares in pink,
+in island 22 beside the configuration registers (the register, its next state and read-back) and island 20 beside the
+update pipes' stall logic (the two walker-turn gates). `make GRADE=compact eco2-picture` draws it; run 016 has the
+window around the change as well.
+
+### Functional ECO 2 (`needlefish_compact_eco2`)
+
+| Target | Limit | Figure (runs 016 and 017) | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0, metal only | 0, 0, 0, 0 | sign-off `frozen` (base layers, pins, pin order, outline) |
+| Spares used | from the islands nearest the change | 7 of 648: SDFHx1, AOI22x1, NOR2x1 and two AO22x1 in island 22; two AO22x1 in island 20 | stage report `spares_used.txt` |
+| Nets rerouted | only nets whose pins changed | 22 with changed pins, routed alone; 28 by sign-off, since the router moved 6 held nets a little | stage, sign-off |
+| Changed layers | metal and vias; nothing in the M7 bands | M1 to M6 and V1 to V5; V6, M7 and every layer above unchanged | sign-off `frozen` (`layers`) |
+| Global route, detailed route | no overflow, no marker | 0 overflow, 0 markers (9 in the first iteration) | ECO stage |
+| Setup, functional, SS with OCV | 1,176 ps, single-cycle new paths | +213.4 ps; the update pipes' enable class +210.8 to +192.6 ps by the flow | sign-off, `analysis-setup` |
+| Setup, scan shift, SS | 10 ns | +4.51 ns | sign-off |
+| Hold, both modes, FF | at least +10 ps | +12.4 ps | sign-off goal |
+| Event rate, bit clear | at least 0.9 events a cycle a port | 0.9032 and 0.9032 (seed 1) | bench `test=workload` (goal) |
+| Event rate, bit set | at least 0.9 at seeds 1 to 22 | 0.9263 at seed 1; 0.9180 to 0.9298 over seeds 1 to 22 (release 1.1: 0.9200 to 0.9324) | bench `test=update_first`, `make eco2-rate-seeds` |
+| Walker wait, bit clear | at most 8 cycles | 8 | bench `test=walker_wait` (goal) |
+| Walker wait after a clear | at most 8 cycles from max(n, t_e + 1) | 8 | bench `test=update_first` |
+| Walker wait, bit set | no bound | 41 seen | bench `test=update_first` |
+| Static IR drop | 3% a rail | 1.72% worst rail (estimate) | sign-off `ir` |
+| Power in the workload | (none) | 112.2 mW (estimate) | sign-off |
+| Equivalence | layout equal to the patched synthesis | passes | sign-off `equiv` |
+| Layout against the RTL | register by register | open: `u_filter.filter_hit_q`, listed as a fault of the command; `make filter-hit-proof` passes | sign-off `rtl`, `signoff/pending` |
+
+### What changed from 1.3
+
+- Functional ECO 2, with its configuration (`signoff/needlefish_compact_eco2.toml` with its locked limits, the hold
+  goal and a `[frozen]` table against the derivative's final layout), its patches, model runs, specification section,
+  interface row, plan review rows U1 to U4, stage (`flow/eco2.tcl`, `eco/eco2_patch.tcl`), views and run record 016.
+- The clock and floorplan checks take the used spares as logic (`SPARE_USED`) and the rest as spares.
+- CI also runs ECO 2's lock, design and bench on its patched copy.
+- Review of release 1.3: the README's figures for the derivative's route and utilization are corrected, the
+  derivative's unused `REGION_CHANNEL_WIDTH` is removed (its final DEF is unchanged), and the specification gives the
+  hold buffers of its final layout by class.
 
 ## Release 1.3
 
