@@ -23,7 +23,7 @@ EQUIV_MACROS ?= fakeram_256x64 fakeregfile_128x64
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
              $(foreach macro,$(EQUIV_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: equiv-synth equiv-place equiv-place-bad
+.PHONY: equiv-synth equiv-place equiv-place-bad equiv-final equiv-final-bad
 
 # PLACED NETLIST
 $(EQUIV_DIR)/netlists/3_place_functional.v: $(STAMPS)/place.done $(EQUIV_NETLIST_SCRIPT)
@@ -33,6 +33,21 @@ $(EQUIV_DIR)/netlists/3_place_functional.v: $(STAMPS)/place.done $(EQUIV_NETLIST
 
 # One gate changed: the output buffer of req_valid becomes an inverter.
 $(EQUIV_DIR)/netlists/3_place_bad.v: $(EQUIV_DIR)/netlists/3_place_functional.v
+	awk '/\.Y\(req_valid\)\);/ { sub(/BUF/, "INV", previous) } NR > 1 { print previous } { previous = $$0 } END { print previous }' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+# FINAL NETLIST
+# The routed layout's netlist, for the register-by-register comparison with the RTL that stands in where sign-off's
+# rtl item is open.
+EQUIV_FINAL_DB ?= $(FLOW_BUILD)/results/asap7/needlefish/eco/6_final.odb
+
+$(EQUIV_DIR)/netlists/6_final_functional.v: $(EQUIV_FINAL_DB) $(EQUIV_NETLIST_SCRIPT)
+	mkdir -p $(@D)
+	cd $(FLOW_BUILD) && DB_FILE=$(abspath $(EQUIV_FINAL_DB)) NETLIST=$(@D)/6_final.v FUNCTIONAL_NETLIST=$@ \
+	  SCAN_OUTPUTS='scan_out*' $(PNR_CMD) $(EQUIV_NETLIST_SCRIPT) > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; exit 1)
+
+$(EQUIV_DIR)/netlists/6_final_bad.v: $(EQUIV_DIR)/netlists/6_final_functional.v
 	awk '/\.Y\(req_valid\)\);/ { sub(/BUF/, "INV", previous) } NR > 1 { print previous } { previous = $$0 } END { print previous }' $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
@@ -54,6 +69,16 @@ $(EQUIV_DIR)/place-bad/status: EQUIV_NETLIST = $(EQUIV_DIR)/netlists/3_place_bad
 $(EQUIV_DIR)/place-bad/status: EQUIV_REF_FLAGS = --remove-port scan_out
 $(EQUIV_DIR)/place-bad/status: EQUIV_HELD = scan_en=0
 $(EQUIV_DIR)/place-bad/status: $(EQUIV_DIR)/netlists/3_place_bad.v
+
+$(EQUIV_DIR)/final/status: EQUIV_NETLIST = $(EQUIV_DIR)/netlists/6_final_functional.v
+$(EQUIV_DIR)/final/status: EQUIV_REF_FLAGS = --remove-port scan_out
+$(EQUIV_DIR)/final/status: EQUIV_HELD = scan_en=0
+$(EQUIV_DIR)/final/status: $(EQUIV_DIR)/netlists/6_final_functional.v
+
+$(EQUIV_DIR)/final-bad/status: EQUIV_NETLIST = $(EQUIV_DIR)/netlists/6_final_bad.v
+$(EQUIV_DIR)/final-bad/status: EQUIV_REF_FLAGS = --remove-port scan_out
+$(EQUIV_DIR)/final-bad/status: EQUIV_HELD = scan_en=0
+$(EQUIV_DIR)/final-bad/status: $(EQUIV_DIR)/netlists/6_final_bad.v
 
 # The status file holds the exit code, so that a target can ask for a pass or
 # for a refusal. Exit 2 (no answer) can hide a real fault and never passes.
@@ -80,3 +105,7 @@ equiv-place: $(EQUIV_DIR)/place/status ; $(call equiv_verdict,place,0)
 
 # Passes only when the checker finds the difference (exit 1).
 equiv-place-bad: $(EQUIV_DIR)/place-bad/status ; $(call equiv_verdict,place-bad,1)
+
+equiv-final: $(EQUIV_DIR)/final/status ; $(call equiv_verdict,final,0)
+
+equiv-final-bad: $(EQUIV_DIR)/final-bad/status ; $(call equiv_verdict,final-bad,1)

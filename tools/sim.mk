@@ -38,9 +38,14 @@ $(SIM_CELLS): $(SIM_KIT_SEQ)
 bench: bench-verilator bench-sim
 
 # VERILATOR
+# SIM_VERILATOR_FLAGS can ask for the quick build of bench-12 where a run is short.
+SIM_VERILATOR_FLAGS ?=
+VERILATOR_QUICK = --output-groups $(SIM_THREADS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0'
+
 $(SIM_BUILD)/verilator/needlefish_tb: $(SIM_SOURCES) $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)/verilator
-	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style $(SIM_VERILATOR_FLAGS) \
 	  --top-module needlefish_tb -Mdir $(SIM_BUILD)/verilator -o needlefish_tb $(SIM_SOURCES) $(SIM_CELLS)
 
 bench-verilator: $(SIM_BUILD)/verilator/needlefish_tb
@@ -70,8 +75,7 @@ $(BANKS12_TOP): $(SIM_RTL_DIR)/needlefish.sv
 
 $(BANKS12_BUILD)/verilator/needlefish_tb: $(BANKS12_SOURCES) $(SIM_CELLS)
 	mkdir -p $(BANKS12_BUILD)/verilator
-	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --output-groups $(SIM_THREADS) \
-	  --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0' \
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_QUICK) \
 	  --top-module needlefish_tb -Mdir $(BANKS12_BUILD)/verilator -o needlefish_tb $(BANKS12_SOURCES) $(SIM_CELLS)
 
 bench-12: $(BANKS12_BUILD)/verilator/needlefish_tb
