@@ -41,6 +41,7 @@ all: place
 
 include flow/flow.mk
 include tools/sim.mk
+include tools/cosim.mk
 -include tools/equivalence.mk
 -include tools/filter_proof.mk
 include tests/counter.mk
@@ -109,14 +110,16 @@ ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equ
 
 # SIGN-OFF
 # Rebuilds a grade from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
-# layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain, the
-# proof of the filter's hit flags, which stands in for the sign-off item listed as a fault of the command), then
-# the sign-off command. signoff and release do, for each grade in turn, release 1.1 and then functional ECO 1 on its
+# layout (clock skew and slew, the M7 bands, the Vt mix, the four-state reset run, the scan shift through every chain, and
+# the checks that stand in for the sign-off item listed as a fault of the command: the proofs of the filter's hit flags
+# against their reference and against the RTL's own cones, the bench's runs with RTL and routed netlist in lockstep, and
+# the routed netlist's equivalence with the RTL, with their bad cases), then the sign-off command. signoff and release do, for each grade in turn, release 1.1 and then functional ECO 1 on its
 # layout with its views and the same checks, then the compact derivative and functional ECO 2 on its layout, and fail
 # if any fails.
 layout: flow-eco handoff
 
-FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift filter-hit-proof
+FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt xcheck scan-shift filter-hit-proof filter-hit-rtl-proof \
+               filter-hit-rtl-proof-bad cosim equiv-final equiv-final-bad
 # The derivative runs the four-state reset run on the patched copy, and also its floorplan and scan check on the final
 # layout, with its bad case for the scan port buffers, and the utilization.
 ifeq ($(GRADE),compact)

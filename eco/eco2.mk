@@ -86,9 +86,14 @@ eco2-handoff: $(ECO2_STAMPS)/eco2.done
 # OWN CHECKS
 # The derivative's checks on the ECO's layout, with the used spares (the stage's spares_used.txt) taken as logic: the
 # clock tree with the new sink, the M7 bands, the Vt mix, the floorplan and scan check on the final DEF with its islands
-# and tie nets, the utilization, the four-state reset run on the patched copy, the scan shift through every chain, and
-# the filter's hit flag proof.
+# and tie nets, the utilization, the four-state reset run on the patched copy, the scan shift through every chain, the
+# filter's hit flag proofs against the reference and against the patched RTL's cones, the bench's runs with the patched
+# RTL and the routed netlist in lockstep (with its bad case), and the patched synthesis's equivalence with the patched
+# RTL.
 ECO2_CHECK_VARS = CHECK_RESULTS=$(ECO2_RESULTS) FLOW_BUILD=$(ECO2_BUILD)
+ECO2_COSIM_VARS = COSIM_RTL_DIR=$(ECO2_COPY)/rtl COSIM_NETLIST=$(ECO2_RESULTS)/6_final.v COSIM_BUILD=build/cosim/$(ECO2_NAME) \
+  COSIM_BENCH="$(ECO2_COPY)/tb/needlefish_model.sv $(ECO2_COPY)/tb/needlefish_tb.sv" \
+  COSIM_RUNS="workload config reset ordering conflict stall single_stream random-1 random-2 walker_wait update_first update_first_workload"
 eco2-checks: $(ECO2_STAMPS)/eco2.done
 	env SPARE_USED=$(ECO2_REPORTS)/spares_used.txt $(MAKE) --no-print-directory $(ECO2_CHECK_VARS) \
 	  flow-check-clock flow-check-bands flow-check-vt flow-check-final flow-utilization
@@ -96,7 +101,16 @@ eco2-checks: $(ECO2_STAMPS)/eco2.done
 	  SIM_BENCH="$(ECO2_COPY)/tb/needlefish_model.sv $(ECO2_COPY)/tb/needlefish_tb.sv" xcheck
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_REPORT=$(ECO2_REPORTS)/scan_chains.txt \
 	  SCAN_BUILD=build/scan/$(ECO2_NAME) scan-shift
-	$(MAKE) --no-print-directory FILTER_NETLIST=$(ECO2_RESULTS)/6_final.v filter-hit-proof
+	$(MAKE) --no-print-directory FILTER_NETLIST=$(ECO2_RESULTS)/6_final.v FILTER_RTL_DIR=$(ECO2_SOURCE)/rtl filter-hit-proof \
+	  filter-hit-rtl-proof
+	$(MAKE) --no-print-directory $(ECO2_COSIM_VARS) cosim cosim-bad
+	$(MAKE) --no-print-directory eco2-equiv-synth
+
+# The patched synthesis against the patched RTL with the equivalence checker. With sign-off's equiv item, which proves
+# the routed netlist equal to that synthesis, it links the ECO's layout to its RTL.
+.PHONY: eco2-equiv-synth
+eco2-equiv-synth: $(ECO2_SOURCE)/.applied
+	$(MAKE) --no-print-directory GRADE=compact FLOW_BUILD=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL)" equiv-synth
 
 # PICTURES
 # The whole die and the window around the change, with the used spares and the routed nets highlighted, drawn into the
