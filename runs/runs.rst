@@ -193,6 +193,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 58,810, 58,810, 66,616, 64,497, 61,114 and 58,937
      - 65.6%, 65.6%, 55.6%, 55.1%, 54.7% and 54.3%
+   * - 018 the rtl item's draws, and the stand-ins against the RTL
+     - 1676e7d
+     - sign-off rtl item alone under seeds 0 to 8 on the development builds; own checks against the RTL (the verdict
+       on the filter's hit flags follows the draw in every configuration tried; no design change)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Each run has a short record beside this table, under its number and title.
 
