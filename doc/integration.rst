@@ -58,6 +58,15 @@ Changes in release 1.4
   top that takes it needs new masks for M1 to M6 and V1 to V5 only. Its views replace the derivative's for such a top.
 - The earlier layouts and views are unchanged.
 
+Changes in release 1.5
+----------------------
+
+- No RTL, netlist, layout or view changed. The six layouts and their views are release 1.4's.
+- The sign-off item that compares the layout with the RTL register by register was found to give its verdict on
+  ``u_filter.filter_hit_q`` by its own random draw (see Sign-off). The three configurations that it fails keep it as a
+  fault of the command, and the checks that stand in for it now compare with the RTL itself.
+- ECO 2's bench is unchanged. A copy whose bit clears one cycle late now runs against it and fails.
+
 Views
 -----
 
@@ -611,10 +620,27 @@ An earlier sign-off run of the 850 MHz part on the same layout failed two items.
 with release 1.0's figures, which the changed layout no longer matches (setup slack +222.9 ps against +138.3 ps). Its
 rtl item found the next state of the filter's two ``filter_hit_q`` registers apart from the RTL's in the
 register-by-register comparison, although the filter's RTL did not change. Release 1.1 listed the two registers as
-retimed. They were not moved: both are plain registers, and their next-state and clock-enable cones prove equal to the
-RTL's equations in the synthesized and final netlists of both grades (``make filter-hit-proof``, on every final netlist
-in ``make signoff``). The same cones pass the item in the ECO configurations. Release 1.2 therefore lists the item for
-``needlefish`` and ``needlefish_1g`` as a fault of the sign-off command in ``signoff/pending``, and the proof stands in.
+retimed. They were not moved, both being plain registers, so release 1.2 listed the item for ``needlefish`` and
+``needlefish_1g`` as a fault of the sign-off command in ``signoff/pending`` instead.
+
+Run 018 found why. The item's verdict on the two registers follows its own random draw, not the netlist. On the same
+final netlist and RTL, some values of ``--seed`` find both registers apart and others prove every register equal, in
+every configuration tried. The signed-off derivative fails the same way under seeds 7 and 8, and ECO 2's synthesized
+netlist fails before layout. The item records no state or input that separates the two designs, and a next state
+compared from matching start states cannot be both proved and found apart. The rows therefore stay as faults of the
+command, with those draws as their evidence. These checks stand in, run on every final netlist of release 1.1 and
+ECO 2 in ``make signoff``:
+
+- ``make filter-hit-rtl-proof`` proves the netlist's next-state cones of both flags and the enable of their clock gate
+  equal to the RTL's own cones, cut at every register, in every state. ``make filter-hit-proof`` proves the same cones
+  against a written reference.
+- ``make cosim`` runs the bench with the RTL and the routed netlist in lockstep. It compares both flags and every
+  output at each edge, and no run has shown a difference.
+- ``make equiv-final`` proves each routed netlist of release 1.1 equivalent to the RTL. ECO 2's routed netlist is linked
+  through its synthesis instead (``make eco2-equiv-synth`` and sign-off's equiv item), because the checker gets no answer
+  on it directly.
+
+Each of these has a bad case that must fail, and does.
 
 =====================================  ====================================  ====================================
 Figure                                 850 MHz                               1 GHz
@@ -648,15 +674,15 @@ For the 1 GHz grade the memories' power estimates are also open, because the req
 the grade's figures scale them with the clock. The 850 MHz part has no open item of its own.
 
 The compact derivative passed every applicable check in run 014 (28 passed, with frozen, antenna, rebuilt, levels and
-faults not applicable and record written), the rtl item included: on its netlist the register-by-register check proves
-``u_filter.filter_hit_q`` equal to the RTL, as in the ECO configurations. Its open items are those of the block above,
+faults not applicable and record written), the rtl item included. That pass is the default draw's: under seeds 7 and 8
+the item finds ``u_filter.filter_hit_q`` apart on the same netlist (run 018). Its open items are those of the block above,
 with the DRC deck run on 80 of the die's 400 windows, and two of its own: its spares have not been used in a trial
 metal-only ECO, and no top has used its views.
 
 Functional ECO 2 on the derivative passed 28 checks in run 016, its frozen item included (no cell added, removed, moved
 or resized, pins, their order and the outline unchanged, and V6 to Pad unchanged), and the equivalence item proves its
-netlist equal to the synthesis of the patched RTL. Its rtl item finds ``u_filter.filter_hit_q`` apart from the RTL as
-in the release 1.1 configurations, though the ECO touches no filter net; ``signoff/pending`` lists it with a 'tool:'
-reason and ``make filter-hit-proof`` on the ECO's netlist stands in, so the configuration ends SIGNOFF OPEN, and with
-the release bars of run 017 (release 1.4) it fails that item alone. Its spares are now tried; its other open items are
-the derivative's, and no top has used its views.
+netlist equal to the synthesis of the patched RTL. Under the default draw its rtl item finds
+``u_filter.filter_hit_q`` apart from the RTL as in the release 1.1 configurations, and under seeds 3, 5 and 7 it proves
+every register equal (run 018). ``signoff/pending`` lists it with a 'tool:' reason and the checks above stand in, so
+the configuration ends SIGNOFF OPEN, and with the release bars it fails that item alone. Its spares are now tried; its
+other open items are the derivative's, and no top has used its views.

@@ -839,3 +839,25 @@ No cell is added, removed, moved or resized, and the fill stays. Only the nets w
 net that lost a pin anew, and a net that only gained pins by extending its wire. New wiring keeps to M2 to M6 so that
 M7, where the bands lie, and every layer above it keep their masks. Every other net is held with dont_touch, though the
 router may still move a held net a little to make way.
+
+Sign-off against the RTL
+------------------------
+
+Every routed netlist must equal the RTL that it was built from, register by register, with ``scan_en`` held low. The
+sign-off command's rtl item judges this, and for the filter's hit flags (``u_filter.filter_hit_q[0]`` and ``[1]``) its
+verdict follows its own random draw. On one netlist some draws prove every register equal and others find the two
+flags apart, in release 1.1, the derivative and ECO 2 alike, and no draw names a state that separates them (run 018).
+Where the default draw fails, the item is listed as a fault of the command, and these checks carry the requirement:
+
+===========================  ===================================================================  ===================
+Check                        Compares                                                             Bad case
+===========================  ===================================================================  ===================
+``filter-hit-rtl-proof``     the D cones of both flags and the enable of ``u_control_gate``       read half inverted
+                             against the RTL's own cones, in every state
+``cosim``                    both flags and every output, RTL and routed netlist in lockstep      flag 0 on flag 1's
+                             under the bench, from reset                                          D net
+``equiv-final``              the routed netlist against the RTL (release 1.1)                     ``req_valid``
+                                                                                                  inverted
+``eco2-equiv-synth``         ECO 2's synthesis against its RTL; the equiv item links the layout   ``equiv-final-bad``
+                                                                                                  (same job)
+===========================  ===================================================================  ===================

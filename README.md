@@ -320,9 +320,13 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
 - In the release 1.1 layouts hold at FF is +5.5 ps (850 MHz) and +5.9 ps (1 GHz), on scan hops, just over the flow's
   5 ps margin. Flat timing at a top has read hold inside a block a few ps worse than the block alone. The ECO layouts
   hold at least 10 ps.
-- The sign-off command's register-by-register item finds `u_filter.filter_hit_q` apart from the RTL in the release 1.1
-  configurations, though the registers' cones prove equal to it. It stands in `signoff/pending` with a 'tool:' reason,
-  so those configurations end SIGNOFF OPEN, not PASS; `make filter-hit-proof` stands in.
+- The sign-off command's register-by-register item gives its verdict on `u_filter.filter_hit_q` by its own random draw:
+  on one netlist some `--seed` values prove every register equal and others find the two flags apart, in release 1.1,
+  the derivative and ECO 2 alike (run 018). Its default draw fails release 1.1's two configurations and ECO 2, so they
+  stand in `signoff/pending` with a 'tool:' reason and end SIGNOFF OPEN, not PASS (FAIL with the release bars). The
+  checks that stand in compare with the RTL itself: `make filter-hit-rtl-proof`, `make cosim`, and `make equiv-final`
+  or, for ECO 2, `make eco2-equiv-synth` with sign-off's equiv item. The item's pass on the other three configurations is
+  the default draw's too; the derivative fails it under seeds 7 and 8.
 - No top has timed either grade's views, routed through the bands or timed scan shift with the constraints by mode.
 - ECO 1 adds 22 registers to two (850 MHz) or four (1 GHz) of the 16 scan chains, which no longer have equal lengths
   (the integration notes list them). The compact derivative's chains are rebuilt and differ by one flop at most.
@@ -336,17 +340,16 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   ECO 2 took seven spares from islands 20 and 22, which have no AO22 left.
 - No top has used the compact derivative's views or ECO 2's; their pins, bands and straps differ from the block's
   (integration notes, Compact derivative).
-- On ECO 2's netlist the register-by-register item finds `u_filter.filter_hit_q` apart from the RTL, as in the release 1.1
-  configurations, though the ECO touches no filter net and the derivative's netlist passes it. It stands in
-  `signoff/pending` with a 'tool:' reason, `make filter-hit-proof` stands in on the ECO netlist, and the equivalence item
-  proves the netlist equal to the patched synthesis. So `needlefish_compact_eco2` ends SIGNOFF OPEN, not PASS.
 - ECO 2's route is run only on the nets whose pins changed, with every other net held, but the router still moved 6 held
   nets a little (a jog or a via each) to make way, so sign-off counts 28 nets rerouted for 22 touched.
 - With ECO 2's bit set a walker's wait is unbounded; the bench sees 41 cycles. Every CONTROL write loads the bit, so
   software that wrote unused CONTROL bits as ones now sets it.
 - ECO 2's bench observes the block at its ports only, as sign-off requires, and times the bit's change from the write's
-  response with offsets measured on the design. A mutant that clears the bit one cycle late survived the bench before
-  the model's counterexamples joined it as cases; it was not run again since.
+  response with offsets measured on the design. A copy whose bit clears one cycle late fails it (`make GRADE=compact
+  eco2-late-clear`, run 018); it had survived the bench before the model's counterexamples joined it as cases.
+- The simulator and Verilator give the ECO copies' workload different event rates (0.9038 and 0.9032, and 0.9268 and
+  0.9263 with ECO 2's bit set), though they agree on release 1.1's bench. Sign-off runs the bench in Verilator, whose
+  figures the documents quote. The cause is not found.
 
 ## Use
 
@@ -382,13 +385,18 @@ or `GRADE=compact` is given, and each builds in its own folder (`build/needlefis
 | `make eco1-bench` | the ECO configuration's lock, design and bench on that copy, as CI runs it |
 | `make eco1-layout` | the patched RTL's synthesis and the ECO stage on the grade's release 1.1 database |
 | `make eco1-signoff-grade` | the ECO's layout, views, own checks and sign-off for one grade |
-| `make filter-hit-proof` | the proof of the filter's hit flags on a final netlist (`FILTER_NETLIST=...`) |
+| `make filter-hit-proof` | the proof of the filter's hit flags on a final netlist (`FILTER_NETLIST=...`) against a written reference |
+| `make filter-hit-rtl-proof` | the same cones against the RTL's own, cut at every register (`FILTER_RTL_DIR=...` for a patched copy) |
+| `make cosim` | the bench with the RTL and the routed netlist in lockstep, comparing the hit flags and every output |
+| `make equiv-final` | the routed netlist against the RTL with the equivalence checker |
 | `make GRADE=compact signoff-grade` | the derivative's layout, views, own checks (with its floorplan check and utilization on the final layout) and sign-off |
 | `make eco2-bench` | ECO 2's lock, design and bench on its patched copy (ECO 1's patches, then `eco/eco2_*.patch`), as CI runs it |
 | `make GRADE=compact eco2-layout` | ECO 2's metal-only stage on the derivative's signed-off database (`flow/eco2.tcl`, `eco/eco2_patch.tcl`) |
 | `make GRADE=compact eco2-signoff-grade` | ECO 2's layout, views, own checks with the used spares as logic, and sign-off |
 | `make GRADE=compact eco2-picture` | the pictures of the ECO layout with the used spares and the routed nets highlighted |
-| `make eco2-rate-seeds` | the workload with ECO 2's bit set over seeds 1 to 22, each judged against 0.9 (outside CI; its simulator build takes long) |
+| `make eco2-rate-seeds` | the workload with ECO 2's bit set over seeds 1 to 22, each judged against 0.9 (outside CI, about 7 minutes) |
+| `make GRADE=compact eco2-late-clear` | a copy of ECO 2 whose bit clears one cycle late, which must fail `test=update_first` (outside CI) |
+| `make GRADE=compact eco2-equiv-synth` | ECO 2's synthesis against its patched RTL with the equivalence checker |
 | `make GRADE=compact power-sources-update` | the derivative's bump feed points, generated into `signoff/needlefish_compact_power.toml` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the content of its inputs changes (the thread count
@@ -398,8 +406,9 @@ database, so it runs in `make signoff` and `make release` and not in CI.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD and
-KLayout, plus the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions.
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, OpenROAD,
+Yosys (for the cut of the filter's RTL) and KLayout, plus the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` names with their versions.
 Only a SIGNOFF PASS from `signoff run signoff/needlefish.toml` signs the 850 MHz part off, from
 `signoff run signoff/needlefish_1g.toml` the 1 GHz grade, from `needlefish_eco1.toml` and `needlefish_1g_eco1.toml`
 their ECO layouts, from `needlefish_compact.toml` the compact derivative, and from `needlefish_compact_eco2.toml`
