@@ -102,11 +102,29 @@ routed-picture-to-doc: flow-routed-picture
 # copies of functional ECO 1 and ECO 2 with their design and bench; then the compact derivative's flow through placement
 # with its floorplan and scan checks, its power sources against the committed file, and the early sign-off run. ECO 2's
 # layout stage needs the derivative's routed database and runs with sign-off only.
-ci: function bench-12 place flow-check check-floorplan-bad check-outline-bad equiv-place early
-	$(MAKE) --no-print-directory GRADE=1g place flow-check equiv-place early
-	$(MAKE) --no-print-directory eco1-bench
-	$(MAKE) --no-print-directory eco2-bench
-	$(MAKE) --no-print-directory GRADE=compact place flow-check power-sources-check early
+# The three streams share the 15 cores, each run serially inside; the patched copies are made first, since a bench
+# stream and the derivative's flow both read ECO 1's.
+CI_FUNCTION_THREADS = 6
+CI_BENCH_THREADS    = 4
+CI_LAYOUT_THREADS   = 5
+.PHONY: ci-function ci-benches ci-layouts
+
+ci: eco1-source eco2-source
+	$(MAKE) --no-print-directory -j 3 -Orecurse ci-function ci-benches ci-layouts
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_FUNCTION_THREADS) function
+
+ci-benches:
+	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_BENCH_THREADS) SIM_THREADS=$(CI_BENCH_THREADS) \
+	  bench-12 eco1-bench eco2-bench
+
+ci-layouts:
+	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) \
+	  place flow-check check-floorplan-bad check-outline-bad equiv-place early
+	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) GRADE=1g place flow-check equiv-place early
+	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) GRADE=compact \
+	  place flow-check power-sources-check early
 
 # SIGN-OFF
 # Rebuilds a grade from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
