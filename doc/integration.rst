@@ -625,7 +625,7 @@ retimed. They were not moved, both being plain registers, so release 1.2 listed 
 
 Run 018 found why. The item's verdict on the two registers follows its own random draw, not the netlist. On the same
 final netlist and RTL, some values of ``--seed`` find both registers apart and others prove every register equal, in
-every configuration tried. The signed-off derivative fails the same way under seeds 7 and 8, and ECO 2's synthesized
+all six configurations. The three that sign-off passes fail the same way under seeds 7 and 8, and ECO 2's synthesized
 netlist fails before layout. The item records no state or input that separates the two designs, and a next state
 compared from matching start states cannot be both proved and found apart. The rows therefore stay as faults of the
 command, with those draws as their evidence. These checks stand in, run on every final netlist of release 1.1 and

@@ -846,7 +846,7 @@ Sign-off against the RTL
 Every routed netlist must equal the RTL that it was built from, register by register, with ``scan_en`` held low. The
 sign-off command's rtl item judges this, and for the filter's hit flags (``u_filter.filter_hit_q[0]`` and ``[1]``) its
 verdict follows its own random draw. On one netlist some draws prove every register equal and others find the two
-flags apart, in release 1.1, the derivative and ECO 2 alike, and no draw names a state that separates them (run 018).
+flags apart, in all six configurations, and no draw names a state that separates them (run 018).
 Where the default draw fails, the item is listed as a fault of the command, and these checks carry the requirement:
 
 ===========================  ===================================================================  ===================

@@ -7,8 +7,8 @@ looked for the cause. Every probe used ``signoff run CONFIG --only rtl -v --out 
 development builds of commit 1676e7d, whose final DEFs are those of release run 017, with signoff 1.6d.
 
 Result: the verdict follows the command's own draw, not the design. On the same final netlist and RTL, some values of
-``--seed`` find both registers apart from the RTL and others prove every register equal, in every configuration
-tried, the signed-off derivative included. The routed netlists equal the RTL in the project's own checks, which
+``--seed`` find both registers apart from the RTL and others prove every register equal, in all six configurations,
+the three that sign-off passes included. The routed netlists equal the RTL in the project's own checks, which
 compare with the RTL itself. So the rows in ``signoff/pending`` stay as faults of the command, rewritten with this
 evidence, and no design, flow or configuration change was made for the item.
 
@@ -48,8 +48,8 @@ Configuration                    seed 0        1             2             3    
 ===============================  ============  ============  ============  ============  ============  ============  ============  ============  ============
 ``needlefish``                   apart 14119   equal 14118   equal 14124   apart 14131
 ``needlefish_1g``                apart 14119   equal 14118   equal 14124   apart 14131
-``needlefish_eco1``              equal         equal 14146   equal 14158   equal 14152
-``needlefish_1g_eco1``           equal                       equal 14158
+``needlefish_eco1``              equal         equal 14146   equal 14158   equal 14152   equal 14146   equal 14158   equal 14158   apart 14159   apart 14159
+``needlefish_1g_eco1``           equal         equal 14146   equal 14158   equal 14152   equal 14146   equal 14158   equal 14158   apart 14159   apart 14159
 ``needlefish_compact``           equal 14152   equal 14146   equal 14158   equal 14152   equal 14146   equal 14158   equal 14158   apart 14159   apart 14159
 ``needlefish_compact_eco2``      apart 14148   apart 14160   apart 14160   equal 14141   apart 14148   equal 14147   apart 14160   equal 14153
 ===============================  ============  ============  ============  ============  ============  ============  ============  ============  ============
@@ -60,8 +60,8 @@ that the item gives. The default draw is seed 0: ``needlefish`` gives 14119 and 
 ``--seed 0``. The seed 0 entries of the ECO 1 configurations and of 1 GHz are those of release run 017. Blank cells
 were not run.
 
-Every configuration tried gives both verdicts except the two ECO 1 layouts, which had three draws and one draw. The
-signed-off derivative fails under seeds 7 and 8, on the same two registers. The number of registers that the item
+Every configuration gives both verdicts. The three that sign-off passes (both ECO 1 layouts and the derivative, which
+share ECO 1's RTL) fail under seeds 7 and 8, on the same two registers. The number of registers that the item
 compares also follows the draw (14141 to 14160 on one netlist). The pattern of release 1.4 (1.0, ECO 1 and the
 derivative pass, 1.1 and ECO 2 fail) is the pattern of the default draw over these inputs.
 
@@ -140,7 +140,7 @@ Outcome
 - The stand-in checks now compare with the RTL itself (``filter-hit-rtl-proof``, ``cosim``, ``equiv-final`` or
   ``eco2-equiv-synth``), beside ``filter-hit-proof``. They run in the final checks of release 1.1 and ECO 2.
 - The claim that the ECO configurations' netlists pass the item, so the cones must be right, is withdrawn. They pass
-  it under the default draw only, and the derivative fails it under two others.
+  it under the default draw only, and fail it under seeds 7 and 8.
 - Not done: bisecting between release 1.0 and run 010. The draws above explain that history, and release 1.0's layout
   is no longer built. No passing draw is used anywhere, and the configurations run the command as they did.
 

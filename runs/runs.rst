@@ -196,7 +196,7 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
    * - 018 the rtl item's draws, and the stand-ins against the RTL
      - 1676e7d
      - sign-off rtl item alone under seeds 0 to 8 on the development builds; own checks against the RTL (the verdict
-       on the filter's hit flags follows the draw in every configuration tried; no design change)
+       on the filter's hit flags follows the draw in all six configurations; no design change)
      - n/a
      - n/a
      - n/a

@@ -321,12 +321,12 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   5 ps margin. Flat timing at a top has read hold inside a block a few ps worse than the block alone. The ECO layouts
   hold at least 10 ps.
 - The sign-off command's register-by-register item gives its verdict on `u_filter.filter_hit_q` by its own random draw:
-  on one netlist some `--seed` values prove every register equal and others find the two flags apart, in release 1.1,
-  the derivative and ECO 2 alike (run 018). Its default draw fails release 1.1's two configurations and ECO 2, so they
+  on one netlist some `--seed` values prove every register equal and others find the two flags apart, in all six
+  configurations (run 018). Its default draw fails release 1.1's two configurations and ECO 2, so they
   stand in `signoff/pending` with a 'tool:' reason and end SIGNOFF OPEN, not PASS (FAIL with the release bars). The
   checks that stand in compare with the RTL itself: `make filter-hit-rtl-proof`, `make cosim`, and `make equiv-final`
   or, for ECO 2, `make eco2-equiv-synth` with sign-off's equiv item. The item's pass on the other three configurations is
-  the default draw's too; the derivative fails it under seeds 7 and 8.
+  the default draw's too; they fail it under seeds 7 and 8.
 - No top has timed either grade's views, routed through the bands or timed scan shift with the constraints by mode.
 - ECO 1 adds 22 registers to two (850 MHz) or four (1 GHz) of the 16 scan chains, which no longer have equal lengths
   (the integration notes list them). The compact derivative's chains are rebuilt and differ by one flop at most.
