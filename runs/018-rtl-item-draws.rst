@@ -156,5 +156,10 @@ ECO 2's loose ends
   Its worst wait after a clear is 10 against 8 for the design. No bench case was added.
 - Found on the way: the simulator and Verilator give the ECO copies' workload different event rates (0.9038 and
   0.9032; 0.9268 and 0.9263 with the bit set), though they agree on release 1.1's bench (0.9285). Random start states
-  of the design do not move the simulator's figure. Sign-off runs the bench in Verilator, and the documents quote its
-  figures. The cause is not found.
+  of the design do not move the simulator's figure. A trace of the ports in both simulators showed the first
+  difference in the event words that the bench drives (cycle 292), with the same draws from its random source up to
+  then. The frozen bench's workload calls the source in several arguments of one call (``offer_pair`` with two
+  ``next_stream_word(port, stimulus.below(16))``, and ``event_word(page, 7'(stimulus.below(127)),
+  stimulus.percent(50))``), whose evaluation order SystemVerilog leaves open. In a scratch copy with those draws taken
+  in order into variables, both simulators give 0.9038. The design is not involved. Sign-off runs the bench in
+  Verilator, the documents quote its figures, and the bench stays as frozen.

@@ -348,8 +348,12 @@ table and each run's record are in `runs/`, and the hand-off to chip integration
   response with offsets measured on the design. A copy whose bit clears one cycle late fails it (`make GRADE=compact
   eco2-late-clear`, run 018); it had survived the bench before the model's counterexamples joined it as cases.
 - The simulator and Verilator give the ECO copies' workload different event rates (0.9038 and 0.9032, and 0.9268 and
-  0.9263 with ECO 2's bit set), though they agree on release 1.1's bench. Sign-off runs the bench in Verilator, whose
-  figures the documents quote. The cause is not found.
+  0.9263 with ECO 2's bit set), though they agree on release 1.1's (0.9285). The frozen bench's workload draws from its
+  random source in two arguments of one call (`offer_pair(..., next_stream_word(0, stimulus.below(16)), ...,
+  next_stream_word(1, stimulus.below(16)))`, and `event_word(page, 7'(stimulus.below(127)), stimulus.percent(50))`),
+  whose order SystemVerilog leaves open, so the two simulators build different event words from one seed. With the
+  draws taken in order into variables, both give 0.9038 (run 018). Sign-off runs the bench in Verilator, whose figures
+  the documents quote, and the bench stays as frozen.
 
 ## Use
 
