@@ -364,8 +364,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench as sign-off runs it, with coverage and mutants, the bench at 12 banks, and for each grade the flow
 through placement, the floorplan check (with its two bad cases for the 850 MHz part), equivalence of the placed netlist
 with the RTL, and the early sign-off run; then it applies ECO 1's patches to a copy and runs the ECO configuration's
-lock, design and bench on it, and the same for ECO 2's copy; then the compact derivative's flow through placement, its floorplan check, its bump feed
-points against the committed file and its early sign-off run. Every target works on the 850 MHz part unless `GRADE=1g`
+lock, design and bench on it, and the same for ECO 2's copy; then the compact derivative's flow through placement, its
+floorplan check, its bump feed points against the committed file and its early sign-off run. These run as three streams
+side by side on 15 cores: the bench with coverage and mutants, the other benches, and the flows. Every target works on the 850 MHz part unless `GRADE=1g`
 or `GRADE=compact` is given, and each builds in its own folder (`build/needlefish`, `build/needlefish_1g`,
 `build/needlefish_compact`). Other targets:
 
