@@ -204,6 +204,18 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - n/a
      - n/a
      - n/a
+   * - 019 release 1.5, make release
+     - 1813edd
+     - all six layouts: GDS, views, own checks with the checks against the RTL, sign-off with release bars (compact and
+       both ECO 1 configurations pass; ECO 2 and both release 1.1 configurations fail only the rtl item listed as a fault
+       of the command); the rtl item under other draws on the release's layouts; CI alone in 18.6 min
+     - +213.4 (ECO 2), +211.0 (compact), +62.1 and +140.7 (ECO 1), +77.8 and +222.9 (1.1), sign-off func SS
+     - 0
+     - +12.4 (ECO 2, compact), +11.3 and +10.6 (ECO 1), +5.9 and +5.5 (1.1), sign-off FF
+     - 0 edges (ECO 2, compact, 1.1); ECO 1 as run 012
+     - 0 (stock markers only)
+     - 58,810, 58,810, 66,616, 64,497, 61,114 and 58,937
+     - 65.6%, 65.6%, 55.6%, 55.1%, 54.7% and 54.3%
 
 Each run has a short record beside this table, under its number and title.
 
