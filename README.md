@@ -9,6 +9,77 @@ with the same pins, reserved M7 bands and supply grid, so that either drops into
 derivative on a 16.8% smaller die carries functional ECO 1 in a build of its own, and functional ECO 2 as a metal-only
 change of its layout.
 
+## Release 1.5
+
+Release 1.5 changes no RTL, flow, constraint or configuration, so its six layouts and views are release 1.4's rebuilt.
+It answers why the sign-off command's register-by-register item (`rtl`) finds the filter's two hit flags,
+`u_filter.filter_hit_q[0]` and `[1]`, apart from the RTL in three configurations, and it makes the checks that stand in
+for that item compare with the RTL itself.
+
+What was found (run 018, repeated on this release's layouts in run 019): the item's verdict on the two flags follows
+its own random draw, not the design. On one final netlist and its RTL, some `--seed` values prove every register equal
+and others find both flags apart, in all six configurations, the three that the command passes included (they fail
+under seeds 7 and 8). The item records no state or input for the two registers (its points file says only "differs"),
+and ECO 2's synthesized netlist gives the same verdict before layout as after. A next state that is compared from
+matching start states cannot be both proved equal and found apart, so on each netlist one verdict is wrong; the
+project's checks against the RTL decide for "equal". The three rtl rows in `signoff/pending` therefore stay as faults
+of the command ('tool:'), each with the draws and verdicts. No configuration passes a draw of its own choosing: every
+run uses the command's default. So `needlefish`, `needlefish_1g` and `needlefish_compact_eco2` end SIGNOFF FAIL with
+the release bars, on that item alone, and are not signed off by the command.
+
+The checks that stand in, each run on those three final netlists by `make release`, each seen to fail on a bad case:
+
+- `make filter-hit-rtl-proof`: the D cones of both flags and the enable of their clock gate, proved equal to the RTL's
+  own cones in every state (bad case: a read half inverted).
+- `make cosim`: the bench's runs with the RTL and the routed netlist in lockstep, comparing both flags and every output
+  at every edge after reset (bad case: flag 0 on flag 1's D net, caught at cycle 420 in run 018).
+- `make equiv-final`: the routed netlists of release 1.1, both grades, proved equivalent to the RTL from any power-up
+  (bad case: the `req_valid` buffer inverted). The checker left ECO 2's routed netlist undecided, so for ECO 2
+  `make eco2-equiv-synth` proves its synthesis equal to its RTL (the same checker job as `equiv-final-bad`'s), and
+  sign-off's equiv item proves the layout equal to that synthesis.
+
+Release 1.5 is commit 1813edd. Its release run (run 019) rebuilt all six layouts from a fresh clone with an empty
+build folder and an empty home by `make release` at 8 threads, with the release bars:
+
+    SIGNOFF PASS needlefish_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_1g_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_compact_eco2 (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So release 1.5, like release 1.4, gives SIGNOFF PASS on three of its six configurations; the other three fail only the
+rtl item that `signoff/pending` lists with a 'tool:' reason, and rest on the checks above, which passed on all three in
+the same run. No RTL, flow script, constraint or configuration changed since release 1.4, every figure of
+`runs/signoff.csv` came out equal, and the record item passed everywhere, so the figures in the tables below (runs 013
+to 017) hold. Run 019 gives the final DEFs' SHA-256 sums. The run took 248.6 minutes on 8 threads (release 1.4: 171.0),
+with the new checks and, beside it, the rtl item under other draws on the release's layouts: `needlefish` and
+`needlefish_1g` pass it under seed 1 and `needlefish_compact_eco2` under seed 3, and `needlefish_eco1`,
+`needlefish_1g_eco1` and `needlefish_compact` fail it under seed 7 or 8, as in run 018.
+
+ECO 2's loose ends, on the final bench patch (run 018): with the bit set, the workload's rate is 0.9180 (seed 14) to
+0.9298 (seed 9) over seeds 1 to 22, none under 0.9, as in release 1.4; a copy whose bit clears one cycle late
+(`make GRADE=compact eco2-late-clear`) fails the final `test=update_first` on TB-10 and TB-11, so no case was added.
+CI (`.ci/run` on a fresh clone of 1813edd, empty home, alone on the 15 cores) passed in 18.6 minutes as three streams
+side by side (run 019); ECO 2's bench stays in it.
+
+Later commits change only the README and the run records.
+
+### What changed from 1.4
+
+- Checks against the RTL, in `tools/` and `tests/`: `filter-hit-rtl-proof`, `cosim` and `equiv-final`, each with a bad
+  case, and `eco2-equiv-synth`. They join the final checks of release 1.1 (both grades) and ECO 2 in
+  `make signoff` and `make release`, beside `filter-hit-proof`, which compares with a reference written for it and
+  runs on all six.
+- `signoff/pending`: the three rtl rows give the draws and verdicts of run 018 in place of the old argument.
+- Specification, Sign-off against the RTL, and the integration notes, Sign-off: the item's draw-dependence and the
+  checks that stand in. The claim that the ECO configurations' pass shows the cones right is withdrawn.
+- ECO 2: a make target applies the late-clear mutant (`tests/cases/eco2_late_clear.patch`) to a copy and runs the
+  final bench on it; the rate sweep uses a quicker simulator build.
+- CI runs as three streams side by side (18.6 minutes alone, where one sequence took 25.7; run 019).
+- Known limitations: the two simulators' different workload rates on the ECO copies, and their cause in the frozen
+  bench.
+
 ## Release 1.4
 
 Release 1.4 adds functional ECO 2 to the compact derivative, `needlefish_compact_eco2`. CONTROL bit 1, `UPDATE_FIRST`,
