@@ -27,3 +27,11 @@ if { [llength $::memory_clock_pins] == 0 } {
   utl::error FLW 1001 "No memory clock pin on clk."
 }
 utl::info FLW 1002 "[llength $::memory_clock_pins] memory clock pins taken off clk for the tree."
+
+# MEMORY CLOCK GATES
+# Where the configuration gates the two-port memories' clocks, their gates
+# come off clk too, for cts_repair.tcl to feed early (flow/memory_gates.tcl).
+if { [info exists ::env(MEMORY_CLOCK_GATES)] && $::env(MEMORY_CLOCK_GATES) } {
+  source $::env(FLOW_DIR)/memory_gates.tcl
+  memory_gates_off_clk $clock_net
+}

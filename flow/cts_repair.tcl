@@ -119,9 +119,26 @@ dict for {name pins} $memories {
   puts $report [format "%s %s %.1f %.1f" $name [$feed getName] $distance $arrival]
   incr index
 }
+set gated [expr {[info exists ::env(MEMORY_CLOCK_GATES)] && $::env(MEMORY_CLOCK_GATES)}]
+if { $gated } {
+  memory_gates_feed $taps $register_latency $report
+}
 close $report
 utl::info FLW 1011 [format "%d memories hung on the register tree, aimed at %.1f ps against %.1f ps at the registers." \
   $index $target $register_latency]
+
+# Where the memories' clocks are gated, every memory clock pin must be fed as
+# planned before anything else is built on the tree.
+if { $gated } {
+  set failures [concat [memory_feeds_check] [memory_feeds_timing stdout]]
+  foreach failure $failures {
+    utl::warn FLW 1234 "Memory clock feed: $failure"
+  }
+  if { [llength $failures] > 0 } {
+    utl::error FLW 1235 "[llength $failures] memory clock feed failures; see the warnings above."
+  }
+  utl::info FLW 1236 "$::memory_pins_fed memory clock pins fed as planned."
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the

@@ -14,14 +14,21 @@ read_liberty $library_dir/fakeram_256x64.lib
 read_liberty $library_dir/fakeregfile_128x64.lib
 
 # LAYOUT AND PARASITICS
+# With ANALYSIS_SPEF empty, the wires of a placed or tree-built database are
+# estimated from the placement.
 foreach name {ANALYSIS_DB ANALYSIS_SPEF} {
-  if { ![file exists $::env($name)] } {
+  if { ($name eq "ANALYSIS_DB" || $::env($name) ne "") && ![file exists $::env($name)] } {
     puts "FAIL  layout: $name $::env($name) not found"
     exit 1
   }
 }
 read_db $::env(ANALYSIS_DB)
-read_spef $::env(ANALYSIS_SPEF)
+if { $::env(ANALYSIS_SPEF) ne "" } {
+  read_spef $::env(ANALYSIS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # The mode comes from SIGNOFF_MODE. The constraints carry the derates.
