@@ -26,8 +26,18 @@ FLOW_DESIGN     = $(PROJECT_DIR)/flow/compact.mk
 FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl)
 RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/eco1/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12 ECO_HOLD_TARGETED=20
+else ifeq ($(GRADE),b0)
+# The B0 revision: both functional ECOs' function and B0's own patch rebuilt in full on the block's outline and
+# floorplan (flow/b0.mk) at 850 MHz, from its patched copy (eco/b0.mk).
+NAME            = needlefish_b0
+CLOCK_PERIOD_PS = 1176
+SIM_PERIOD_NS   = 1.1765
+FLOW_DESIGN     = $(PROJECT_DIR)/flow/b0.mk
+FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl memory_gates.tcl)
+RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/b0/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12 ECO_HOLD_TARGETED=20
 else
-$(error GRADE is 850, 1g or compact, not $(GRADE))
+$(error GRADE is 850, 1g, compact or b0, not $(GRADE))
 endif
 CONFIG      = signoff/$(NAME).toml
 FLOW_BUILD ?= $(PROJECT_DIR)/build/$(NAME)
@@ -47,12 +57,16 @@ include tools/cosim.mk
 include tests/counter.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/b0.mk
 -include model/model.mk
 -include flow/analysis.mk
 
 # The derivative synthesizes the patched copy, which must stand first.
 ifeq ($(GRADE),compact)
 $(STAMPS)/synth.sums: $(ECO1_SOURCE)/.applied
+endif
+ifeq ($(GRADE),b0)
+$(STAMPS)/synth.sums: $(B0_SOURCE)/.applied
 endif
 
 # POWER SOURCES OF THE DERIVATIVE
@@ -144,6 +158,14 @@ ifeq ($(GRADE),compact)
 FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt compact-xcheck scan-shift filter-hit-proof \
                flow-check-final check-port-buffers-bad flow-utilization
 endif
+# B0 runs the derivative's floorplan, scan and utilization checks, the filter's stand-ins against its own patched copy,
+# and its own checks of the memory clock feeds, each with its bad case.
+ifeq ($(GRADE),b0)
+FILTER_RTL_DIR = $(B0_SOURCE)/rtl
+FINAL_CHECKS = flow-check-clock flow-check-bands flow-check-vt scan-shift filter-hit-proof filter-hit-rtl-proof \
+               filter-hit-rtl-proof-bad equiv-final equiv-final-bad flow-check-final check-port-buffers-bad \
+               flow-utilization b0-checks
+endif
 signoff-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS)
 
@@ -153,7 +175,9 @@ all_configs = status=0; for grade in 850 1g; do for goal in $(1); do \
 	  for goal in $(2); do $(MAKE) --no-print-directory GRADE=compact $$goal || status=1; done; exit $$status
 
 signoff:
-	$(call all_configs,signoff-grade eco1-signoff-grade,signoff-grade eco2-signoff-grade)
+	( $(call all_configs,signoff-grade eco1-signoff-grade,signoff-grade eco2-signoff-grade) ); status=$$?; \
+	  $(MAKE) --no-print-directory GRADE=b0 signoff-grade b0-memory-power b0-memory-power-bad b0-abstract b0-abstract-bad \
+	  || status=1; exit $$status
 
 # RELEASE
 # The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
@@ -161,8 +185,59 @@ signoff:
 release-grade: layout $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --release -j $(TOOL_THREADS)
 
+# Four chains run side by side, each at RELEASE_THREADS, the count that made every released layout (figures repeat
+# exactly only at a fixed count):
+#   850      the 850 MHz block's release 1.1 layout, then functional ECO 1 on it
+#   1g       the 1 GHz grade's flow to its ECO round; its views, checks and sign-off once the 850 MHz abstract that its
+#            own is held to stands; then functional ECO 1 on it
+#   compact  the compact derivative, then functional ECO 2 on it
+#   b0       the B0 revision, its memories' power against their estimates, then its abstract held to the 850 MHz
+#            ECO 1's once that stands
+# The patched copies are made first, since several chains read them, and the 1 GHz grade's own checks run their bench
+# in a folder of their own, since they may meet the 850 MHz block's. Each chain logs to build/release/CHAIN.log and
+# leaves CHAIN.status; a chain goes on past a failed configuration, and the release fails if any failed. The final
+# DEFs of the six released layouts are then held to release 1.5's sums (runs/019-def-sums.txt).
+RELEASE_THREADS = 8
+RELEASE_LOGS    = build/release
+RELEASE_MAKE    = $(MAKE) --no-print-directory TOOL_THREADS=$(RELEASE_THREADS) SIM_THREADS=4
+release_wait    = while [ ! -f $(RELEASE_LOGS)/$(1) ]; do sleep 20; done
+.PHONY: release-chain-850 release-chain-1g release-chain-compact release-chain-b0 release-sums
+
 release:
-	$(call all_configs,release-grade eco1-release-grade,release-grade eco2-release-grade)
+	$(MAKE) --no-print-directory eco1-source eco2-source b0-source
+	rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	$(MAKE) --no-print-directory -j 4 release-chain-850 release-chain-1g release-chain-compact release-chain-b0
+	@grep -h '^SIGNOFF ' $(addprefix $(RELEASE_LOGS)/,850.log 1g.log compact.log b0.log)
+	@status=0; for chain in 850 1g compact b0; do echo "chain $$chain: exit $$(cat $(RELEASE_LOGS)/$$chain.status)"; \
+	  [ "$$(cat $(RELEASE_LOGS)/$$chain.status)" = 0 ] || status=1; done; \
+	  $(MAKE) --no-print-directory release-sums || status=1; exit $$status
+
+release-chain-850:
+	@status=0; { $(RELEASE_MAKE) GRADE=850 layout || status=1; touch $(RELEASE_LOGS)/850.layout; \
+	  $(RELEASE_MAKE) GRADE=850 release-grade || status=1; \
+	  $(RELEASE_MAKE) GRADE=850 eco1-release-grade || status=1; touch $(RELEASE_LOGS)/850.eco1; \
+	  } > $(RELEASE_LOGS)/850.log 2>&1; echo $$status > $(RELEASE_LOGS)/850.status
+
+release-chain-1g:
+	@status=0; { $(RELEASE_MAKE) GRADE=1g flow-eco || status=1; $(call release_wait,850.layout); \
+	  $(RELEASE_MAKE) GRADE=1g SIM_BUILD=build/tb/needlefish_1g release-grade || status=1; \
+	  $(RELEASE_MAKE) GRADE=1g eco1-release-grade || status=1; \
+	  } > $(RELEASE_LOGS)/1g.log 2>&1; echo $$status > $(RELEASE_LOGS)/1g.status
+
+release-chain-compact:
+	@status=0; { $(RELEASE_MAKE) GRADE=compact release-grade || status=1; \
+	  $(RELEASE_MAKE) GRADE=compact eco2-release-grade || status=1; \
+	  } > $(RELEASE_LOGS)/compact.log 2>&1; echo $$status > $(RELEASE_LOGS)/compact.status
+
+release-chain-b0:
+	@status=0; { $(RELEASE_MAKE) GRADE=b0 release-grade || status=1; \
+	  $(RELEASE_MAKE) GRADE=b0 b0-memory-power b0-memory-power-bad || status=1; $(call release_wait,850.eco1); \
+	  $(RELEASE_MAKE) GRADE=b0 b0-abstract b0-abstract-bad || status=1; \
+	  } > $(RELEASE_LOGS)/b0.log 2>&1; echo $$status > $(RELEASE_LOGS)/b0.status
+
+# The six released layouts' final DEFs against release 1.5's SHA-256 sums.
+release-sums:
+	cd build && sha256sum -c $(PROJECT_DIR)/runs/019-def-sums.txt
 
 # CHECKS OF THE DERIVATIVE
 .PHONY: compact-xcheck flow-check-final flow-utilization check-port-buffers-bad
