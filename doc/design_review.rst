@@ -9,7 +9,10 @@ specification and the rule with its RTL sketch, and added cases E1 and E2. The c
 changes the plan's outline rule and macro places, was reviewed by a reviewer who did not write it, against the
 requirements, the plan, the specification's section on the derivative and its first routed layout, and added cases D1 to
 D5. Functional ECO 2's plan was reviewed by a reviewer who did not write it, against the request for the bit, the
-specification and its RTL and gate-level change, and added cases U1 to U4. Each row gives the failing case, its
+specification and its RTL and gate-level change, and added cases U1 to U4. The B0 revision's plan carries cases B1 to
+B4, and its RTL patch, tree hooks and sign-off configuration were reviewed by a reviewer who did not write them,
+against the requirements and the specification, working scan shift, functional mode, hold at the memory pins, reset and
+the drop analysis through them, which added cases B5 to B11. Each row gives the failing case, its
 severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``test=...``).
 
@@ -248,3 +251,87 @@ plusargs (``test=...``).
      - The specification says that those pairs follow the old value, and that the write's response is offered on the
        request port no earlier than cycle t_e + 3, and the interface notes say both.
      - ``test=update_first`` (switch windows, timed from the third response of each window)
+   * - B1
+     - At the derivative's 4,838 hold buffers the B0 revision lands near 9,720 um2 of cells, over its 9,700 um2 limit.
+     - high
+     - The hold buffers are counted by class after the tree and at the end, and the functional classes are traced to
+       their cause before repair (the specification, B0 revision, Hold repair). The fixes at the cause, a balanced tree
+       and memory pins aimed further ahead, failed the tree's own skew and slew targets and were not taken, so those
+       classes stay buffered. With the derivative's scan order, a tree aimed at a slower slew and 4,512 hold buffers, B0
+       lands at 9,496 um2, under its limit, and 112 buffers over the project's 4,400.
+     - ``scripts/hold_buffer_classes.tcl`` and ``scripts/hold_causes.tcl`` on the tree's database; runs 020 and 021
+   * - B2
+     - One ``macro_mw`` adder for each macro kind: gating the filter memories deeper raises all six two-port memories'
+       figures, so ``power_mw`` can rise while the switched capacitance falls.
+     - medium
+     - The adder is derived from every instance's own figure, and the logic's recovery is judged by standard-cell power
+       (clock, sequential and combinational), with each memory's saving given instance by instance.
+     - ``make GRADE=b0 b0-memory-power`` (each memory's own figure, adder and estimate); run 021
+   * - B3
+     - A clock gate in the memory wrapper leaves the 12 two-port memory clock pins on gated nets without their lead, and
+       hold at the memory pins collapses.
+     - high
+     - The tree hooks take the gates off the clock with the bank clock pins, hang each on a tree net that clocks no
+       flip-flop where its pin arrives with the bank pins, the gate's own delay counted, and fail unless all 28 pins are
+       fed as planned. Tried on a layout with one gate moved onto a flip-flop's clock net, which is refused.
+     - ``make GRADE=b0 b0-memory-feeds`` and ``b0-memory-feeds-bad``; the hook's own check (FLW-1235) in every build
+   * - B4
+     - A filter memory's gate driven by the wrong enable would print the same two registers as the rtl item's known
+       'tool:' verdict.
+     - high
+     - The checks that stand in for the rtl item compare B0's routed netlist with B0's own patched RTL, and each is seen
+       to fail on the netlist whose filter memory 0 read gate takes memory 1's read enable. ``filter-hit-rtl-proof``
+       cuts at the memory outputs and never sees the gates, so ``cosim`` and ``equiv-final`` carry that case.
+     - ``make GRADE=b0 b0-cosim-gate-bad`` and ``b0-equiv-gate-bad``; ``cosim``, ``equiv-final`` on B0
+   * - B5
+     - The configuration set an adder for the pattern banks only. Gated, a two-port memory draws 1.345 pJ a clock edge
+       in accessed cycles alone, so the region memories would enter the power figure and the drop analysis below their
+       3.0 mW, at the block's worst-drop corner.
+     - high
+     - ``macro_mw.fakeregfile_128x64`` is set to the largest shortfall of the six instances, and a check reads every
+       instance's figure after sign-off and fails if any memory is carried below its estimate. Without the adder it
+       fails.
+     - ``make GRADE=b0 b0-memory-power`` and ``b0-memory-power-bad``
+   * - B6
+     - One adder for region and filter memories is set by the largest shortfall and over-carries the others, and it goes
+       stale when the workload or the netlist changes.
+     - medium
+     - The specification gives each instance's own, added and carried figure, and states that the carried figures are
+       upper bounds. The check recomputes the shortfall on every run, so a stale adder fails.
+     - ``make GRADE=b0 b0-memory-power``; the specification, B0 revision, Memory power
+   * - B7
+     - The first layout, built before the hooks took their present form, fails the feed check: its bank pins landed 40
+       to 93 ps ahead of the registers against one aim, and whether the hooks can hold all 28 pins to an aim was
+       undecided.
+     - medium
+     - The banks keep the block's feeds, and only the gated pins are aimed, at the bank pins' mean arrival with each
+       gate's measured delay, three times. The tolerance, 30 ps, follows from the taps' spacing in arrival (the
+       specification, B0 revision, Memory clocks). Every build is checked before the tree's repair and again on the
+       final layout with extracted parasitics.
+     - the hook's check in every build; ``make GRADE=b0 b0-memory-feeds``; run 021
+   * - B8
+     - The feed check's bad case moved the gate onto the first flip-flop in the database, which sat behind a register
+       group's gate, so the check refused it with another message than the target expected, and the target failed.
+     - medium
+     - The bad case now moves the gate onto a flip-flop on an ungated leaf of the tree, and the target asks for the
+       check's refusal of that gate.
+     - ``make GRADE=b0 b0-memory-feeds-bad``
+   * - B9
+     - Nothing checked the memory gates' test enable. The scan shift bench probes the register groups' gate cell only,
+       and equivalence holds ``scan_en`` low, so a memory gate with its test enable tied low would pass.
+     - low
+     - The feed check requires each memory gate's test enable on ``scan_en``'s buffer tree.
+     - ``make GRADE=b0 b0-memory-feeds``
+   * - B10
+     - The specification did not describe the revision, and still said that macro clock pins hang on the register tree
+       and that a two-port memory stays at its Liberty figure with nothing added.
+     - medium
+     - The specification has a section on the B0 revision, and the clocking and power grid sections say where B0
+       differs.
+     - the specification, B0 revision
+   * - B11
+     - The first patch put the kit's gate cell straight into the memory wrappers, where the requirements put clock gates
+       behind their wrapper.
+     - low
+     - The memory wrappers use ``clock_gate``, and the tree hook gives each memory gate the cell that drives a memory pin.
+     - ``equiv-final`` and the hook's check in every build

@@ -67,6 +67,13 @@ Changes in release 1.5
   fault of the command, and the checks that stand in for it now compare with the RTL itself.
 - ECO 2's bench is unchanged. A copy whose bit clears one cycle late now runs against it and fails.
 
+Changes in release 1.6
+----------------------
+
+- The B0 revision, ``needlefish_b0``, is the block to take at the 850 MHz part's place: both functional ECOs rebuilt in
+  full in the same outline (see B0 revision). Its pins, pin order and obstructions equal ``needlefish_eco1``'s.
+- The six earlier layouts and their views are release 1.5's, rebuilt with the same final DEFs.
+
 Views
 -----
 
@@ -686,3 +693,37 @@ netlist equal to the synthesis of the patched RTL. Under the default draw its rt
 every register equal (run 018). ``signoff/pending`` lists it with a 'tool:' reason and the checks above stand in, so
 the configuration ends SIGNOFF OPEN, and with the release bars it fails that item alone. Its spares are now tried; its
 other open items are the derivative's, and no top has used its views.
+
+B0 revision
+-----------
+
+The B0 revision carries functional ECO 1's and ECO 2's function (specification, Functional ECO 1 and Functional ECO 2),
+built in full from their RTL in the block's outline (specification, B0 revision). For a top that holds
+``needlefish_eco1``:
+
+- Nothing changes at the pins or in the obstructions. ``make GRADE=b0 b0-abstract`` found B0's abstract equal to
+  ``needlefish_eco1``'s in size, pins (layer, shape, direction and order) and obstructions (M7 and V7 shape by shape,
+  the other layers by area), and the supply straps and bump feed points are the block's. The views have the same names
+  and stand in ``build/needlefish_b0/handoff``.
+- The Liberty timing and power change, so the top is timed again with B0's views. CONTROL bit 1 (``UPDATE_FIRST``) now
+  exists, as in ``needlefish_compact_eco2``, and the event rates and walker wait are ECO 1's while it is clear.
+- The scan chains are rebuilt: 16 chains of 887 and 888 flops, each visiting its flops one clock leaf at a time, so scan
+  test programs must take the new order and lengths. Each odd chain returns its input inverted.
+- 24 islands of spare cells, 27 cells each, stand over the die for metal-only changes (specification, B0 revision,
+  Spare cells).
+- The two-port memories' clocks are gated per port, so their power in the workload fell from 4.72 mW to 1.91 to
+  2.13 mW each. Sign-off carries each at no less than its estimate, which the drop analysis uses too.
+
+=====================================  ====================================  ====================================
+Figure                                 ``needlefish_b0`` (run 021)           ``needlefish_eco1`` (run 019)
+=====================================  ====================================  ====================================
+setup slack, func, SS                  +225.2 ps                             +140.7 ps
+hold slack, FF, both modes             +11.3 ps                              +10.6 ps
+minimum period in the view, SS         944.7 ps (estimate)                   1,062.3 ps (estimate)
+clock tree path in the view, SS        213.4 to 307.6 ps                     194.6 to 305.2 ps
+``req_valid`` after ``clk``, SS        425.9 ps (early arc)                  414.5 ps (early arc)
+IR drop, worst rail (estimate)         1.24%                                 1.64%
+power in the workload (estimate)       101.5 mW                              111.6 mW
+standard-cell area                     9,496.0 um2                           10,015.2 um2
+placed cells                           56,725                                64,497
+=====================================  ====================================  ====================================

@@ -94,7 +94,7 @@ shift      10 ns       1               scan shift through 16 chains
 
 Every unit gates its register groups through its own clock gates, with the test enable on ``scan_en``. Each gate's enable
 includes the unit's reset, so that every register group is clocked while reset is asserted. Macro clock pins hang on the
-register tree.
+register tree. In the B0 revision the two-port memories' clocks also pass gates of their own (see B0 revision).
 
 The reset is synchronous. ``rst_n`` is registered once at the top, and that first register clears the ready outputs and
 ``req_valid`` directly, so no port takes a transfer while the logic behind it is in reset. A pipelined tree then carries the
@@ -188,7 +188,8 @@ M9 strap points under a 16 um pad.
 The limit is a static drop of 3% a rail with each 256x64 macro at 4.0 mW and each 128x64 macro at 3.0 mW. Sign-off adds
 ``power.macro_mw`` to what each macro's Liberty already gives. In the workload a pattern bank's Liberty gives 2.42 mW, so
 1.58 mW is added to each. A 128x64 memory's Liberty gives 4.72 mW (1.345 pJ on each edge of both of its clocks, accessed or
-not), above its estimate, so it stays at its Liberty power with nothing added. The block then draws 111 mW, 2.5 W/mm2 on
+not), above its estimate, so it stays at its Liberty power with nothing added. The B0 revision gates those clocks and
+adds to them (see B0 revision, Memory power). The block then draws 111 mW, 2.5 W/mm2 on
 average, and the four region memories put 19 mW into about 1,100 um2 at the west end of the band.
 
 The first routed layout dropped 4.08% on VSS at the south-west region memory, the full bump pitch from the nearest ground
@@ -861,3 +862,181 @@ Check                        Compares                                           
 ``eco2-equiv-synth``         ECO 2's synthesis against its RTL; the equiv item links the layout   ``equiv-final-bad``
                                                                                                   (same job)
 ===========================  ===================================================================  ===================
+
+B0 revision
+-----------
+
+The B0 revision rebuilds the 850 MHz block in full with the function of both functional ECOs, in the block's frozen
+outline, and recovers the area and power that the ECO history cost (run 020 is its baseline). It is the seventh
+configuration, ``needlefish_b0``, and the six released configurations build from the same files unchanged.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+The RTL is the frozen RTL with functional ECO 1's patch, ECO 2's patch and B0's own patch (``eco/b0_rtl.patch``) applied
+to a copy, as for the derivative (``make b0-source``). The bench is the frozen bench with both ECOs' bench patches, and
+the workload keeps CONTROL bit 1 (``UPDATE_FIRST``) clear, as in ``needlefish_eco1``.
+
+B0's patch gates each port clock of the six two-port memories (four region memories, two filter memories). A 128x64
+memory's Liberty charges 1.345 pJ on every edge of both clocks, accessed or not, so each took 4.72 mW in the workload,
+28.3 mW for the six against the 17.0 mW of their estimates (run 020). In ``sram_2p_128x64`` and
+``sram_2p_256x32`` the read clock and the write clock each pass a ``clock_gate`` enabled by that port's enable. A port
+that is not enabled neither writes nor changes its read data, so the gated memory behaves as the ungated one in every
+cycle. The test enable is ``scan_en``, as for every gate of the block, so both clocks run in shift as before. The
+wrappers gain a ``test_enable`` input, which the region tracker and the filter drive from ``scan_en``.
+
+Outline, pins and grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/b0.mk`` includes the block's settings, so B0 keeps the outline (die 263.52 x 166.32 um), floorplan, pins and pin
+order, reserved M7 bands, supply grid and bump feed points. ``make GRADE=b0 b0-abstract`` holds its abstract's pins
+(layer, shape and direction) and obstructions (M7 and V7 shape by shape, the other layers by area) to
+``needlefish_eco1``'s, and ``b0-abstract-bad``, which moves one pin by 0.216 um, must be refused.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Left where the RTL puts it, a memory gate would be a sink of the register tree, and the memory pins behind it would
+arrive at about the registers' latency plus the gate's delay, without the lead that the memories need for write hold.
+The tree hooks therefore treat the gates as part of the memories' early feed (``flow/memory_gates.tcl``):
+
+- Before the tree is built, each gate whose output feeds one memory's clock pins alone comes off the clock with the bank
+  clock pins, and takes ``MEMORY_GATE_CELL`` (ICGx8DC). The RTL's gate cell is sized for a register group, and ICGx4
+  left 60 to 66 ps of slew on a memory pin, over the tree's 60 ps.
+- Once the tree stands and each bank hangs on its feed buffer as in the block, each gate is hung on a tree net that
+  clocks no flip-flop, halfway to its memory as a feed buffer stands, on the pin whose arrival brings the memory pin to
+  the bank pins' mean arrival at SS. The gate's delay and wire are measured, and the gate is hung again twice.
+- The hook then fails unless all 28 memory clock pins are fed as planned (16 bank pins on their feed buffers, 12
+  two-port memory pins each on a gate of its own whose test enable is on ``scan_en``), and every gated pin arrives
+  within ``MEMORY_PIN_TOLERANCE`` (30 ps) of the bank pins. The taps near a memory lie up to some 25 ps apart in arrival.
+
+``make GRADE=b0 b0-memory-feeds`` holds the final layout to the same plan with extracted parasitics, and
+``b0-memory-feeds-bad``, which moves filter memory 0's read gate onto a flip-flop's clock net, must be refused. In run 021
+the hook measured (SS, placement estimates):
+
+===============================  =====================================
+Figure                           Run 021
+===============================  =====================================
+mean register latency            316.5 ps
+bank pins, mean arrival          264.8 ps (lead 51.7 ps)
+gate delay with its wire         38.2 to 45.2 ps
+gated pins, arrival              256.4 to 284.1 ps (lead 32.4 to 60.0 ps)
+===============================  =====================================
+
+Clock tree
+~~~~~~~~~~
+
+The block aims its tree at a 24 ps slew at the registers (``CLOCK_LOAD_RATIO`` 0.45), which its trunks needed to stay
+under 60 ps at TT. B0 aims at 33 ps (0.6). Against B0's first build at 0.45, the tree fell from 1,944 cells to 1,268
+and the clock power in the workload from 4.91 to 4.52 mW, and the routed tree keeps 23.9 ps of skew and 55.4 ps of slew
+at TT (``check_clock``, run 021).
+
+Hold repair
+~~~~~~~~~~~
+
+B0 takes the derivative's scan order and hold repair (chains within one flop of each other, each visiting its flops one
+clock leaf at a time, repair to 15 ps on estimates and a last round on extraction that mends only the endpoints under
+12 ps). ``scripts/hold_causes.tcl`` takes the hold buffers out of the tree's database and sorts every endpoint under
+15 ps at FF by its worst path and cause, where "skew" means that the path would hold with equal clocks:
+
+=========================  ==========  ==========================================  =========
+Class                      Cause       Clocks of launch and capture                Endpoints
+=========================  ==========  ==========================================  =========
+register to scan input     skew        one leaf, or two gates or leaves            1,633
+register to register       skew        two clock gates                             723
+register to memory pin     both        two clock gates (memory feed)               290
+input port to register     short path  (port)                                      218
+=========================  ==========  ==========================================  =========
+
+The functional classes have three causes:
+
+- Register to register: nearly all are the shifts between pipeline stages that have gates of their own, most of them
+  ``pair_q`` from one update stage to the next, with no logic between. The gates branch off some 150 ps above the
+  registers, and the constraints' 5% derates act on that unshared clock path at both ends, so the capture clock reads
+  25 to 30 ps later than the launch clock at FF. The tree builder also spends its skew bound (24 ps) on skew on
+  purpose. A bound of 60 ps made it build a balanced tree, which took these endpoints from 861 to 467 and the hold
+  buffers from 4,406 to 3,841, but the routed tree then had 30.9 ps of skew against the 30 ps target, and 32 to 35 ps
+  with the 33 ps slew aim. That bound was not taken.
+- Register to memory pin: write data into the banks whose feed lands late. The banks' pins land 29 to 67 ps ahead of the
+  registers at SS, since a feed buffer can only take a tree pin near its memory. Aiming every memory pin at 90 ps ahead
+  with the feed's delay counted took these endpoints from 276 to 16, but it hung feeds on distant tree pins, and the
+  routed tree then failed its skew and slew targets (36 to 40 ps, and 66 to 82 ps at the feeds). That aim was not taken.
+- Input port to register: the ports' budgets allow data to change at the mean register clock, so the event ports'
+  first registers miss hold by up to 31 ps; only delay mends this.
+
+So the functional classes stay buffered. The hold buffers by class after the tree (repair at 15 ps) and in the final
+layout:
+
+=======================  ================  ================  ================
+Class                    After the tree    Final             ``needlefish_eco1``
+=======================  ================  ================  ================
+register to scan         1,599             1,965             10,470
+logic to scan            32                41                73
+logic to register        944               1,588             1,226
+register to logic        723               726               295
+port to logic            144               153               108
+logic to memory          13                16                129
+logic to logic           5                 23                6
+total                    3,460             4,512             12,307
+=======================  ================  ================  ================
+
+Spare cells
+~~~~~~~~~~~
+
+B0 has the derivative's spare islands and mix (``flow/spares.tcl``), 27 cells an island, 648 in all, each island on
+its own tie-low cell. On the block's floorplan the 24 islands stand in the eight pair channels (four under each bank
+row, at y = 23.22 and 143.10 um), in the four strips beside the bank rows (x = 13.39 and 250.13 um), and in two rows of
+six over the band (y = 63.72 and 102.60 um, x = 23.76 to 243.11 um). ``spare_cells.txt`` in the build's reports gives
+each island's place.
+
+Memory power
+~~~~~~~~~~~~
+
+In the workload the gated memories give (sign-off's power item, run 021):
+
+=====================================  ========  ========  ========  ========
+Memory                                 Own mW    Adder     Carried   Estimate
+=====================================  ========  ========  ========  ========
+region memory 0                        2.023     1.10      3.123     3.0
+region memory 1                        2.042     1.10      3.142     3.0
+region memory 2                        2.129     1.10      3.229     3.0
+region memory 3                        1.907     1.10      3.007     3.0
+filter memory 0                        2.118     1.10      3.218     2.5
+filter memory 1                        2.112     1.10      3.212     2.5
+pattern bank (each of 16)              2.42      1.58      4.00      4.0
+=====================================  ========  ========  ========  ========
+
+``power.macro_mw`` adds one value a macro kind to every instance of it, and region and filter memories are one kind,
+so the adder must cover the largest shortfall, that of region memory 3 (1.093 mW, taken as 1.10). The carried figures
+are upper bounds for the other five, 0.12 to 0.72 mW over their estimates, and the adder rises if a memory is gated
+deeper. So the six memories take 18.94 mW in ``power_mw`` against 28.3 mW in the baseline, while their own figures fell
+from 28.30 to 12.33 mW, and the logic's recovery is judged by standard-cell power (clock, sequential and combinational).
+``make GRADE=b0 b0-memory-power`` reads every instance after sign-off and fails if any memory is carried below its
+estimate, and ``b0-memory-power-bad``, which drops the two-port memories' adder, must fail. The drop analysis carries the
+same figures.
+
+Results
+~~~~~~~
+
+Sign-off's figures of the final layout (run 021) against the limits and ``needlefish_eco1`` (run 020):
+
+==============================  ==================  ==================  ===================
+Figure                          Limit               B0 (run 021)        ``needlefish_eco1``
+==============================  ==================  ==================  ===================
+setup slack, func SS            0                   +225.2 ps           +140.7 ps
+hold slack, FF, both modes      +10 ps              +11.3 ps            +10.6 ps
+events a cycle, each port       0.9                 0.9032              0.9032
+``cell_area_um2``               9,700               9,496.0             10,015.2
+``power_mw``                    106.0               101.5               111.6
+standard-cell power (mW)        18.3                18.50               19.30
+static drop, worst rail         3%                  1.24%               1.64%
+hold buffers                    4,400 (own)         4,512               12,307
+placed cells                                        56,725              64,497
+SLVT share of cells             35% (own)           2.0%                (not read)
+==============================  ==================  ==================  ===================
+
+Standard-cell power misses its limit by 0.20 mW. Of the 18.50 mW, the 14,244 registers take 7.82 mW in their own
+clock and data power, the tree 4.52 mW and the logic 6.17 mW, of which the 4,512 hold buffers take 0.62 mW. The
+logic's recovery against ``needlefish_eco1`` comes from the hold buffers (12,307 to 4,512) and the slower tree aim; a
+power recovery by resizing on the setup margin gave 0.34 mW more, not less, and no setting tried brought the registers'
+clock edges down, which only the RTL's gating decides. ``signoff/pending`` lists the miss with these attempts.
