@@ -176,8 +176,8 @@ all_configs = status=0; for grade in 850 1g; do for goal in $(1); do \
 
 signoff:
 	( $(call all_configs,signoff-grade eco1-signoff-grade,signoff-grade eco2-signoff-grade) ); status=$$?; \
-	  $(MAKE) --no-print-directory GRADE=b0 signoff-grade b0-memory-power b0-memory-power-bad b0-abstract b0-abstract-bad \
-	  || status=1; exit $$status
+	  for goal in signoff-grade b0-memory-power b0-memory-power-bad b0-equiv-gate-bad b0-abstract b0-abstract-bad; do \
+	  $(MAKE) --no-print-directory GRADE=b0 $$goal || status=1; done; exit $$status
 
 # RELEASE
 # The same build and checks, then the sign-off command with its release bars: every check runs, an open item fails, and
@@ -191,8 +191,8 @@ release-grade: layout $(FINAL_CHECKS)
 #   1g       the 1 GHz grade's flow to its ECO round; its views, checks and sign-off once the 850 MHz abstract that its
 #            own is held to stands; then functional ECO 1 on it
 #   compact  the compact derivative, then functional ECO 2 on it
-#   b0       the B0 revision, its memories' power against their estimates, then its abstract held to the 850 MHz
-#            ECO 1's once that stands
+#   b0       the B0 revision, its memories' power against their estimates and the equivalence bad case, then its
+#            abstract held to the 850 MHz ECO 1's once that stands
 # The patched copies are made first, since several chains read them, and the 1 GHz grade's own checks run their bench
 # in a folder of their own, since they may meet the 850 MHz block's. Each chain logs to build/release/CHAIN.log and
 # leaves CHAIN.status; a chain goes on past a failed configuration, and the release fails if any failed. The final
@@ -231,7 +231,8 @@ release-chain-compact:
 
 release-chain-b0:
 	@status=0; { $(RELEASE_MAKE) GRADE=b0 release-grade || status=1; \
-	  $(RELEASE_MAKE) GRADE=b0 b0-memory-power b0-memory-power-bad || status=1; $(call release_wait,850.eco1); \
+	  $(RELEASE_MAKE) GRADE=b0 b0-memory-power b0-memory-power-bad || status=1; \
+	  $(RELEASE_MAKE) GRADE=b0 b0-equiv-gate-bad || status=1; $(call release_wait,850.eco1); \
 	  $(RELEASE_MAKE) GRADE=b0 b0-abstract b0-abstract-bad || status=1; \
 	  } > $(RELEASE_LOGS)/b0.log 2>&1; echo $$status > $(RELEASE_LOGS)/b0.status
 
