@@ -216,7 +216,27 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 58,810, 58,810, 66,616, 64,497, 61,114 and 58,937
      - 65.6%, 65.6%, 55.6%, 55.1%, 54.7% and 54.3%
-
+   * - 020 baseline of the B0 revision
+     - 1813edd
+     - none built: ``needlefish_eco1`` as run 019 signed it off, its power by kind of cell and its hold buffers by class
+     - +140.7
+     - 0
+     - +10.6
+     - n/a
+     - n/a
+     - 64,497
+     - 55.1%
+   * - 021 the B0 revision
+     - d194273
+     - B0 to GDS, views, own checks and sign-off with ``--record``; seven development builds judged at global route, on
+       the final layout and by sign-off's power item
+     - +221.7 (flow, SS)
+     - 0
+     - +12.5 (flow, FF)
+     - 0 edges
+     - 0 (stock markers only)
+     - 56,725
+     - 53.9%
 Each run has a short record beside this table, under its number and title.
 
 RTL freeze

@@ -45,6 +45,27 @@ needlefish_1g_eco1,setup_slack_ns,0.0621
 needlefish_1g_eco1,synth_cells,46063
 needlefish_1g_eco1,timed_endpoints,60774
 needlefish_1g_eco1,wire_length_um,601607
+needlefish_b0,bench_event_rate_port0,0.9032
+needlefish_b0,bench_event_rate_port0_update_first,0.9263
+needlefish_b0,bench_event_rate_port1,0.9032
+needlefish_b0,bench_event_rate_port1_update_first,0.9263
+needlefish_b0,bench_lookup_cycles_max,5
+needlefish_b0,bench_walker_wait_max,8
+needlefish_b0,bench_walker_wait_max_after_clear,8
+needlefish_b0,bench_walker_wait_max_update_first,41
+needlefish_b0,cell_area_um2,9495.98
+needlefish_b0,core_area_um2,41990.4
+needlefish_b0,die_area_um2,43828.6
+needlefish_b0,excepted_endpoints,0
+needlefish_b0,exceptions,2
+needlefish_b0,hold_slack_ns,0.011305
+needlefish_b0,period_ns,1.176
+needlefish_b0,power_mw,101.472
+needlefish_b0,setup_slack_ns,0.225224
+needlefish_b0,standard_cell_power_mw,18.5016
+needlefish_b0,synth_cells,45966
+needlefish_b0,timed_endpoints,60802
+needlefish_b0,wire_length_um,609854
 needlefish_compact,bench_event_rate_port0,0.9032
 needlefish_compact,bench_event_rate_port1,0.9032
 needlefish_compact,bench_lookup_cycles_max,5
