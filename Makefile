@@ -194,12 +194,13 @@ release-grade: layout $(FINAL_CHECKS)
 #   b0       the B0 revision, its memories' power against their estimates and the equivalence bad case, then its
 #            abstract held to the 850 MHz ECO 1's once that stands
 # The patched copies are made first, since several chains read them, and the 1 GHz grade's own checks run their bench
-# in a folder of their own, since they may meet the 850 MHz block's. Each chain logs to build/release/CHAIN.log and
+# in a folder of their own, since they may meet the 850 MHz block's. Inside a chain every step runs alone (-j 1), since a
+# configuration's checks read the layout that its flow is still building. Each chain logs to build/release/CHAIN.log and
 # leaves CHAIN.status; a chain goes on past a failed configuration, and the release fails if any failed. The final
 # DEFs of the six released layouts are then held to release 1.5's sums (runs/019-def-sums.txt).
 RELEASE_THREADS = 8
 RELEASE_LOGS    = build/release
-RELEASE_MAKE    = $(MAKE) --no-print-directory TOOL_THREADS=$(RELEASE_THREADS) SIM_THREADS=4
+RELEASE_MAKE    = $(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(RELEASE_THREADS) SIM_THREADS=4
 release_wait    = while [ ! -f $(RELEASE_LOGS)/$(1) ]; do sleep 20; done
 .PHONY: release-chain-850 release-chain-1g release-chain-compact release-chain-b0 release-sums
 

@@ -129,6 +129,18 @@ b0-abstract-bad: handoff
 	  $(CHECK_ABSTRACT) | $(CHECK_REFUSED) > $(CHECK_BAD)/abstract.txt; status=$$?; cat $(CHECK_BAD)/abstract.txt; \
 	  [ $$status -eq 0 ] && grep -q '^FAIL  grade/pins' $(CHECK_BAD)/abstract.txt
 
+# ECO 2'S RATE ON B0'S NETLIST
+# The workload with CONTROL bit 1 set over seeds 1 to 22, the patched RTL and B0's routed netlist in lockstep, each rate
+# judged against 0.9 on both ports (about half a minute a seed).
+.PHONY: b0-rate-seeds
+B0_RATE_BUILD = $(PROJECT_DIR)/build/cosim/$(B0_NAME)-rates
+b0-rate-seeds: $(B0_SOURCE)/.applied
+	rm -rf $(B0_RATE_BUILD)
+	-$(MAKE) --no-print-directory $(B0_COSIM_VARS) COSIM_BUILD=$(B0_RATE_BUILD) \
+	  COSIM_RUNS="$(foreach seed,$(ECO2_SEEDS),update_first_workload-$(seed))" cosim
+	awk -v floor=0.9 -v suffix=_update_first -v judge=1 -f scripts/eco2_rates.awk \
+	  $(foreach seed,$(ECO2_SEEDS),$(B0_RATE_BUILD)/logs/update_first_workload-$(seed).log)
+
 # PICTURE
 # B0's routed layout with its M7 bands, for the README (doc/layout_b0.png).
 .PHONY: b0-picture-to-doc
