@@ -195,15 +195,16 @@ release-grade: layout $(FINAL_CHECKS)
 #            abstract held to the 850 MHz ECO 1's once that stands
 # The patched copies are made first, since several chains read them, and the 1 GHz grade's own checks run their bench
 # in a folder of their own, since they may meet the 850 MHz block's. Inside a chain every step runs alone (-j 1), since a
-# configuration's checks read the layout that its flow is still building. The sign-off runs take turns (a lock), since
-# four side by side ran the machine's 47 GB out of memory and two of them were killed (run 022). Each chain logs to build/release/CHAIN.log and
+# configuration's checks read the layout that its flow is still building. At most RELEASE_SLOTS sign-off runs go at
+# once, since four side by side ran the machine's 47 GB out of memory and two of them were killed (run 022), while three
+# ran to their end. Each chain logs to build/release/CHAIN.log and
 # leaves CHAIN.status; a chain goes on past a failed configuration, and the release fails if any failed. The final
 # DEFs of the six released layouts are then held to release 1.5's sums (runs/019-def-sums.txt).
 RELEASE_THREADS = 8
 RELEASE_LOGS    = build/release
-RELEASE_LOCK    = $(abspath $(RELEASE_LOGS))/signoff.lock
+RELEASE_SLOTS   = 2
 RELEASE_MAKE    = $(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(RELEASE_THREADS) SIM_THREADS=4 \
-                  SIGNOFF="flock $(RELEASE_LOCK) $(SIGNOFF)"
+                  SIGNOFF="$(PROJECT_DIR)/scripts/run_in_slot.sh $(abspath $(RELEASE_LOGS))/slots $(RELEASE_SLOTS) $(SIGNOFF)"
 release_wait    = while [ ! -f $(RELEASE_LOGS)/$(1) ]; do sleep 20; done
 .PHONY: release-chain-850 release-chain-1g release-chain-compact release-chain-b0 release-sums
 
