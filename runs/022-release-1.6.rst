@@ -1,0 +1,65 @@
+022 Release 1.6
+===============
+
+A fresh clone of commit 9c81990, with an empty build folder and an empty home directory, was rebuilt with
+``make release``: four chains side by side at 8 threads each (the 850 MHz block and its ECO 1, the 1 GHz grade and its
+ECO 1, the derivative and ECO 2, and B0), then the six released layouts' final DEFs against release 1.5's sums. The
+command was signoff 1.6d.
+
+Two starts did not run as planned:
+
+- The first start, from commit 3234bb0, let the parent's four jobs reach each chain's own makes, so the derivative's and
+  B0's checks ran beside the flows that build their layouts and failed on missing files. It was stopped after 11
+  minutes. Commit 9c81990 runs each chain's steps one at a time.
+- In the second start four sign-off runs went side by side once the first layouts stood, and the machine's 47 GB ran
+  out: the kernel killed a process of ``needlefish``'s and of ``needlefish_b0``'s sign-off, and later of
+  ``needlefish_compact_eco2``'s, and their chains went on without a verdict. The other configurations' sign-off runs
+  went to their end. The two killed runs were started again
+  by hand on the same build folder (``signoff run signoff/NAME.toml --release -j 8``), once memory allowed. Commit
+  4ce1d18 lets at most two sign-off runs go at once; no full release has run with it yet.
+
+So release 1.6 was not judged by one ``make release`` within four hours: see Verdicts and Time.
+
+Layouts
+-------
+
+The final DEFs of the six released layouts equal release 1.5's (``make release-sums``, ``sha256sum -c
+runs/019-def-sums.txt``):
+
+.. code-block:: text
+
+   needlefish/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_eco1/results/asap7/needlefish/eco1/6_final.def: OK
+   needlefish_1g/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_1g_eco1/results/asap7/needlefish/eco1/6_final.def: OK
+   needlefish_compact/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_compact_eco2/results/asap7/needlefish/eco2/6_final.def: OK
+
+B0's final DEF equals run 021's (SHA-256 7f106f7d...).
+
+B0's own checks
+---------------
+
+.. code-block:: text
+
+   check_abstract (own views), check_clock, check_bands, check_vt, check_floorplan (final DEF): 0 failed
+   scan shift PASS; xcheck unknown, random-1, random-2 PASS
+   filter-hit-proof and filter-hit-rtl-proof (B0's patched RTL): PASS; the RTL bad case found unequal
+   equiv-final: exit 0 in 20 s; equiv-final-bad: exit 1 in 152 s
+   check_memory_feeds: PASS, 28 memory clock pins fed as planned; its bad case refused
+   cosim: 0 mismatches; cosim-bad and b0-cosim-gate-bad fail, as they must
+   equiv-final-gate-bad: exit 2 in 568 s (no answer, listed)
+
+Verdicts
+--------
+
+With the release bars, from the chains (``build/release/*.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS needlefish_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both are release 1.5's verdicts. The sign-off runs of ``needlefish_eco1`` and ``needlefish_1g_eco1`` were still going,
+and those of ``needlefish``, ``needlefish_b0`` and ``needlefish_compact_eco2`` were being run again, when this record
+was first written.
