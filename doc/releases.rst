@@ -6,7 +6,7 @@ These are the releases of Needlefish-PFE, newest first, each with its commit, th
 Release 1.6
 -----------
 
-Release 1.6 is released by run 022. It adds the B0 revision, ``needlefish_b0``: both functional ECOs'
+Release 1.6 is commit 9c81990, released by run 022. It adds the B0 revision, ``needlefish_b0``: both functional ECOs'
 function rebuilt in full in the 850 MHz block's frozen outline, with the same pins, M7 bands, grid and bump feed
 points as ``needlefish_eco1``, to recover the area and power that the ECO history cost (runs 020 and 021, and the
 specification's section on the B0 revision). The six released configurations keep their RTL, scripts, settings and
@@ -25,6 +25,13 @@ Changes from 1.5
   a bad case (a filter memory's gate on the other memory's enable for the last two).
 - ``make release`` runs four chains side by side at 8 threads and holds the six released final DEFs to release 1.5's
   sums. The README is short again, and the release history moved here.
+
+Run 022 rebuilt all seven layouts from a fresh clone: the six released final DEFs equal release 1.5's and B0's equals
+run 021's. ``needlefish_eco1`` and ``needlefish_compact`` passed and ``needlefish_1g`` failed only the rtl item, as in
+release 1.5. Four sign-off runs side by side ran the machine out of memory, so the other four configurations got no
+verdict in that run; their layouts are those that runs 019 and 021 judged. B0's verdict is that of run 021: SIGNOFF
+OPEN on its one listed miss, standard-cell power (18.502 mW against 18.3), and FAIL with the release bars. Commit
+4ce1d18 lets at most two sign-off runs go at once, which no full release run has used yet.
 
 Release 1.5
 -----------

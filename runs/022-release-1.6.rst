@@ -14,8 +14,8 @@ Two starts did not run as planned:
 - In the second start four sign-off runs went side by side once the first layouts stood, and the machine's 47 GB ran
   out: the kernel killed a process of ``needlefish``'s and of ``needlefish_b0``'s sign-off, and later of
   ``needlefish_compact_eco2``'s, and their chains went on without a verdict. The other configurations' sign-off runs
-  went to their end. The two killed runs were started again
-  by hand on the same build folder (``signoff run signoff/NAME.toml --release -j 8``), once memory allowed. Commit
+  went to their end. The killed runs were started again
+  on the same build folder (``signoff run signoff/NAME.toml --release -j 8``), once memory allowed. Commit
   4ce1d18 lets at most two sign-off runs go at once; no full release has run with it yet.
 
 So release 1.6 was not judged by one ``make release`` within four hours: see Verdicts and Time.
@@ -50,16 +50,47 @@ B0's own checks
    cosim: 0 mismatches; cosim-bad and b0-cosim-gate-bad fail, as they must
    equiv-final-gate-bad: exit 2 in 568 s (no answer, listed)
 
+B0's abstract
+-------------
+
+Once the 850 MHz chain had built ``needlefish_eco1``'s views, ``make GRADE=b0 b0-abstract`` held B0's abstract to
+them, and its bad case, with pin ``ev0_data[0]`` moved by 0.216 um, was refused:
+
+.. code-block:: text
+
+   pass  grade/size: 263.520 x 166.320 um against 263.520 x 166.320 um
+   pass  grade/pins: 187 pins, 0 missing from the other grade, 0 with another direction or shape, 0 extra
+   pass  grade/obstructions: 8 layers compared, M7 and V7 shape by shape, 0 differ
+   FAIL  grade/pins: 187 pins, 0 missing from the other grade, 1 with another direction or shape (ev0_data[0]), 0 extra
+
 Verdicts
 --------
 
-With the release bars, from the chains (``build/release/*.log``):
+With the release bars, from the chains:
 
 .. code-block:: text
 
    SIGNOFF PASS needlefish_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL needlefish_1g (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS needlefish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both are release 1.5's verdicts. The sign-off runs of ``needlefish_eco1`` and ``needlefish_1g_eco1`` were still going,
-and those of ``needlefish``, ``needlefish_b0`` and ``needlefish_compact_eco2`` were being run again, when this record
-was first written.
+These are release 1.5's verdicts. The other four configurations have no verdict from this run:
+
+- ``needlefish``, ``needlefish_b0`` and ``needlefish_compact_eco2``: their sign-off runs in the chains were killed for
+  memory, and the runs started again on the same build folder ended after 30 to 85 minutes, by further memory kills
+  and with the shell that had started them. Their
+  layouts are release 1.5's and run 021's byte for byte, and every item that had finished before a run ended passed
+  (B0: every check through ``rtl``, ``power`` and ``coverage``).
+- ``needlefish_1g_eco1``: its chain ended with the machine's other runs before its sign-off did; its final DEF equals
+  release 1.5's.
+
+A third sign-off run of ``needlefish_b0`` with the release bars was started alone afterwards.
+
+Time
+----
+
+The second start ran from 11:12 to about 13:50 and left four configurations without a verdict, so release 1.6 did not
+pass one ``make release`` within four hours. The release 1.1, derivative and B0 layouts, with their views, stood within
+the first 20 minutes, and each ECO layout soon after its chain's first sign-off run had started. The sign-off runs decide the time: alone one takes about 45 minutes, and four at a
+time exhaust the memory. Commit 4ce1d18 lets two go at once; with seven runs that gives about three and a half hours,
+which has not been tried.

@@ -237,6 +237,19 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 56,725
      - 53.9%
+   * - 022 release 1.6, make release
+     - 9c81990
+     - all seven layouts with views and own checks from a fresh clone (six released final DEFs equal release 1.5's,
+       B0's equal run 021's); sign-off with release bars for ``needlefish_eco1`` and ``needlefish_compact`` (pass) and
+       ``needlefish_1g`` (rtl only); the other four sign-off runs killed for memory
+     - as runs 019 and 021
+     - 0
+     - as runs 019 and 021
+     - as runs 019 and 021
+     - 0 (stock markers only)
+     - as runs 019 and 021
+     - as runs 019 and 021
+
 Each run has a short record beside this table, under its number and title.
 
 RTL freeze

@@ -16,11 +16,18 @@ ECO 1 on each (`needlefish_eco1`, `needlefish_1g_eco1`), the compact derivative 
 
 ## Release 1.6
 
-Release 1.6 adds the B0 revision and rebuilds the six released configurations unchanged. B0 meets every limit but one:
-its cells take 9,496.0 um2 (limit 9,700, `needlefish_eco1` 10,015.2) and it draws 101.5 mW (limit 106.0, 111.6), with
-the two-port memories at 1.91 to 2.13 mW each instead of 4.72, but its standard cells draw 18.50 mW against 18.3 (19.30).
-Sign-off passes every other item on B0, the rtl item included, and `signoff/pending` lists that miss, so B0 ends
-SIGNOFF OPEN, and FAIL with the release bars (run 021). Run 022 is its release run.
+Release 1.6 is commit 9c81990. It adds the B0 revision and rebuilds the six released configurations unchanged. B0
+meets every limit but one: its cells take 9,496.0 um2 (limit 9,700, `needlefish_eco1` 10,015.2) and it draws 101.5 mW
+(limit 106.0, 111.6), with the two-port memories at 1.91 to 2.13 mW each instead of 4.72, but its standard cells draw
+18.50 mW against 18.3 (19.30). Sign-off passes every other item on B0, the rtl item included, and `signoff/pending`
+lists that miss, so B0 ends SIGNOFF OPEN, and FAIL with the release bars (run 021). Its abstract equals
+`needlefish_eco1`'s in pins and obstructions (run 022).
+
+The release run (run 022, `make release` on a fresh clone) rebuilt all seven layouts: the six released final DEFs
+equal release 1.5's and B0's equals run 021's, and `needlefish_eco1`, `needlefish_1g` and `needlefish_compact` got
+release 1.5's verdicts. Four sign-off runs side by side ran the machine out of memory, so `needlefish`,
+`needlefish_1g_eco1`, `needlefish_compact_eco2` and `needlefish_b0` got no verdict in that run, and release 1.6 has not
+passed one `make release` within four hours; their verdicts below are those of runs 019 and 021 on the same layouts.
 
 | Figure | Target | `_b0` (021) | `_eco1` (019) | `_1g_eco1` (019) | `_compact` (019) | `_compact_eco2` (019) | `needlefish` (019) | `_1g` (019) |
 |---|---|---|---|---|---|---|---|---|
@@ -37,11 +44,13 @@ SIGNOFF OPEN, and FAIL with the release bars (run 021). Run 022 is its release r
 | verdict with the release bars | SIGNOFF PASS | FAIL (standard-cell power, listed) | PASS | PASS | PASS | FAIL (rtl, tool) | FAIL (rtl, tool) | FAIL (rtl, tool) |
 
 Each column names the run that made its figures: run 021 built and signed off B0, and run 019 (release 1.5) the six
-released layouts, which release 1.6 rebuilds with the same final DEFs. Power and drop are estimates, since the memories
+released layouts. Run 022 rebuilt every one of them with the same final DEF. Power and drop are estimates, since the memories
 are the kit's abstracts with figures from their Liberty and the specification's estimates.
 
 ## Open items
 
+- Release 1.6's run: four configurations got no verdict in run 022 (memory); `make release` now lets two sign-off
+  runs go at once (commit 4ce1d18), which has not run in full.
 - B0's standard-cell power, 18.50 mW against 18.3: a balanced tree, power recovery by resizing and dropping the
   floorplan's repair were tried and did not reach it; the registers' clock edges, which the RTL's gating decides, are
   what is left (specification, B0 revision, Results; `signoff/pending`).
@@ -67,7 +76,8 @@ are the kit's abstracts with figures from their Liberty and the specification's 
 
 `make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and the
 ECO copies' benches; and the flows through placement with their floorplan checks, equivalence and early sign-off for the
-850 MHz part, the 1 GHz grade and the derivative. It took 17.4 minutes on a fresh clone (run 021). B0's flow is not in
+850 MHz part, the 1 GHz grade and the derivative. It took 17.4 minutes on a fresh clone of commit 40cb5fc, beside
+B0's checks (run 021). B0's flow is not in
 it: B0 shares the 850 MHz outline and floorplan that CI checks, and its own flow, checks and sign-off run in
 `make signoff` and `make release`.
 
