@@ -50,6 +50,21 @@ B0's own checks
    cosim: 0 mismatches; cosim-bad and b0-cosim-gate-bad fail, as they must
    equiv-final-gate-bad: exit 2 in 568 s (no answer, listed)
 
+ECO 2's rate on B0's netlist
+----------------------------
+
+``make GRADE=b0 b0-rate-seeds`` ran the workload with CONTROL bit 1 set over seeds 1 to 22 with B0's patched RTL and
+its routed netlist (the final DEF of run 021, equal to this run's) in lockstep, after the release's chains had ended:
+22 runs passed with 0 mismatches, and every rate reaches 0.9 on both ports.
+
+.. code-block:: text
+
+   minimum 0.9180 (seed 14 port 0), maximum 0.9301 (seed 9 port 0)
+   0 of 44 rates below 0.90
+
+Seed 1 gives 0.9268 here, from the simulator of the lockstep runs, where sign-off's Verilator gives 0.9263 on the same
+RTL (run 018 gives the cause).
+
 B0's abstract
 -------------
 
