@@ -143,6 +143,26 @@ and run 022 holds B0's abstract to the one that its 850 MHz chain builds.
 The equivalence checker's answer on the swapped enable stays open: it finds no relation between the registers once a
 memory's clock pin differs, and the lockstep runs carry that case.
 
+Power by kind of cell in the workload (``scripts/power_groups.py`` on sign-off's instance table, without the
+``macro_mw`` adders), against ``needlefish_eco1`` (run 020):
+
+=================  ==========  ==========  ==========  ==========
+Group              B0          mW          eco1        mW
+=================  ==========  ==========  ==========  ==========
+pattern banks      16          38.760      16          38.760
+region memories    4           8.101       4           18.869
+filter memories    2           4.229       2           9.432
+memory gates       12          0.084       (none)
+clock gates        239         0.189       239         0.180
+clock tree         1,268       4.245       1,991       4.917
+hold buffers       4,512       0.619       12,307      0.770
+registers          14,244      7.818       14,195      7.699
+other logic                    5.547                   5.734
+total                          69.592                  86.361
+=================  ==========  ==========  ==========  ==========
+
+The utilization by the project's script is 53.39% (9,496.0 um2 of cells, 82.2 um2 of them in 672 spare cells, with 12,921.2 um2 of macros in a core of 41,990.4 um2).
+
 Sign-off, ``signoff run signoff/needlefish_b0.toml --record -j 8``:
 
 .. code-block:: text
