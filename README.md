@@ -41,7 +41,7 @@ passed one `make release` within four hours; their verdicts below are those of r
 | power in the workload (mW) | <= 106.0 (B0) | 101.5 | 111.6 | 131.4 | 112.2 | 112.2 | 111.2 | 130.9 |
 | standard-cell power (mW) | <= 18.3 (B0) | 18.50 (miss) | 19.30 | 22.93 | 19.86 | 19.86 | 18.84 | 22.49 |
 | static drop, worst rail | <= 3% | 1.24% | 1.64% | 1.93% | 1.72% | 1.72% | 1.64% | 1.94% |
-| verdict with the release bars | SIGNOFF PASS | FAIL (standard-cell power, listed) | PASS | PASS | PASS | FAIL (rtl, tool) | FAIL (rtl, tool) | FAIL (rtl, tool) |
+| verdict with the release bars | SIGNOFF PASS | FAIL (standard-cell power, listed; OPEN without the bars) | PASS | PASS | PASS | FAIL (rtl, tool) | FAIL (rtl, tool) | FAIL (rtl, tool) |
 
 Each column names the run that made its figures: run 021 built and signed off B0, and run 019 (release 1.5) the six
 released layouts. Run 022 rebuilt every one of them with the same final DEF. Power and drop are estimates, since the memories
@@ -49,8 +49,8 @@ are the kit's abstracts with figures from their Liberty and the specification's 
 
 ## Open items
 
-- Release 1.6's run: four configurations got no verdict in run 022 (memory); `make release` now lets two sign-off
-  runs go at once (commit 4ce1d18), which has not run in full.
+- Release 1.6's run: four configurations got no verdict in run 022 (memory); `make release` now lets at most two
+  sign-off runs go at once, which has not run in full.
 - B0's standard-cell power, 18.50 mW against 18.3: a balanced tree, power recovery by resizing and dropping the
   floorplan's repair were tried and did not reach it; the registers' clock edges, which the RTL's gating decides, are
   what is left (specification, B0 revision, Results; `signoff/pending`).
