@@ -76,8 +76,8 @@ are the kit's abstracts with figures from their Liberty and the specification's 
 
 `make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and the
 ECO copies' benches; and the flows through placement with their floorplan checks, equivalence and early sign-off for the
-850 MHz part, the 1 GHz grade and the derivative. It took 17.4 minutes on a fresh clone of commit 40cb5fc, beside
-B0's checks (run 021). B0's flow is not in
+850 MHz part, the 1 GHz grade and the derivative. On fresh clones it took 17.4 minutes (commit 40cb5fc, beside B0's
+checks) and 21.4 minutes (commit db48226, beside a sign-off run); alone it took 18.6 minutes at release 1.5. B0's flow is not in
 it: B0 shares the 850 MHz outline and floorplan that CI checks, and its own flow, checks and sign-off run in
 `make signoff` and `make release`.
 
