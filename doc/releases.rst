@@ -29,8 +29,9 @@ Changes from 1.5
 Run 022 rebuilt all seven layouts from a fresh clone: the six released final DEFs equal release 1.5's and B0's equals
 run 021's. ``needlefish_eco1`` and ``needlefish_compact`` passed and ``needlefish_1g`` failed only the rtl item, as in
 release 1.5. Four sign-off runs side by side ran the machine out of memory, so the other four configurations got no
-verdict in that run; their layouts are those that runs 019 and 021 judged. B0's verdict is that of run 021: SIGNOFF
-OPEN on its one listed miss, standard-cell power (18.502 mW against 18.3), and FAIL with the release bars. Commit
+verdict in the chains; their layouts are those that runs 019 and 021 judged. A lone sign-off run on the same build gave
+B0 SIGNOFF FAIL with the release bars on its one listed miss, standard-cell power (18.502 mW against 18.3), with every
+other item passing, its record item included. Commit
 4ce1d18 lets at most two sign-off runs go at once, which no full release run has used yet.
 
 Release 1.5

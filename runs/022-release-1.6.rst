@@ -99,7 +99,18 @@ These are release 1.5's verdicts. The other four configurations have no verdict 
 - ``needlefish_1g_eco1``: its chain ended with the machine's other runs before its sign-off did; its final DEF equals
   release 1.5's.
 
-A third sign-off run of ``needlefish_b0`` with the release bars was started alone afterwards.
+A third sign-off run of ``needlefish_b0`` with the release bars, alone on the machine apart from a CI run, went to its
+end on this run's build folder (42 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2541 s
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail standard_cell_power_mw: 18.502 (at most 18.3)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL needlefish_b0 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+B0 fails only the miss that ``signoff/pending`` lists, and every figure lies within 2% of run 021's rows.
 
 Time
 ----

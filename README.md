@@ -26,8 +26,10 @@ lists that miss, so B0 ends SIGNOFF OPEN, and FAIL with the release bars (run 02
 The release run (run 022, `make release` on a fresh clone) rebuilt all seven layouts: the six released final DEFs
 equal release 1.5's and B0's equals run 021's, and `needlefish_eco1`, `needlefish_1g` and `needlefish_compact` got
 release 1.5's verdicts. Four sign-off runs side by side ran the machine out of memory, so `needlefish`,
-`needlefish_1g_eco1`, `needlefish_compact_eco2` and `needlefish_b0` got no verdict in that run, and release 1.6 has not
-passed one `make release` within four hours; their verdicts below are those of runs 019 and 021 on the same layouts.
+`needlefish_1g_eco1`, `needlefish_compact_eco2` and `needlefish_b0` got no verdict in the chains, and release 1.6 has
+not passed one `make release` within four hours. A lone run on the same build then gave B0 SIGNOFF FAIL with the
+release bars on standard-cell power alone, its record item passing; the other three verdicts below are run 019's on
+the same layouts.
 
 | Figure | Target | `_b0` (021) | `_eco1` (019) | `_1g_eco1` (019) | `_compact` (019) | `_compact_eco2` (019) | `needlefish` (019) | `_1g` (019) |
 |---|---|---|---|---|---|---|---|---|
@@ -41,7 +43,7 @@ passed one `make release` within four hours; their verdicts below are those of r
 | power in the workload (mW) | <= 106.0 (B0) | 101.5 | 111.6 | 131.4 | 112.2 | 112.2 | 111.2 | 130.9 |
 | standard-cell power (mW) | <= 18.3 (B0) | 18.50 (miss) | 19.30 | 22.93 | 19.86 | 19.86 | 18.84 | 22.49 |
 | static drop, worst rail | <= 3% | 1.24% | 1.64% | 1.93% | 1.72% | 1.72% | 1.64% | 1.94% |
-| verdict with the release bars | SIGNOFF PASS | FAIL (standard-cell power, listed; OPEN without the bars) | PASS | PASS | PASS | FAIL (rtl, tool) | FAIL (rtl, tool) | FAIL (rtl, tool) |
+| verdict with the release bars | SIGNOFF PASS | FAIL (standard-cell power, listed; run 022) | PASS | PASS | PASS | FAIL (rtl, tool) | FAIL (rtl, tool) | FAIL (rtl, tool) |
 
 Each column names the run that made its figures: run 021 built and signed off B0, and run 019 (release 1.5) the six
 released layouts. Run 022 rebuilt every one of them with the same final DEF. Power and drop are estimates, since the memories
