@@ -20,6 +20,17 @@ module page_filter
 
   localparam int TAG_BITS = 32;
 
+  // SLOT
+  // A tag's slot is its page's offset in the region with each bit flipped by the region bit at the mirrored place,
+  // so that equal and nearby offsets of different regions, neighbouring regions included, fall in different slots.
+  // Slot bit 0 chooses the memory and bits 8:1 the row. The tag is the region number, which names the page with its
+  // slot.
+  function automatic logic [OFFSET_BITS-1:0] filter_slot(input logic [PAGE_BITS-1:0] page);
+    logic [OFFSET_BITS-1:0] slot;
+    for (int i = 0; i < OFFSET_BITS; i++) slot[i] = page[i] ^ page[2 * OFFSET_BITS - 1 - i];
+    return slot;
+  endfunction
+
   // REGISTERS
   logic [1:0] buffer_count_q;
   logic [PAGE_BITS-1:0] buffer_page_q [2];
@@ -54,9 +65,16 @@ module page_filter
   logic [PAGE_BITS-1:0] slot_page [2];
   logic [HOST_BITS-1:0] slot_host [2];
 
-  assign head_blocked = candidate[0].valid & (candidate[0].page[0] == buffer_page_q[0][0]);
+  logic [OFFSET_BITS-1:0] candidate_slot [2];
+  logic [OFFSET_BITS-1:0] buffer_slot;
+
+  assign candidate_slot[0] = filter_slot(candidate[0].page);
+  assign candidate_slot[1] = filter_slot(candidate[1].page);
+  assign buffer_slot = filter_slot(buffer_page_q[0]);
+
+  assign head_blocked = candidate[0].valid & (candidate_slot[0][0] == buffer_slot[0]);
   assign head_issue = (buffer_count_q != 2'd0) & !head_blocked;
-  assign direct_conflict = candidate[0].valid & (candidate[0].page[0] == candidate[1].page[0]);
+  assign direct_conflict = candidate[0].valid & (candidate_slot[0][0] == candidate_slot[1][0]);
 
   // Walker 1 bypasses the buffer only while it is empty, so its candidates keep their order.
   assign walker1_direct = candidate[1].valid & (buffer_count_q == 2'd0) & !direct_conflict;
@@ -74,6 +92,13 @@ module page_filter
 
   // TAG MEMORIES
   logic [TAG_BITS-1:0] read_data [2];
+  logic [OFFSET_BITS-1:0] read_slot [2];
+  logic [OFFSET_BITS-1:0] enqueue_slot [2];
+
+  assign read_slot[0] = filter_slot(slot_page[0]);
+  assign read_slot[1] = filter_slot(slot_page[1]);
+  assign enqueue_slot[0] = filter_slot(enqueue_page_q[0]);
+  assign enqueue_slot[1] = filter_slot(enqueue_page_q[1]);
 
   for (genvar m = 0; m < 2; m++) begin : gen_macro
     logic slot0_here;
@@ -86,13 +111,13 @@ module page_filter
     logic [ROW_BITS-1:0] write_address;
     logic [TAG_BITS-1:0] write_data;
 
-    assign slot0_here = slot_valid[0] & (slot_page[0][0] == 1'(m));
-    assign slot1_here = slot_valid[1] & (slot_page[1][0] == 1'(m));
+    assign slot0_here = slot_valid[0] & (read_slot[0][0] == 1'(m));
+    assign slot1_here = slot_valid[1] & (read_slot[1][0] == 1'(m));
     assign read_enable = slot0_here | slot1_here;
-    assign read_address = slot0_here ? slot_page[0][ROW_BITS:1] : slot_page[1][ROW_BITS:1];
+    assign read_address = slot0_here ? read_slot[0][ROW_BITS:1] : read_slot[1][ROW_BITS:1];
 
-    assign enqueue0_here = enqueue_valid_q[0] & (enqueue_page_q[0][0] == 1'(m));
-    assign enqueue1_here = enqueue_valid_q[1] & (enqueue_page_q[1][0] == 1'(m));
+    assign enqueue0_here = enqueue_valid_q[0] & (enqueue_slot[0][0] == 1'(m));
+    assign enqueue1_here = enqueue_valid_q[1] & (enqueue_slot[1][0] == 1'(m));
 
     always_comb begin
       if (init_active) begin
@@ -101,11 +126,11 @@ module page_filter
         write_data = '0;
       end else if (enqueue0_here) begin
         write_enable = 1'b1;
-        write_address = enqueue_page_q[0][ROW_BITS:1];
+        write_address = enqueue_slot[0][ROW_BITS:1];
         write_data = {1'b1, enqueue_page_q[0][PAGE_BITS-1:OFFSET_BITS]};
       end else begin
         write_enable = enqueue1_here;
-        write_address = enqueue_page_q[1][ROW_BITS:1];
+        write_address = enqueue_slot[1][ROW_BITS:1];
         write_data = {1'b1, enqueue_page_q[1][PAGE_BITS-1:OFFSET_BITS]};
       end
     end
@@ -123,8 +148,15 @@ module page_filter
 
   // TAG CHECK
   // A tag written in the last two cycles is not yet in the memory data, so the newest such
-  // write to the same word decides instead.
+  // write to the same slot decides instead.
   logic hit [2];
+  logic [OFFSET_BITS-1:0] check_slot [2];
+  logic [OFFSET_BITS-1:0] written_slot [2];
+
+  assign check_slot[0] = filter_slot(check_page_q[0]);
+  assign check_slot[1] = filter_slot(check_page_q[1]);
+  assign written_slot[0] = filter_slot(written_page_q[0]);
+  assign written_slot[1] = filter_slot(written_page_q[1]);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -134,17 +166,17 @@ module page_filter
       logic far_word;
       logic far_page;
 
-      stored_tag = check_page_q[k][0] ? read_data[1] : read_data[0];
+      stored_tag = check_slot[k][0] ? read_data[1] : read_data[0];
       near_word = 1'b0;
       near_page = 1'b0;
       far_word = 1'b0;
       far_page = 1'b0;
       for (int j = 0; j < 2; j++) begin
-        if (enqueue_valid_q[j] & (enqueue_page_q[j][OFFSET_BITS-1:0] == check_page_q[k][OFFSET_BITS-1:0])) begin
+        if (enqueue_valid_q[j] & (enqueue_slot[j] == check_slot[k])) begin
           near_word = 1'b1;
           near_page |= enqueue_page_q[j][PAGE_BITS-1:OFFSET_BITS] == check_page_q[k][PAGE_BITS-1:OFFSET_BITS];
         end
-        if (written_valid_q[j] & (written_page_q[j][OFFSET_BITS-1:0] == check_page_q[k][OFFSET_BITS-1:0])) begin
+        if (written_valid_q[j] & (written_slot[j] == check_slot[k])) begin
           far_word = 1'b1;
           far_page |= written_page_q[j][PAGE_BITS-1:OFFSET_BITS] == check_page_q[k][PAGE_BITS-1:OFFSET_BITS];
         end

@@ -96,6 +96,14 @@ module needlefish_tb;
   bit [39:0] filter_page[512];
   bit filter_valid[512];
 
+  // Filter slot: the offset bits, each flipped by the region bit at the mirrored place, so that equal and nearby
+  // offsets of neighbouring regions fall far apart.
+  function automatic bit [8:0] filter_slot(bit [39:0] page);
+    bit [8:0] slot;
+    for (int bit_index = 0; bit_index < 9; bit_index++) slot[bit_index] = page[bit_index] ^ page[17 - bit_index];
+    return slot;
+  endfunction
+
   typedef struct {
     bit [39:0] page;
     bit [6:0] host;
@@ -414,10 +422,10 @@ module needlefish_tb;
     end else if (!region_hosts[region][host]) begin
       fail($sformatf("request for page %h carries host %0d, which no event of its region had", page, host));
     end
-    if (filter_valid[page[8:0]] && filter_page[page[8:0]] == page)
+    if (filter_valid[filter_slot(page)] && filter_page[filter_slot(page)] == page)
       fail($sformatf("request for page %h repeats one whose filter tag still stands", page));
-    filter_valid[page[8:0]] = 1;
-    filter_page[page[8:0]] = page;
+    filter_valid[filter_slot(page)] = 1;
+    filter_page[filter_slot(page)] = page;
     if (stride_check) check_stride(page);
     record.page = page;
     record.host = host;
@@ -2480,6 +2488,11 @@ module needlefish_tb;
   // TEST: SINGLE STREAM
   task automatic test_single_stream();
     bit [30:0] region;
+    bit [30:0] source;
+    bit [30:0] target;
+    bit copy_requests[bit [39:0]];
+    int first_copy;
+    int repeats;
     int offset;
     int unsigned first_sample;
     int unsigned last_request;
@@ -2521,6 +2534,28 @@ module needlefish_tb;
     if (worst_gap > QUIET_CYCLES) fail($sformatf("no request for %0d cycles under a full-rate stream", worst_gap));
     read_pattern_entry(steady_signature(1));
     read_region_entry(region[8:0]);
+    check_counters();
+
+    // copies: a +1 stream on each port at the same offsets, in two random regions, then in neighbouring regions
+    watchdog_limit = sample + 20000;
+    first_copy = request_log.size();
+    for (int copy = 0; copy < 3; copy++) begin
+      source = 31'(stimulus.next());
+      target = (copy == 0) ? 31'(stimulus.next()) : source + 31'(copy);
+      if (target[8:0] == source[8:0]) target[8:0] = ~source[8:0];
+      for (int step = 0; step < 300; step++) begin
+        offer_pair(1, event_word(make_page(source, step), 7'd45, 1'b0), 1, event_word(make_page(target, step), 7'd46, 1'b0));
+        idle(10);
+      end
+      settle();
+    end
+    repeats = 0;
+    for (int index = first_copy; index < request_log.size(); index++) begin
+      if (copy_requests.exists(request_log[index].page)) repeats++;
+      copy_requests[request_log[index].page] = 1;
+    end
+    note($sformatf("copies: %0d requests for %0d pages", request_log.size() - first_copy, copy_requests.num()));
+    if (repeats != 0) fail($sformatf("copies between two regions: %0d requests repeat a page already requested", repeats));
     check_counters();
   endtask
 

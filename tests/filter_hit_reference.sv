@@ -35,6 +35,12 @@ module filter_hit_reference
   assign read_data[1] = gen_macro_1_u_memory_read_half ? gen_macro_1_u_memory_u_macro_rdata_out[63:32]
                                                        : gen_macro_1_u_memory_u_macro_rdata_out[31:0];
 
+  // SLOTS
+  // Offset bit i flipped by page bit 17 - i: bit 0 chooses the memory, and equal slots mean the same word.
+  function automatic logic [8:0] slot_of(input logic [PAGE_BITS-1:0] page);
+    for (int i = 0; i < 9; i++) slot_of[i] = page[i] ^ page[17 - i];
+  endfunction
+
   // TAG CHECK
   // A pending enqueue to the same word decides first, then a write of the last cycle, then the memory.
   for (genvar k = 0; k < 2; k++) begin : gen_slot
@@ -44,16 +50,16 @@ module filter_hit_reference
 
     for (genvar j = 0; j < 2; j++) begin : gen_write
       assign near_word[j] = enqueue_valid_q[j]
-                          & (enqueue_page_q[j][OFFSET_BITS-1:0] == check_page_q[k][OFFSET_BITS-1:0]);
+                          & (slot_of(enqueue_page_q[j]) == slot_of(check_page_q[k]));
       assign near_page[j] = near_word[j]
                           & (enqueue_page_q[j][PAGE_BITS-1:OFFSET_BITS] == check_page_q[k][PAGE_BITS-1:OFFSET_BITS]);
       assign far_word[j]  = written_valid_q[j]
-                          & (written_page_q[j][OFFSET_BITS-1:0] == check_page_q[k][OFFSET_BITS-1:0]);
+                          & (slot_of(written_page_q[j]) == slot_of(check_page_q[k]));
       assign far_page[j]  = far_word[j]
                           & (written_page_q[j][PAGE_BITS-1:OFFSET_BITS] == check_page_q[k][PAGE_BITS-1:OFFSET_BITS]);
     end
 
-    assign stored_tag = read_data[check_page_q[k][0]];
+    assign stored_tag = read_data[slot_of(check_page_q[k])[0]];
     assign hit = (|near_word) ? |near_page
                : (|far_word)  ? |far_page
                : stored_tag == {1'b1, check_page_q[k][PAGE_BITS-1:OFFSET_BITS]};
