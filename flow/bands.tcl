@@ -20,9 +20,9 @@ set track_count [llength $tracks]
 set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 
 # The band count follows the trial pitch; the band width is then set in whole
-# tracks so that the bands hold a third of them.
+# tracks, rounded up, so that the bands hold at least a third of them.
 set band_count [expr {max(1, round($die_width / $::env(BAND_PITCH)))}]
-set band_tracks [expr {round($track_count / (3.0 * $band_count))}]
+set band_tracks [expr {int(ceil($track_count / (3.0 * $band_count)))}]
 set slot [expr {double($track_count) / $band_count}]
 
 set reserved 0

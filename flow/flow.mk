@@ -285,6 +285,23 @@ check-clock-bad: ; mkdir -p $(CHECK_BAD) && sed -E 's/ BUFx[0-9a-z]+_ASAP7_75t_(
 check-bands-bad: ; mkdir -p $(CHECK_BAD) && awk '/^ *- LAYER M7 RECT/ { $$6 += 12000; $$10 += 12000 } { print }' $(CHECK_RESULTS)/5_route.def > $(CHECK_BAD)/bands.def && DEF_FILE=$(CHECK_BAD)/bands.def $(CHECK_BANDS) | $(CHECK_REFUSED)
 check-vt-bad: ; mkdir -p $(CHECK_BAD) && sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_RESULTS)/6_final.v > $(CHECK_BAD)/vt.v && NETLIST_FILE=$(CHECK_BAD)/vt.v $(CHECK_VT) | $(CHECK_REFUSED)
 
+# The bands one M7 track (64 nm) narrower each hold less than a third of the
+# tracks, on either outline, and must fail the share: on the routed DEF here,
+# and on the placed one in check-floorplan-share-bad.
+BANDS_NARROWER = awk '/^ *- LAYER M7 RECT/ { $$10 -= 64 } { print }'
+.PHONY: check-bands-share-bad check-floorplan-share-bad
+check-bands-share-bad:
+	mkdir -p $(CHECK_BAD)
+	$(BANDS_NARROWER) $(CHECK_RESULTS)/5_route.def > $(CHECK_BAD)/bands_share.def
+	DEF_FILE=$(CHECK_BAD)/bands_share.def $(CHECK_BANDS) | $(CHECK_REFUSED) > $(CHECK_BAD)/bands_share.txt; \
+	  status=$$?; cat $(CHECK_BAD)/bands_share.txt; [ $$status -eq 0 ] && grep -q '^FAIL  bands/share' $(CHECK_BAD)/bands_share.txt
+
+check-floorplan-share-bad: $(STAMPS)/place.done
+	mkdir -p $(CHECK_BAD)
+	$(BANDS_NARROWER) $(RESULTS)/3_place.def > $(CHECK_BAD)/floorplan_share.def
+	env $(CHECK_VARS) DEF_FILE=$(CHECK_BAD)/floorplan_share.def $(CHECK_FLOORPLAN) | $(CHECK_REFUSED) > $(CHECK_BAD)/floorplan_share.txt; \
+	  status=$$?; cat $(CHECK_BAD)/floorplan_share.txt; [ $$status -eq 0 ] && grep -q '^FAIL  bands/share' $(CHECK_BAD)/floorplan_share.txt
+
 # PICTURE OF THE FINAL LAYOUT
 # The eco variant's final DEF with the M7 bands of its routed DEF, small
 # enough for the README.

@@ -635,8 +635,10 @@ if { $grid == "NULL" || [llength $bands] == 0 } {
     }
   }
   set share [expr {100.0 * $reserved / $tracks}]
-  judge bands/share [expr {abs($share - 100.0 / 3) <= 1.0}] \
-    [format "%d bands hold %d of %d M7 tracks (%.1f%%)" [llength $bands] $reserved $tracks $share]
+  # At least a third of the tracks, counted in whole tracks: the bands may hold more, never fewer.
+  set needed [expr {($tracks + 2) / 3}]
+  judge bands/share [expr {$reserved >= $needed}] \
+    [format "%d bands hold %d of %d M7 tracks (%.2f%%), a third is %d" [llength $bands] $reserved $tracks $share $needed]
 
   set full 1
   foreach band $bands {
