@@ -113,9 +113,10 @@ routed-picture-to-doc: flow-routed-picture
 # CI
 # What every landing runs: the bench with coverage and mutants, the bench at 12 pattern banks, and for each grade the flow
 # through placement with its checks, equivalence of the placed netlist, and the early sign-off run; then the patched
-# copies of functional ECO 1 and ECO 2 with their design and bench; then the compact derivative's flow through placement
-# with its floorplan and scan checks, its power sources against the committed file, and the early sign-off run. ECO 2's
-# layout stage needs the derivative's routed database and runs with sign-off only.
+# copies of functional ECO 1, ECO 2 and B0 with their design and bench; then the compact derivative's flow through
+# placement with its floorplan and scan checks, its power sources against the committed file, and the early sign-off
+# run. The M7 band share's bad case runs on the 850 MHz and the derivative's placed layouts. ECO 2's layout stage needs
+# the derivative's routed database, and B0's flow its own, so they run with sign-off only.
 # The three streams share the 15 cores, each run serially inside; the patched copies are made first, since a bench
 # stream and the derivative's flow both read ECO 1's.
 CI_FUNCTION_THREADS = 6
@@ -123,7 +124,7 @@ CI_BENCH_THREADS    = 4
 CI_LAYOUT_THREADS   = 5
 .PHONY: ci-function ci-benches ci-layouts
 
-ci: eco1-source eco2-source
+ci: eco1-source eco2-source b0-source
 	$(MAKE) --no-print-directory -j 3 -Orecurse ci-function ci-benches ci-layouts
 
 ci-function:
@@ -131,14 +132,14 @@ ci-function:
 
 ci-benches:
 	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_BENCH_THREADS) SIM_THREADS=$(CI_BENCH_THREADS) \
-	  bench-12 eco1-bench eco2-bench
+	  bench-12 eco1-bench eco2-bench b0-bench
 
 ci-layouts:
 	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) \
-	  place flow-check check-floorplan-bad check-outline-bad equiv-place early
+	  place flow-check check-floorplan-bad check-outline-bad check-floorplan-share-bad equiv-place early
 	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) GRADE=1g place flow-check equiv-place early
 	$(MAKE) --no-print-directory -j 1 TOOL_THREADS=$(CI_LAYOUT_THREADS) GRADE=compact \
-	  place flow-check power-sources-check early
+	  place flow-check check-floorplan-share-bad power-sources-check early
 
 # SIGN-OFF
 # Rebuilds a grade from the RTL to GDS with its ECO stage and hand-off views, runs the project's own checks on the final
