@@ -80,7 +80,7 @@ A configuration response:
 ========  ======  ==================================================
 Bits      Field   Meaning
 ========  ======  ==================================================
-31:0      rdata   read data (for a write: the register after the write)
+31:0      rdata   read data (for a write: the register after the write, or for a debug address the entry half)
 39:32     tag     the packet's tag
 40        error   1 for an unmapped address or a write to a read-only one
 47:41     host    127
@@ -93,7 +93,7 @@ Registers
 
 Configuration packets read and write the registers below. Every packet gets exactly one response. An address that is not
 listed reads as 0 with the error bit set. A write to the ID register or to a debug address changes nothing and sets the
-error bit.
+error bit. A write to a debug address is answered with the entry half that a read of that address returns.
 
 =======  ==============  ======  ==========  ==================================================================
 Address  Name            Access  Reset       Meaning
@@ -115,9 +115,13 @@ RW registers take bits 15:0 of the write data, and only their listed bits are ke
 Any write to a counter clears it, and the response then reads 0. Unused register bits read as 0.
 
 Counters count where their events happen (EVENTS0 and EVENTS1 at the port, the others at the walkers, the filter and the
-request port), while a packet is executed only as it leaves the update pipes. A counter read therefore includes every event
-taken before the packet, and may also include those taken until the packet is executed, which is before its response is
-offered. A clear likewise may or may not remove the events of that window. Table debug reads are exact (see Event order).
+request port), while a packet is executed only as it leaves the update pipes. A read of EVENTS0 or EVENTS1 therefore
+includes every event taken before the packet, and may also include those taken until the packet is executed, which is
+before its response is offered. TRIGGER_DROPS, QUEUE_DROPS, FILTER_HITS and REQUESTS count each drop, hit or transfer in
+the cycle in which it happens, which for the drops and hits that an event causes is some cycles after the event is taken.
+A read of one of them includes those that happened before its packet was taken, and may include those that happen until
+it is executed, so it can miss the drop of a trigger whose event was taken a few cycles before the packet. A clear
+likewise may or may not remove the counts of that window. Table debug reads are exact (see Event order).
 
 Debug reads return one half of a table entry:
 
@@ -176,9 +180,17 @@ signature. Its best way is the one with the highest counter (the lowest way on a
 (and at least 1), and offset plus delta stays within 0 to 511, the page plus delta is a candidate. The walk then goes on from
 that page with the signature ``{S[8:0], 3'b000} xor {2'b00, delta[9:0]}``. Otherwise the walk ends.
 
-A candidate whose page the filter holds is dropped (FILTER_HITS). The filter holds 512 page tags, direct mapped by page bits
-8:0, and records a page only when it enters the queue. A candidate that finds the queue full is dropped (QUEUE_DROPS) and
-not recorded, so that it can be predicted again. The queue holds 32 requests and sends them in order.
+A candidate whose page the filter holds is dropped (FILTER_HITS). The filter holds 512 page tags in two memories, and
+records a page only when it enters the queue. A page's tag is its region (page bits 39:9), and its slot is its offset with
+each bit flipped by the region bit at the mirrored place: slot bit i is page bit i xor page bit 17 - i, for i from 0 to 8.
+Equal and nearby offsets of different regions, neighbouring regions included, thus fall in different slots. Slot bit 0
+chooses the filter memory and slot bits 8:1 its row.
+
+Walker 1's candidate passes a two-entry candidate buffer whenever walker 0's candidate of that cycle uses the same filter
+memory or the buffer is not empty, and the buffer's head goes on when walker 0's candidate does not use its memory. A
+candidate that finds the buffer full is dropped, counted in QUEUE_DROPS and not recorded. A candidate that finds the
+queue full is dropped (QUEUE_DROPS) and not recorded, so that it can be predicted again. The queue holds 32 requests
+besides the one offered on the request port, and sends them in order.
 
 Event order
 -----------
@@ -205,14 +217,14 @@ The outcome where requests meet on one address or resource:
   1.1 a full write buffer also drains ahead of a waiting lookup, and a lookup can wait without bound under sustained update
   traffic to its bank. In functional ECO 1 (below) only a drain that a write-back forces goes ahead of a lookup, and every
   lookup waiting at a bank wins it within 8 cycles.
-- Two candidates whose pages share a filter tag (the same page bits 8:0): the later one replaces the tag when it is
-  enqueued.
+- Two candidates whose pages share a filter slot (see Learning): the later one replaces the tag when it is enqueued.
 - A configuration packet takes part in event order as slot 0 of its pair. It sees every event taken before it, and none
   after, port 1's event of the same cycle included. Register writes take effect from the next pair on. Port 1's event in the
   packet's own pair is still taken with the old values, so a write of ENABLE neither starts nor stops that event's walk. A
   walk that is already under way may take its next steps with either the old or the new THRESHOLD and DEPTH (the order is
   free).
 - A response and a prefetch request ready in one cycle: the response goes first.
+- Responses leave in packet order.
 
 A configuration packet leaves port 0's buffer only while the responses buffered and in flight number fewer than two.
 Until then it holds both ports, because the buffers advance as pairs. A response is therefore never dropped, and
@@ -226,6 +238,17 @@ buffer that is full. With signatures spread over 16 banks the rate is about 0.94
 whose steady signatures have different keys in one bank split every pair, and both ports then run at 0.5 events a cycle.
 Region entries are interleaved over four memories by region bits 1:0, and each memory serves one event a cycle behind a
 short queue, so region lookups cost a cycle only when more than a few events in a row fall on one memory.
+
+The requirements measure the event rate on the testbench's sustained workload, which the rates quoted in the project's
+documents name by its seed:
+
+- 16 streams a port, each making 64 accesses in a region of its own, with no two open streams on one region entry;
+- each stream repeats a pattern of 2 to 4 strides drawn from +1, -1, +2, -2, +3, -3, +4 and +8, from a starting offset at
+  which 63 steps stay in the region;
+- in every cycle each port is offered an access from a random one of its streams, with a random host ID and hit flag;
+- ``req_ready`` is high in 90% of cycles, and the registers keep their reset values;
+- the rate is taken over 20,000 cycles after the first 2,000. It depends on the draw, so it is given for seed 1 and, where
+  stated, over seeds 1 to 22.
 
 Functional ECO 1
 ----------------
@@ -267,8 +290,10 @@ sets UPDATE_FIRST, and a write that only means to change ENABLE must give bit 1 
   lookup, and admission still holds a pair that could meet a full write buffer, so the event ports run close to, not
   exactly at, release 1.1's rate: 0.9263 events a cycle on each port in the sustained workload. A walker lookup under
   sustained update traffic to its bank can wait without bound. Updates still apply strictly in arrival order.
-- A write to CONTROL takes effect when its packet is executed, in cycle t_e as it leaves the update pipes; its response
-  is offered on the request port no earlier than cycle t_e + 3. Pairs held or let go at the head of the update pipes
+- A write to CONTROL takes effect when its packet is executed, in cycle t_e as it leaves the update pipes. Without
+  contention a packet is executed 14 cycles after the cycle in which it is taken, as an event gives its trigger. Its
+  response is offered on the request port in cycle t_e + 3, unless an earlier response, or a word that a low
+  ``req_ready`` holds on the port, is ahead of it. Pairs held or let go at the head of the update pipes
   from cycle t_e + 1 on follow the new value. Pairs that reached the head by t_e, including some taken after the
   packet, follow the old one.
 - After a write that clears the bit, a walker lookup whose request reaches a bank in cycle n is taken by the bank no
@@ -279,7 +304,8 @@ sets UPDATE_FIRST, and a write that only means to change ENABLE must give bit 1 
 Latency
 -------
 
-Without contention, the stages take these numbers of cycles (each from the edge that ends the earlier stage):
+Without contention, the stages take these numbers of cycles, each counted from the cycle in which the earlier stage's
+output is first seen:
 
 =====================================================  ======
 Stage                                                  Cycles
@@ -292,7 +318,9 @@ candidate to the queue (filter)                        2
 queue to ``req_valid``                                 2
 =====================================================  ======
 
-So the first request of a walk is offered 25 cycles after its event is taken, of which 20 lie outside the lookup. Each
+So the first request of a walk is offered 25 cycles after its event is taken, of which 20 lie outside the lookup:
+``req_valid`` of a walk's first request rises at the 24th edge after the edge that takes its event, and the request can
+be taken at the 25th. Each
 further step of a walk takes the lookup plus one cycle, so consecutive requests of one walk are 6 cycles apart. The lookup
 takes 5 cycles at every bank, the farthest included, against the limit of 6. Contention at a bank, a stall of the update pipes
 or a busy queue can only add cycles.
@@ -306,7 +334,7 @@ Reset
   first edge at which ``rst_n`` is sampled low, and stay low while reset lasts.
 - A word taken at that edge is discarded. So is every word, request and response inside the block at that time. A request or
   response transferred on the request port at that edge has been sent.
-- After ``rst_n`` is sampled high, every table is cleared in one sweep of 256 cycles. The event ports stay not ready until
+- After ``rst_n`` is sampled high, every table, the filter's tags included, is cleared in one sweep of 256 cycles. The event ports stay not ready until
   the sweep ends, and ``ev0_ready`` rises no later than 264 cycles after the first edge at which ``rst_n`` is sampled high.
 - Registers take their reset values, and the counters read 0.
 
