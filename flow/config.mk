@@ -126,6 +126,12 @@ export SLVT_MAX_SHARE     = 35
 # GLOBAL ROUTE
 # Detailed routing starts only from a route without overflow and with setup
 # within GRT_SETUP_FLOOR (ps) of met.
+# At the platform's 25% reserve on every layer, a rebuild with a few hundred
+# cells changed in the filter left one vertical M3 edge at the band's centre,
+# among the crossbar's return registers, two tracks over with free tracks
+# (GRT-9010); with M3 alone at 15% one M6 edge beside it was left one track
+# over. So M3 and M6 keep a reserve of 15%, as the derivative's M6 does.
+export GRT_LAYER_ADJUSTMENTS = M3 0.15 M6 0.15
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 export GRT_SETUP_FLOOR       = -25
