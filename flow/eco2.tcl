@@ -268,7 +268,18 @@ dict for {name record} $used {
   set scan_in [$nearest findITerm SI]
   set link [$scan_in getNet]
   move_iterm $scan_in [[$inst findITerm QN] getNet]
-  move_iterm [$inst findITerm SI] $link
+  # The hop into the new flop runs through a spare buffer: the flop takes a
+  # leaf behind the settings gate, whose clock can arrive some 25 ps after
+  # the flop ahead of it in the chain, and the direct hop then held by 8.8 ps
+  # at FF where 10 are wanted (rebuild of run 023).
+  set function [lindex $record 0]
+  lassign [nearest_spare BUFx2_ASAP7_75t_L [list [location $inst]]] buffer
+  dict set used [$buffer getName] [list ${function}_scan BUFx2_ASAP7_75t_L "scan hop into $function, for hold"]
+  take_spare $buffer
+  move_iterm [$buffer findITerm A] $link
+  set hop [odb::dbNet_create $block "eco2_${function}_scan"]
+  [$buffer findITerm Y] connect $hop
+  move_iterm [$inst findITerm SI] $hop
   lassign [dict get $chain_rows $index] flops first last
   if { $first == [$nearest getName] } {
     set first [$inst getName]
