@@ -25,7 +25,10 @@ SIM_PERIOD_NS   = 1.1765
 FLOW_DESIGN     = $(PROJECT_DIR)/flow/compact.mk
 FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl)
 RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/eco1/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12 ECO_HOLD_TARGETED=20
+# The last repair round on extraction mends each endpoint under 15 ps of FF hold, at most 40 of them: sign-off reads the
+# fast corner with its own parasitics, up to 4 ps under the flow's (9.6 against 13.3 ps on a scan hop, run 023), and
+# the goal is 10 ps.
+ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=15 ECO_HOLD_TARGETED=40
 else ifeq ($(GRADE),b0)
 # The B0 revision: both functional ECOs' function and B0's own patch rebuilt in full on the block's outline and
 # floorplan (flow/b0.mk) at 850 MHz, from its patched copy (eco/b0.mk).
@@ -35,7 +38,8 @@ SIM_PERIOD_NS   = 1.1765
 FLOW_DESIGN     = $(PROJECT_DIR)/flow/b0.mk
 FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl memory_gates.tcl)
 RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/b0/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=12 ECO_HOLD_TARGETED=20
+# As for the derivative.
+ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=15 ECO_HOLD_TARGETED=40
 else
 $(error GRADE is 850, 1g, compact or b0, not $(GRADE))
 endif

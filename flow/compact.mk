@@ -55,7 +55,7 @@ export SCAN_ORDER_BY_LEAF = 1
 
 # REPAIR
 # Hold is repaired to 15 ps on the flow's estimates after the tree and at global route, so that the margin is in the
-# layout before routing; the last round on extracted parasitics keeps 12 ps.
+# layout before routing; the last round on extracted parasitics keeps 15 ps (ECO_ROUND_VARS in the Makefile).
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
