@@ -38,8 +38,8 @@ SIM_PERIOD_NS   = 1.1765
 FLOW_DESIGN     = $(PROJECT_DIR)/flow/b0.mk
 FLOW_EXTRA      = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl scan_reorder.tcl memory_gates.tcl)
 RTL_FILES       = $(addprefix $(PROJECT_DIR)/build/b0/source/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-# As for the derivative.
-ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=15 ECO_HOLD_TARGETED=40
+# As for the derivative, with up to 100 endpoints: B0's layout left 91 under 15 ps before the round (run 023).
+ECO_ROUND_VARS  = HOLD_SLACK_MARGIN=15 ECO_HOLD_TARGETED=100
 else
 $(error GRADE is 850, 1g, compact or b0, not $(GRADE))
 endif

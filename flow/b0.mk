@@ -21,7 +21,7 @@ export SCAN_ORDER_BY_LEAF = 1
 
 # REPAIR
 # As in the derivative: hold repaired to 15 ps on the flow's estimates after the tree and at global route; the last
-# round on extraction mends only the endpoints under 12 ps (ECO_ROUND_VARS in the Makefile).
+# round on extraction mends only the endpoints under 15 ps (ECO_ROUND_VARS in the Makefile).
 export HOLD_SLACK_MARGIN = 15
 
 # CLOCK TREE
@@ -33,13 +33,15 @@ export CLOCK_LOAD_RATIO = 0.6
 # MEMORY CLOCKS
 # Each port of the six two-port memories has a clock gate in the RTL. The tree hooks take the gates off clk with the
 # bank clock pins and give each MEMORY_GATE_CELL, whose output slew on a memory pin stays under the tree's 60 ps where
-# ICGx4's reached 60 to 66 ps. Once the banks hang on their feed buffers, each gate is hung on a tree net that clocks no
-# flip-flop, halfway to its memory as a bank's buffer stands, aimed with its own delay counted so that its memory pin
-# arrives with the bank pins. The hook fails unless all
+# ICGx4's reached 60 to 66 ps. Once the banks hang on their feed buffers, each two-port memory gets a feed buffer of its
+# own on the tree, as a bank does, with both of its gates on that buffer's net beside the memory, aimed with the delay
+# of buffer and gate counted so that its memory pins arrive with the bank pins. The hook fails unless all
 # MEMORY_CLOCK_PINS pins are fed as planned (16 bank pins on their feed buffers, 12 two-port memory pins on gates of
 # their own) and every gated pin arrives within MEMORY_PIN_TOLERANCE (ps) of the bank pins' mean at the slow corner
-# (flow/memory_gates.tcl). The taps near a memory lie up to some 25 ps apart in arrival, hence the tolerance.
+# (flow/memory_gates.tcl). Beside the west region memories the tree has no tap between its trunk nets, some 30 ps too
+# early for a pin fed through buffer and gate, and the leaf nets of clock gates, up to 40 ps too late (run 023), hence
+# the tolerance. A region memory fed late keeps about 15 ps of lead over the registers, where the banks keep 50 to 100.
 export MEMORY_CLOCK_GATES   = 1
 export MEMORY_GATE_CELL     = ICGx8DC_ASAP7_75t_L
 export MEMORY_CLOCK_PINS    = 28
-export MEMORY_PIN_TOLERANCE = 30
+export MEMORY_PIN_TOLERANCE = 45

@@ -6,11 +6,11 @@
 # and the memory pin behind it would lose its lead and gain the gate's delay.
 # So the gates come off clk with the memory pins (cts_prepare.tcl). Once the
 # tree stands and the banks hang on their feed buffers, each gate is hung
-# straight on a tree net that clocks no flip-flop, halfway between that net's
-# pin and its memory, as a bank's feed buffer is: the gate sits in the early
-# feed, in place of the feed buffer that an ungated memory gets, aimed so
-# that its pin arrives with the bank pins. The hook then holds every memory
-# clock pin to its plan and fails on any other.
+# beside its memory pin on a feed buffer of its memory's own, which hangs on
+# the tree as a bank's feed buffer does: the gates sit in the early feed,
+# behind the feed buffer, aimed so that their pins arrive with the bank
+# pins. The hook then holds every memory clock pin to its plan and fails on
+# any other.
 
 # The flip-flops (sequential cells other than clock gates) whose clock pin a
 # net feeds.
@@ -115,19 +115,6 @@ proc memory_feeder_pin { feeder } {
   return ""
 }
 
-# Hangs a gate on the tap, halfway between the tap's pin and the memory pin
-# at (x, y), as a bank's feed buffer stands.
-proc memory_gate_hang { gate tap x y } {
-  lassign $tap net tap_x tap_y
-  set input [$gate findITerm CLK]
-  if { [$input getNet] != "NULL" } {
-    $input disconnect
-  }
-  $input connect $net
-  $gate setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
-  $gate setPlacementStatus PLACED
-}
-
 proc memory_bank_arrival { } {
   set block [ord::get_db_block]
   set banks {}
@@ -139,74 +126,117 @@ proc memory_bank_arrival { } {
 }
 
 # THE GATES' FEED
-# Each gate is aimed so that its memory pin arrives with the bank pins, at
-# their mean arrival, the gate's own delay counted: it hangs first on the tap
-# nearest that arrival, then its delay (input to memory pin at the slow
-# corner, with the wire after it) is measured, and it is hung again on the
-# tap that brings its pin there, twice. Only tree nets that clock no
-# flip-flop are taps, so that no gate hangs on a leaf of the register tree.
+# Each two-port memory gets a feed buffer of its own, as a bank does, and
+# both of its gates hang on that buffer's net beside their memory pins. The
+# buffer is aimed so that the memory pins arrive with the bank pins, at their
+# mean arrival, with the delay of buffer, wire and gate counted: it hangs
+# first on the tap nearest that arrival, halfway between the tap's pin and
+# its memory as a bank's buffer stands, with the gates an eighth of the way
+# from their memory pins to the buffer, then its delay (buffer input to the
+# memory pins at the slow corner) is measured, and it is hung again on the
+# tap that brings its pins there, twice. A gate hung on the register tree
+# itself drove the tree net's wire: the nets that clock no flip-flop beside
+# the west region memories are leaf nets of clock gates, 60 um long, and with
+# three gate pairs on one of them its far pins reached 72 to 96 ps of slew
+# and the registers behind it 30 ps of skew (rebuild of run 023).
 # Writes one line a gate to the report.
-proc memory_gates_feed { all_taps register_latency report } {
+proc memory_gates_feed { taps register_latency report } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-
-  set clean [dict create]
-  set taps {}
-  foreach tap $all_taps {
-    set net [lindex $tap 0]
-    if { ![dict exists $clean $net] } {
-      dict set clean $net [expr {[memory_net_flops $net] == 0}]
-    }
-    if { [dict get $clean $net] } {
-      lappend taps $tap
-    }
-  }
-  if { [llength $taps] == 0 } {
-    utl::error FLW 1233 "No tree net without flip-flops to feed the memory clock gates from."
-  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
   estimate_parasitics -placement
   set aim [memory_bank_arrival]
-  set places [dict create]
-  set delays [dict create]
+  set memories [dict create]
   foreach entry $::memory_gates {
-    set gate [$block findInst [lindex $entry 0]]
-    set pin [memory_feeder_pin $gate]
-    if { $pin == "" } {
-      utl::error FLW 1237 "Memory clock gate [$gate getName] drives no memory pin."
+    lassign $entry gate memory
+    dict lappend memories $memory $gate
+  }
+  set feeds [dict create]
+  set index 0
+  dict for {memory gates} $memories {
+    set buffer [odb::dbInst_create $block $master "memory_gate_clock_$index"]
+    set net [odb::dbNet_create $block "memory_gate_clock_${index}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set pins {}
+    set xs 0
+    set ys 0
+    foreach name $gates {
+      set gate [$block findInst $name]
+      set pin [memory_feeder_pin $gate]
+      if { $pin == "" } {
+        utl::error FLW 1237 "Memory clock gate $name drives no memory pin."
+      }
+      lassign [memory_pin_centre $pin] x y
+      set input [$gate findITerm CLK]
+      if { [$input getNet] != "NULL" } {
+        $input disconnect
+      }
+      $input connect $net
+      lappend pins $pin
+      incr xs $x
+      incr ys $y
     }
-    dict set places [$gate getName] [concat [list $pin] [memory_pin_centre $pin]]
-    dict set delays [$gate getName] 0.0
+    set x [expr {$xs / [llength $gates]}]
+    set y [expr {$ys / [llength $gates]}]
+    dict set feeds $memory [list $buffer $pins $x $y 0.0 {} 0.0]
+    incr index
   }
   for {set round 0} {$round < 3} {incr round} {
-    foreach entry $::memory_gates {
-      set gate [$block findInst [lindex $entry 0]]
-      lassign [dict get $places [$gate getName]] pin x y
-      lassign [memory_gate_tap $taps [expr {$aim - [dict get $delays [$gate getName]]}] $x $y $dbu] tap score distance
-      memory_gate_hang $gate $tap $x $y
-      dict set places [$gate getName] [list $pin $x $y $tap $distance]
+    dict for {memory feed} $feeds {
+      lassign $feed buffer pins x y delay
+      lassign [memory_gate_tap $taps [expr {$aim - $delay}] $x $y $dbu] tap score distance
+      lassign $tap net tap_x tap_y
+      set input [$buffer findITerm A]
+      if { [$input getNet] != "NULL" } {
+        $input disconnect
+      }
+      $input connect $net
+      set buffer_x [expr {($tap_x + $x) / 2}]
+      set buffer_y [expr {($tap_y + $y) / 2}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      foreach pin $pins {
+        lassign [memory_pin_centre $pin] pin_x pin_y
+        set gate [[memory_net_driver [$pin getNet]] getInst]
+        $gate setLocation [expr {($buffer_x + 7 * $pin_x) / 8}] [expr {($buffer_y + 7 * $pin_y) / 8}]
+        $gate setPlacementStatus PLACED
+      }
+      dict set feeds $memory [list $buffer $pins $x $y $delay $tap $distance]
     }
     estimate_parasitics -placement
-    foreach entry $::memory_gates {
-      set gate [$block findInst [lindex $entry 0]]
-      lassign [dict get $places [$gate getName]] pin
-      dict set delays [$gate getName] [expr {[memory_gate_arrival $pin] - [memory_gate_arrival [$gate findITerm CLK]]}]
+    dict for {memory feed} $feeds {
+      lassign $feed buffer pins x y delay tap distance
+      set arrivals [lmap pin $pins {memory_gate_arrival $pin}]
+      set delay [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [memory_gate_arrival [$buffer findITerm A]]}]
+      dict set feeds $memory [list $buffer $pins $x $y $delay $tap $distance]
     }
   }
 
   puts $report [format "bank_pin_arrival_ps %.1f" $aim]
-  puts $report "gate memory_pin feed_net distance_um gate_delay_ps feed_ps pin_ps lead_ps"
-  foreach entry $::memory_gates {
-    set gate [$block findInst [lindex $entry 0]]
-    lassign [dict get $places [$gate getName]] pin x y tap distance
-    set feed [memory_gate_arrival [$gate findITerm CLK]]
-    set arrival [memory_gate_arrival $pin]
-    puts $report [format "%s %s/%s %s %.1f %.1f %.1f %.1f %.1f" [$gate getName] [[$pin getInst] getName] \
-      [[$pin getMTerm] getName] [[lindex $tap 0] getName] $distance [expr {$arrival - $feed}] $feed $arrival \
-      [expr {$register_latency - $arrival}]]
+  puts $report "gate memory_pin feed_buffer feed_net distance_um feed_delay_ps feed_ps pin_ps lead_ps"
+  dict for {memory feed} $feeds {
+    lassign $feed buffer pins x y delay tap distance
+    set feed_arrival [memory_gate_arrival [$buffer findITerm A]]
+    foreach pin $pins {
+      set arrival [memory_gate_arrival $pin]
+      puts $report [format "%s %s/%s %s %s %.1f %.1f %.1f %.1f %.1f" [memory_pin_gate $pin] [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$buffer getName] [[lindex $tap 0] getName] $distance [expr {$arrival - $feed_arrival}] \
+        $feed_arrival $arrival [expr {$register_latency - $arrival}]]
+    }
   }
-  utl::info FLW 1232 [format "%d memory clock gates fed early, their pins aimed at the bank pins' %.1f ps." \
-    [llength $::memory_gates] $aim]
+  utl::info FLW 1232 [format "%d memory clock gates fed early through %d feed buffers, their pins aimed at the bank pins' %.1f ps." \
+    [llength $::memory_gates] [dict size $feeds] $aim]
+}
+
+# The gate that drives a memory clock pin.
+proc memory_pin_gate { pin } {
+  set driver [memory_net_driver [$pin getNet]]
+  if { $driver == "" } {
+    return "-"
+  }
+  return [[$driver getInst] getName]
 }
 
 # THE PLAN OF EVERY MEMORY CLOCK PIN
