@@ -1,7 +1,10 @@
 --- a/design.json
 +++ b/design.json
-@@ -52,7 +52,8 @@
+@@ -50,9 +50,11 @@
+       "+test=ordering",
+       "+test=conflict",
        "+test=stall",
++      "+test=queue_depth",
        "+test=single_stream",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
@@ -12,8 +15,11 @@
    "spec": "doc/specification.rst",
 --- a/design_1g.json
 +++ b/design_1g.json
-@@ -52,7 +52,8 @@
+@@ -50,9 +50,11 @@
+       "+test=ordering",
+       "+test=conflict",
        "+test=stall",
++      "+test=queue_depth",
        "+test=single_stream",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
@@ -24,7 +30,7 @@
    "spec": "doc/specification.rst",
 --- a/tb/needlefish_tb.sv
 +++ b/tb/needlefish_tb.sv
-@@ -102,6 +102,7 @@ module needlefish_tb;
+@@ -110,6 +110,7 @@
      int unsigned sample;
    } request_record_t;
    request_record_t request_log[$];
@@ -32,7 +38,7 @@
  
    // configuration packets
    typedef struct {
-@@ -457,6 +458,7 @@ module needlefish_tb;
+@@ -465,6 +466,7 @@
      tag = word[39:32];
      error = word[40];
      data = word[31:0];
@@ -40,7 +46,7 @@
      if (!outstanding.exists(tag)) begin
        fail($sformatf("response with tag %h, which no packet is waiting for (data %h)", tag, data));
        return;
-@@ -1859,6 +1861,8 @@ module needlefish_tb;
+@@ -1867,6 +1869,8 @@
  
    // Offers each word so that its port takes it the given number of cycles after the start, or
    // as soon after as the port is ready. The words of one port are listed in cycle order.
@@ -49,7 +55,7 @@
    task automatic play(int cycles[$], int ports[$], bit [47:0] words[$]);
      int unsigned start;
      start = sample + 1;
-@@ -1873,6 +1877,7 @@ module needlefish_tb;
+@@ -1881,6 +1885,7 @@
        if (ports[index] != port) continue;
        while (sample + 1 < start + cycles[index]) drive_point();
        offer_port(port, words[index]);
@@ -57,7 +63,49 @@
        if (last_accept_sample[port] != start + cycles[index])
          note($sformatf("port %0d took the word of cycle %0d at cycle %0d", port, cycles[index],
                         int'(last_accept_sample[port] - start)));
-@@ -2645,6 +2650,887 @@ module needlefish_tb;
+@@ -2408,6 +2413,41 @@
+     settle();
+   endtask
+ 
++  // TEST: QUEUE DEPTH
++  // With req_ready held low the queue fills its 32 entries and the word on the request port, and only then drops: a
++  // trained stream that predicts one new page an event, its candidates spaced so that none waits on an earlier push,
++  // leaves exactly 33 requests to send once req_ready rises.
++  task automatic test_queue_depth();
++    bit [30:0] region;
++    bit [31:0] data;
++    int offset;
++    int first;
++    int held;
++    watchdog_limit = 20000;
++    start_test(16);
++    req_ready_percent = 100;
++    region = 31'h000D_0345;
++    for (offset = 0; offset < 60; offset++) send_event(0, make_page(region, offset), 7'd34);
++    settle();
++    first = request_log.size();
++    req_ready_percent = 0;
++    for (int step = 0; step < 60; step++) begin
++      send_event(0, make_page(region, offset), 7'd34);
++      offset++;
++      idle(12);
++    end
++    idle(200);
++    held = request_log.size() - first;
++    if (held != 0) fail($sformatf("%0d requests were taken while req_ready was low", held));
++    settle();
++    held = request_log.size() - first;
++    if (held != 33) fail($sformatf("%0d requests left the stalled queue, not its 32 entries and the word on the port", held));
++    read_register(ADDRESS_QUEUE_DROPS, data);
++    if (data == 0) fail("the full queue dropped no candidate");
++    note($sformatf("%0d requests held through the stall, %0d candidates dropped", held, data));
++    check_counters();
++  endtask
++
+   // TEST: STALL
+   task automatic test_stall();
+     bit [30:0] region;
+@@ -2680,6 +2720,887 @@
      check_counters();
    endtask
  
@@ -945,7 +993,11 @@
    // MAIN
    initial begin
      model = new();
-@@ -2669,6 +3555,7 @@ module needlefish_tb;
+@@ -2701,9 +3622,11 @@
+       "ordering": test_ordering();
+       "conflict": test_conflict();
+       "stall": test_stall();
++      "queue_depth": test_queue_depth();
        "single_stream": test_single_stream();
        "random": test_random();
        "xcheck": test_xcheck();
