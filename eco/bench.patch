@@ -1,10 +1,7 @@
 --- a/design.json
 +++ b/design.json
-@@ -50,9 +50,11 @@
-       "+test=ordering",
-       "+test=conflict",
+@@ -52,7 +52,8 @@
        "+test=stall",
-+      "+test=queue_depth",
        "+test=single_stream",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
@@ -15,11 +12,8 @@
    "spec": "doc/specification.rst",
 --- a/design_1g.json
 +++ b/design_1g.json
-@@ -50,9 +50,11 @@
-       "+test=ordering",
-       "+test=conflict",
+@@ -52,7 +52,8 @@
        "+test=stall",
-+      "+test=queue_depth",
        "+test=single_stream",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
@@ -68,9 +62,9 @@
    endtask
  
 +  // TEST: QUEUE DEPTH
-+  // With req_ready held low the queue fills its 32 entries and the word on the request port, and only then drops: a
-+  // trained stream that predicts one new page an event, its candidates spaced so that none waits on an earlier push,
-+  // leaves exactly 33 requests to send once req_ready rises.
++  // Run after the stall test in its run. With req_ready held low the queue fills its 32 entries and the word on the
++  // request port, and only then drops: a trained stream that predicts one new page an event, its candidates spaced so
++  // that none waits on an earlier push, leaves exactly 33 requests to send once req_ready rises.
 +  task automatic test_queue_depth();
 +    bit [30:0] region;
 +    bit [31:0] data;
@@ -993,11 +987,15 @@
    // MAIN
    initial begin
      model = new();
-@@ -2701,9 +3622,11 @@
+@@ -2700,10 +3621,14 @@
+       "reset": test_reset();
        "ordering": test_ordering();
        "conflict": test_conflict();
-       "stall": test_stall();
-+      "queue_depth": test_queue_depth();
+-      "stall": test_stall();
++      "stall": begin
++        test_stall();
++        test_queue_depth();
++      end
        "single_stream": test_single_stream();
        "random": test_random();
        "xcheck": test_xcheck();
