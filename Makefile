@@ -204,7 +204,7 @@ release-grade: layout $(FINAL_CHECKS)
 # once, since four side by side ran the machine's 47 GB out of memory and two of them were killed (run 022), while three
 # ran to their end. Each chain logs to build/release/CHAIN.log and
 # leaves CHAIN.status; a chain goes on past a failed configuration, and the release fails if any failed. The final
-# DEFs of the six released layouts are then held to release 1.5's sums (runs/019-def-sums.txt).
+# DEFs of the seven layouts are then held to run 023's sums (runs/023-def-sums.txt, written by sha256sum in build/).
 RELEASE_THREADS = 8
 RELEASE_LOGS    = build/release
 RELEASE_SLOTS   = 2
@@ -246,9 +246,9 @@ release-chain-b0:
 	  $(RELEASE_MAKE) GRADE=b0 b0-abstract b0-abstract-bad || status=1; \
 	  } > $(RELEASE_LOGS)/b0.log 2>&1; echo $$status > $(RELEASE_LOGS)/b0.status
 
-# The six released layouts' final DEFs against release 1.5's SHA-256 sums.
+# The seven layouts' final DEFs against run 023's SHA-256 sums.
 release-sums:
-	cd build && sha256sum -c $(PROJECT_DIR)/runs/019-def-sums.txt
+	cd build && sha256sum -c $(PROJECT_DIR)/runs/023-def-sums.txt
 
 # CHECKS OF THE DERIVATIVE
 .PHONY: compact-xcheck flow-check-final flow-utilization check-port-buffers-bad
