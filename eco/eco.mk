@@ -51,15 +51,22 @@ eco1-synth: $(ECO1_SOURCE)/.applied
 ECO1_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# Witness states, where a grade's layout has one: register states in which an equivalence check found the ECO's
+# edits apart from the patched synthesis, so that the cone search sees them (scripts/eco_cones.py, eco_witness.py).
+# The 1 GHz grade's edits of run 023 tapped a net for the enable of update stage 0's clock gate that matched the
+# patched net in every random state but one where some 40 register bits meet.
+ECO1_WITNESS = $(if $(filter 1g,$(GRADE)),$(PROJECT_DIR)/eco/eco1_1g_witness.json)
+
 $(ECO1_STAMPS)/eco1.sums: $(STAMPS)/eco.done eco1-synth FORCE
 	@mkdir -p $(ECO1_STAMPS)
 	$(call input_sums,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO1_SYNTH) $(PROJECT_DIR)/scripts/eco_cones.py \
-	  $(PROJECT_DIR)/flow/eco1.tcl $(PROJECT_DIR)/flow/eco.tcl $(FINAL_SCRIPTS),$(STAGE_VARS) $(ECO1_HOLD_MARGIN))
+	  $(PROJECT_DIR)/flow/eco1.tcl $(PROJECT_DIR)/flow/eco.tcl $(FINAL_SCRIPTS) $(ECO1_WITNESS),$(STAGE_VARS) $(ECO1_HOLD_MARGIN))
 
 $(ECO1_STAMPS)/eco1.done: $(ECO1_STAMPS)/eco1.sums
 	@mkdir -p $(ECO1_EDITED) $(ECO1_RESULTS) $(ECO1_REPORTS)/eco1_edit $(ECO1_REPORTS)/eco1
 	python3 $(PROJECT_DIR)/scripts/eco_cones.py --layout $(ECO_RESULTS)/6_final.v --patched $(ECO1_SYNTH) \
-	  --liberty $(ECO1_LIBERTY) --edits $(ECO1_BUILD)/eco1_edits.tcl --report $(ECO1_REPORTS)/eco1_edit/eco1_cones.txt
+	  --liberty $(ECO1_LIBERTY) --edits $(ECO1_BUILD)/eco1_edits.tcl --report $(ECO1_REPORTS)/eco1_edit/eco1_cones.txt \
+	  $(if $(ECO1_WITNESS),--witness $(ECO1_WITNESS))
 	rm -f $(ECO1_EDITED)/5_route.odb $(ECO1_RESULTS)/5_route.odb
 	env ECO_SOURCE=$(ECO_RESULTS) ECO_EDITS=$(ECO1_BUILD)/eco1_edits.tcl SCAN_REPORT_SOURCE=$(REPORTS)/scan_chains.txt \
 	  $(ECO1_ORFS) FLOW_VARIANT=eco1_edit RUN_SCRIPT=$(PROJECT_DIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 run

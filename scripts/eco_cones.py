@@ -5,10 +5,15 @@ Both netlists are simulated together on the same random register states, inputs 
 (register input, clock-gate enable, memory input or output port) whose driving function differs between the layout and
 the patched synthesis is changed. Its cone is copied from the patched synthesis back to the first nets whose function
 the layout already has, which are tapped by name. Layout cells that then drive nothing are removed.
+
+Random states miss a function that differs only where many bits meet at once. A witness file adds such states: each is
+a register state (register name to 0 or 1, the others 0) that an equivalence check found to separate the edited layout
+from the patched synthesis, and it joins the patterns with every state one register away from it.
 """
 
 import argparse
 import gzip
+import json
 import random
 import re
 import sys
@@ -280,6 +285,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"])
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--inserted", nargs="*", default=["scan_out"], help="output ports that only the layout drives")
+    parser.add_argument("--witness", nargs="*", default=[], help="JSON files of register states to add to the patterns")
     arguments = parser.parse_args()
 
     library = Library(arguments.liberty)
@@ -293,6 +299,21 @@ def main():
     chunk = arguments.patterns // 6
     biases = [(1, "and"), (2, "and"), (2, "or"), (4, "and"), (4, "or"), (1, "and")]
 
+    # WITNESSES
+    # Each witness state and every state one register away from it, after the random patterns.
+    witnesses = []
+    for path in arguments.witness:
+        with open(path) as handle:
+            for entry in json.load(handle)["witnesses"]:
+                witnesses.append({register_key(name): value for name, value in entry["registers"].items()})
+    random_patterns = arguments.patterns
+    witness_patterns = []
+    for witness in witnesses:
+        witness_patterns.append((witness, None))
+        for flipped in sorted(witness):
+            witness_patterns.append((witness, flipped))
+    arguments.patterns = random_patterns + len(witness_patterns)
+
     def stimulus(kind, key):
         if (kind, key) not in drawn:
             value = 0
@@ -301,6 +322,11 @@ def main():
                 for _ in range(count - 1):
                     word = word & generator.getrandbits(chunk) if how == "and" else word | generator.getrandbits(chunk)
                 value |= word << (index * chunk)
+            for offset, (witness, flipped) in enumerate(witness_patterns):
+                bit = witness.get(key, 0) if kind == "register" else 0
+                if flipped == key:
+                    bit ^= 1
+                value |= bit << (random_patterns + offset)
             drawn[(kind, key)] = value
         return drawn[(kind, key)]
 
