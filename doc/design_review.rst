@@ -257,23 +257,24 @@ plusargs (``test=...``).
      - The hold buffers are counted by class after the tree and at the end, and the functional classes are traced to
        their cause before repair (the specification, B0 revision, Hold repair). The fixes at the cause, a balanced tree
        and memory pins aimed further ahead, failed the tree's own skew and slew targets and were not taken, so those
-       classes stay buffered. With the derivative's scan order, a tree aimed at a slower slew and 4,512 hold buffers, B0
-       lands at 9,496 um2, under its limit, and 112 buffers over the project's 4,400.
-     - ``scripts/hold_buffer_classes.tcl`` and ``scripts/hold_causes.tcl`` on the tree's database; runs 020 and 021
+       classes stay buffered. With the derivative's scan order, a tree aimed at a slower slew and 4,433 hold buffers, B0
+       lands at 9,571.5 um2, under its limit, and 33 buffers over the project's 4,400 (run 023).
+     - ``scripts/hold_buffer_classes.tcl`` and ``scripts/hold_causes.tcl`` on the tree's database; runs 020, 021 and 023
    * - B2
      - One ``macro_mw`` adder for each macro kind: gating the filter memories deeper raises all six two-port memories'
        figures, so ``power_mw`` can rise while the switched capacitance falls.
      - medium
      - The adder is derived from every instance's own figure, and the logic's recovery is judged by standard-cell power
        (clock, sequential and combinational), with each memory's saving given instance by instance.
-     - ``make GRADE=b0 b0-memory-power`` (each memory's own figure, adder and estimate); run 021
+     - ``make GRADE=b0 b0-memory-power`` (each memory's own figure, adder and estimate); runs 021 and 023
    * - B3
      - A clock gate in the memory wrapper leaves the 12 two-port memory clock pins on gated nets without their lead, and
        hold at the memory pins collapses.
      - high
-     - The tree hooks take the gates off the clock with the bank clock pins, hang each on a tree net that clocks no
-       flip-flop where its pin arrives with the bank pins, the gate's own delay counted, and fail unless all 28 pins are
-       fed as planned. Tried on a layout with one gate moved onto a flip-flop's clock net, which is refused.
+     - The tree hooks take the gates off the clock with the bank clock pins, hang both gates of each two-port memory on a
+       feed buffer of its own, aimed so that its pins arrive with the bank pins with buffer and gate delay counted, and
+       fail unless all 28 pins are fed as planned. Tried on a layout with one gate moved onto a flip-flop's clock net,
+       which is refused.
      - ``make GRADE=b0 b0-memory-feeds`` and ``b0-memory-feeds-bad``; the hook's own check (FLW-1235) in every build
    * - B4
      - A filter memory's gate driven by the wrong enable would print the same two registers as the rtl item's known
@@ -305,10 +306,11 @@ plusargs (``test=...``).
        undecided.
      - medium
      - The banks keep the block's feeds, and only the gated pins are aimed, at the bank pins' mean arrival with each
-       gate's measured delay, three times. The tolerance, 30 ps, follows from the taps' spacing in arrival (the
-       specification, B0 revision, Memory clocks). Every build is checked before the tree's repair and again on the
-       final layout with extracted parasitics.
-     - the hook's check in every build; ``make GRADE=b0 b0-memory-feeds``; run 021
+       feed's measured delay, three times. The tolerance, 45 ps, follows from the taps beside the west region memories,
+       where the tree has nothing between its trunk and the gates' leaf nets (the specification, B0 revision, Memory
+       clocks). Every build is checked before the tree's repair and again on the final layout with extracted
+       parasitics.
+     - the hook's check in every build; ``make GRADE=b0 b0-memory-feeds``; runs 021 and 023
    * - B8
      - The feed check's bad case moved the gate onto the first flip-flop in the database, which sat behind a register
        group's gate, so the check refused it with another message than the target expected, and the target failed.

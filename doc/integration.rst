@@ -7,20 +7,19 @@ from the CXL front end on its west edge and sends prefetch requests to the media
 comes in two speed grades in the same outline: the 850 MHz part (sign-off configuration ``needlefish``) and the 1 GHz
 grade (``needlefish_1g``).
 
-Release 1.2 adds functional ECO 1 to both grades, as a change to their release 1.1 layouts: ``needlefish_eco1`` and
-``needlefish_1g_eco1`` (see Functional ECO 1, which gives what changes for the integrator). Release 1.3 adds the compact
-derivative ``needlefish_compact``, a smaller block of its own with release 1.2's function at 850 MHz (see Compact
-derivative). Release 1.4 adds functional ECO 2 to the derivative, a metal-only change of its layout that adds CONTROL
-bit 1 (``needlefish_compact_eco2``, see Functional ECO 2). Every other section describes the release 1.1 layouts, which
-releases 1.2 to 1.4 rebuild unchanged, as
-release 1.1 (commit 48769ee) built them. Its release run, run 011, rebuilt both grades from a
-fresh clone with ``make release`` and passed the sign-off command with its release bars on each, with the same SHA-256
-for the final DEF, the netlist, the abstract and the views as run 010. Every figure in them comes from run 010, which
-built both grades from the same sources (commit 9c84e9a for the layouts), the 850 MHz part with ``make signoff-grade``
-and the 1 GHz grade with the same stages, hand-off and own checks under ``GRADE=1g``. The figures were read from each
-grade's final layout after the flow's scripted ECO round (the eco variant), from its views and from its reports. Where
-the grades differ, both figures are given. The 850 MHz layout has 58,937 cells and the 1 GHz layout 61,114, and both
-passed sign-off (see Sign-off).
+Release 1.2 adds functional ECO 1 to both grades (``needlefish_eco1`` and ``needlefish_1g_eco1``, see Functional ECO 1).
+Release 1.3 adds the compact derivative ``needlefish_compact``, a smaller block of its own with ECO 1's function at
+850 MHz (see Compact derivative), and release 1.4 adds functional ECO 2 to it, a metal-only change of its layout that
+adds CONTROL bit 1 (``needlefish_compact_eco2``, see Functional ECO 2). Release 1.6 adds the B0 revision
+``needlefish_b0`` (see B0 revision).
+
+All seven layouts were rebuilt in run 023 from the RTL with the page filter's slot, each in its own build folder, and
+``make release`` holds their final DEFs to run 023's SHA-256 sums. The pins, their order, the outline, the block's M7
+bands and the supply straps are unchanged. Every figure in these notes is run 023's unless it names another run. The
+figures were read from each layout's final database after the flow's last round (the eco, eco1 or eco2 variant), from
+its views and from its reports, and the sign-off figures come from signoff 1.6d. Where the grades differ, both figures
+are given. The 850 MHz layout has 59,713 cells and the 1 GHz layout 58,911. Both grades end SIGNOFF OPEN on the item
+listed as a fault of the sign-off command (see Sign-off).
 
 Changes from release 1.0
 ------------------------
@@ -74,6 +73,21 @@ Changes in release 1.6
   full in the same outline (see B0 revision). Its pins, pin order and obstructions equal ``needlefish_eco1``'s.
 - The six earlier layouts and their views are release 1.5's, rebuilt with the same final DEFs.
 
+Changes in release 1.7
+----------------------
+
+- The page filter places each tag in a slot that flips each bit of the page's offset with the region bit at the
+  mirrored place (slot bit i is page bit i xor page bit 17-i), so streams at equal offsets in different regions no
+  longer evict each other's tags. Ports, registers, latencies and rates in cycles are unchanged.
+- Every layout is rebuilt from that RTL in run 023, and its views replace the earlier ones. The scan chains are
+  stitched again on each new placement, so scan test programs must be made again from the new netlists (see Scan and
+  Functional ECO 1).
+- The derivative's M7 bands are 126 tracks (8.064 um) each, 1,260 of its 3,753 tracks (see Compact derivative). The
+  block's 11 bands of 125 tracks are unchanged.
+- Functional ECO 2 is rebuilt as a metal-only change of the new derivative layout and uses nine spares (see Functional
+  ECO 2).
+- B0 feeds the two clock gates of each two-port memory from a feed buffer of that memory's own (see B0 revision).
+
 Views
 -----
 
@@ -110,14 +124,15 @@ the model takes the slow corner's clock-to-output at every corner. The constrain
 without ``set_driving_cell``, since the model would otherwise count the input driver's delay into every arc, the clock's
 included. They set no mode, so ``scan_en`` is free and the scan ports keep their arcs. Note that the views carry the
 block's own derates (5% on cells and nets, 10% on the memories). The top should set no derate on the ``needlefish``
-cell, or the block's variation is counted twice. The area in the views is the cells' area (22,316 um2 at 850 MHz and
-22,506 um2 at 1 GHz), not the outline, which is the abstract's size.
+cell, or the block's variation is counted twice. The area in the views is the cells' area (22,351 um2 at 850 MHz and
+22,318 um2 at 1 GHz), not the outline, which is the abstract's size.
 
 ASAP7 has one set of extraction rules, so both parasitics files of a grade hold the same values, except on a few nets
-from the threaded extraction: 12 nets of the 850 MHz part and 17 of the 1 GHz grade. On these nets some coupling
-capacitances and resistances differ (11 values of the 850 MHz part by more than 1%), and three nets of the grade have one
-node more in one file than in the other. No net's total capacitance differs. We still write one file a corner so that the
-top reads them as it would with real RC corners. The typical view is timed with the slow corner's file.
+from the threaded extraction: 9 nets of the 850 MHz part and 12 of the 1 GHz grade. On these nets some coupling
+capacitances and resistances differ (17 values of the 850 MHz part by more than 1%, none of the 1 GHz grade), and one net
+of the 850 MHz part has one node more in one file than in the other. No net's total capacitance differs. We still write
+one file a corner so that the top reads them as it would with real RC corners. The typical view is timed with the slow
+corner's file.
 
 The constraints of each mode are our SDC, read in ``func`` or ``shift`` mode on the final layout once the tree is built
 and written out resolved, each in a session of its own. The functional file holds ``scan_en`` at 0 with the grade's clock
@@ -210,17 +225,17 @@ is a static drop of 3% a rail in the block. At 850 MHz each 256x64 memory is tak
 3.0 mW. At 1 GHz these estimates scale with the clock to 4.71 mW a 256x64 memory and at most 3.53 mW a 128x64 memory. The
 chip's own drop above the bumps adds to the block's.
 
-Sign-off reads these static drops (estimates, see Estimates):
+Sign-off reads these static drops on run 023's layouts (estimates, see Estimates):
 
 ====  ==================  ==================
 Rail  850 MHz             1 GHz
 ====  ==================  ==================
-VSS   1.64% (11.5 mV)     1.94% (13.6 mV)
-VDD   0.76% (5.3 mV)      0.98% (6.8 mV)
+VSS   1.65% (11.6 mV)     1.93% (13.5 mV)
+VDD   0.76% (5.3 mV)      0.92% (6.5 mV)
 ====  ==================  ==================
 
-The worst VSS point of both grades lies at the south-west region memory. How much of the VSS drop lies on the M8 straps
-has not been read on either layout.
+The worst VSS point of both grades lies at the south-west region memory (region memory 2). How much of the VSS drop
+lies on the M8 straps has not been read on either layout.
 
 Clock
 -----
@@ -232,35 +247,36 @@ and above, and the memories' clock pins hang on the register tree.
 =======================================  ======  ====================  ====================
 Figure                                   Corner  850 MHz               1 GHz
 =======================================  ======  ====================  ====================
-register insertion, mean                 TT      217.7 ps              228.8 ps
-register insertion, range                TT      207.5 to 227.5 ps     217.7 to 239.6 ps
-register skew (target 30 ps)             TT      19.9 ps               22.0 ps
-memory clock pins                        TT      160.3 to 188.9 ps     176.9 to 202.2 ps
-clock slew, worst pin (target 60 ps)     TT      45.5 ps               46.3 ps
-clock tree path in the view              SS      193.8 to 294.9 ps     216.2 to 314.4 ps
-                                         TT      148.5 to 221.6 ps     164.2 to 233.7 ps
-                                         FF      123.3 to 181.3 ps     135.6 to 190.2 ps
-``req_valid`` after ``clk``, view        SS      416.1 ps              440.1 ps
-                                         TT      304.2 ps              318.6 ps
-                                         FF      240.2 ps              250.2 ps
-minimum period in the view (estimate)    SS      951.4 ps              909.0 ps
-                                         TT      737.5 ps              687.3 ps
-                                         FF      641.8 ps              603.0 ps
+register insertion, mean                 TT      210.9 ps              216.6 ps
+register insertion, range                TT      202.9 to 223.9 ps     206.3 to 228.8 ps
+register skew (target 30 ps)             TT      20.9 ps               22.6 ps
+memory clock pins                        TT      159.8 to 183.2 ps     160.2 to 193.5 ps
+clock slew, worst pin (target 60 ps)     TT      44.7 ps               45.0 ps
+clock tree path in the view              SS      181.4 to 283.2 ps     179.6 to 282.0 ps
+                                         TT      138.7 to 207.6 ps     139.0 to 212.8 ps
+                                         FF      114.3 to 164.6 ps     115.9 to 174.9 ps
+``req_valid`` after ``clk``, view        SS      400.8 ps              458.9 ps
+                                         TT      291.1 ps              335.6 ps
+                                         FF      228.4 ps              265.2 ps
+minimum period in the view (estimate)    SS      952.7 ps              905.2 ps
+                                         TT      729.5 ps              702.3 ps
+                                         FF      636.0 ps              614.3 ps
 =======================================  ======  ====================  ====================
 
 The typical figures come from the flow's clock check on the final layout, which times the tree without derates and over
 14,173 registers. It drives ``clk`` through the constraints' BUFx4, so its latencies include that buffer. The view figures
-start at the pin, with the block's derates, at zero slew on ``clk`` and the least load on ``req_valid`` (0.39 fF at
-850 MHz, 0.36 fF at 1 GHz), and ``req_valid`` is given by its early arc, which leads the late one by 12 ps at FF to 22 ps
-(850 MHz) and 24 ps (1 GHz) at SS. Their low end is set by the memories, which the clock check finds clocked up to 57.4 ps
-(850 MHz) and 51.9 ps (1 GHz) ahead of the register mean, both at bank 0. The specification's Memory clock lead section
-derives the setting, 100 ps in both grades. On run 010's layouts ``make analysis-lead`` reads a mean pin lead at SS of
-56.0 ps for the 850 MHz part (up to 85.2 ps) and 56.1 ps for the 1 GHz grade (up to 77.4 ps), and a worst write hold at
-the memory pins at FF of 11.3 ps and 10.0 ps. These figures are estimates, because the memories' timing is.
+come from ``make handoff-figures``. They start at the pin, with the block's derates, at zero slew on ``clk`` and the least
+load on ``req_valid`` (1.10 fF at 850 MHz, 2.20 fF at 1 GHz), and ``req_valid`` is given by its early arc, which leads
+the late one by 13 ps at FF to 25 ps at SS (850 MHz) and by 12 ps to 24 ps (1 GHz). Their low end is set by the
+memories, which the clock check finds clocked up to 51.2 ps (850 MHz, bank 13) and 56.4 ps (1 GHz, bank 1) ahead of the
+register mean. The specification's Memory clock lead section derives the setting, 100 ps in both grades. On run 023's
+layouts ``make analysis-lead`` reads a mean pin lead at SS of 54.7 ps for the 850 MHz part (up to 78.2 ps) and 58.3 ps
+for the 1 GHz grade (up to 83.5 ps), and a worst write hold at the memory pins at FF of 8.1 ps and 11.5 ps. These
+figures are estimates, because the memories' timing is.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the pin. To give the outside
-the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 218 ps
-(850 MHz) or 229 ps (1 GHz) after ``clk`` reaches the pin at the typical corner. A top tree that balances against the
+the whole budget, the top must clock its own registers at the block's ports at the block's mean arrival, about 211 ps
+(850 MHz) or 217 ps (1 GHz) after ``clk`` reaches the pin at the typical corner. A top tree that balances against the
 views' clock tree paths does this.
 
 Port budgets
@@ -283,18 +299,18 @@ scheduler is adjacent, so the request port leaves the block 706 ps and 530 ps. E
 every output drives 10 fF in the constraints. Every handshake output comes straight from a register, and every input
 reaches a register through at most one stage of logic.
 
-At SS with the functional constraints, the port report of ``make handoff`` gives these slacks:
+At SS with the functional constraints, the port report of ``make handoff`` gives these slacks on run 023's layouts:
 
 ====================  ==========================================  ==========================================
 Path                  850 MHz                                     1 GHz
 ====================  ==========================================  ==========================================
-worst input, setup    219.6 ps (into port 1's ready register)     75.8 ps (into port 0's buffer head)
-worst output, setup   302.7 ps (``scan_out[1]``)                  136.3 ps (``scan_out[2]``)
-ready outputs, setup  319.8 ps or more                            160.2 ps or more
-worst input, hold     31.0 ps (``scan_in[10]``)                   34.1 ps (into port 0's second entry)
+worst input, setup    217.4 ps (into port 0's ready register)     61.2 ps (into port 1's buffer head)
+worst output, setup   275.2 ps (``scan_out[6]``)                  147.8 ps (``scan_out[15]``)
+ready outputs, setup  318.0 ps or more                            161.2 ps or more
+worst input, hold     38.5 ps (into port 0's second entry)        26.7 ps (into port 0's second entry)
 ====================  ==========================================  ==========================================
 
-The hold through the inputs at FF was not reported apart from the other paths on run 010. Sign-off's worst hold over
+The hold through the inputs at FF was not reported apart from the other paths on run 023. Sign-off's worst hold over
 all paths at FF (see Sign-off) is a lower bound for it.
 
 Reset
@@ -320,7 +336,7 @@ In both grades chains 0, 5 and 10 hold 885 flops and the others 886, 14,173 in a
 loads a net.
 
 SDFH has only an inverted output, so every flop inverts. A chain of 886 flops returns its input unchanged after 886 shifts,
-and a chain of 885 returns it inverted. The scan shift runs of run 010 found both on every chain of each grade's final
+and a chain of 885 returns it inverted. The scan shift runs of run 023 found both on every chain of each grade's final
 netlist.
 
 The functional constraints hold ``scan_en`` at 0, and the shift constraints hold it at 1 with the shift budgets of the table
@@ -345,8 +361,8 @@ For the 1 GHz grade the check also holds the abstract to the 850 MHz part's, whi
 grade's abstract must have the same size, every pin with the same direction and shape and none extra, and the same
 obstructions on eight layers, M7 and V7 shape by shape.
 
-Every item passed on both grades, with 19,252 (850 MHz) and 21,549 (1 GHz) M7 shapes covered and 33.5% of the die open on
-M7. The two abstracts of run 010 are identical, byte for byte. ``make check-abstract-bad`` was not run on run 010's
+Every item passed on both grades, with 19,337 (850 MHz) and 17,980 (1 GHz) M7 shapes covered and 33.5% of the die open on
+M7. The two abstracts of run 023 are identical, byte for byte. ``make check-abstract-bad`` was not run on run 023's
 views. On release 1.0's views it gave the check an abstract with the first band closed and two pins of event port 0
 swapped, functional constraints without the delays of ``req_ready``, and the functional file in place of the shift one,
 and the check refused it on the pins, the west edge's order, the M7 bands and both constraint files.
@@ -363,8 +379,8 @@ the clock and what is timed against it:
 - The port budgets stay the same in absolute time, so the grade leaves less of the period inside the block (see Port
   budgets). Its worst setup path at SS is an event input, so its margin lies in the time that the budget leaves inside.
 - The grade has its own netlist, layout and views, built in its own folder from the same sources. Synthesis builds the
-  sums for the shorter period, so the two netlists differ, with 45,041 cells after synthesis against 45,044. Repair uses
-  0.8% SLVT cells in the grade and 1.4% in the 850 MHz part.
+  sums for the shorter period, so the two netlists differ, with 45,328 cells after synthesis against 45,152. Repair uses
+  0.5% SLVT cells in the grade and 2.1% in the 850 MHz part.
 - The memories' power estimates scale with the clock (see Power and the specification's Memory power at 1 GHz), and the
   block draws more in the workload (see Sign-off).
 - The memory clock lead stays at 100 ps. The write hold at FF sets it, and that hold does not depend on the period.
@@ -379,33 +395,34 @@ top that takes it:
 
 - A walker lookup waits at most 8 cycles at a bank, so it takes at most 13 cycles. Where a lookup waits behind an update,
   the pairs that touch that bank are held, so the event ports run a little slower under update traffic that the walkers
-  meet: 0.9032 events a cycle a port in the sustained workload (release 1.1: 0.9285), and the shared-bank case still at
-  0.493. Every other outcome at the ports is unchanged.
-- The outline, pins, pin order, M7 bands and supply straps are release 1.1's, and the abstract check found the ECO's
-  abstract equal to its grade's release 1.1 abstract in size, pins and obstructions (grade items of ``make
-  eco1-handoff``). The views have the same names as release 1.1's and stand in ``build/needlefish_eco1/handoff`` and
-  ``build/needlefish_1g_eco1/handoff``.
+  meet: 0.9032 events a cycle a port in the sustained workload (without the ECO: 0.9285), and the shared-bank case still
+  at 0.493. Every other outcome at the ports is unchanged.
+- The outline, pins, pin order, M7 bands and supply straps are the block's. The abstract check found each ECO's
+  abstract equal to its grade's in size, pins and obstructions (grade items of ``make eco1-handoff``), and the ECOs'
+  abstracts of run 023 are the grades' byte for byte. The views have the same names as the grades' and stand in
+  ``build/needlefish_eco1/handoff`` and ``build/needlefish_1g_eco1/handoff``.
 - 22 registers join the scan chains: each bank's ``forced_q`` and the update pipes' two 3-bit loss counts. In the
-  850 MHz layout chain 7 grows to 895 flops and chain 8 to 899; in the 1 GHz layout chain 5 grows to 886, 6 to 896, 7 to
-  895 and 9 to 888. Each layout holds 14,195 scan flops. A chain with an odd count returns its input inverted, and scan
-  test programs must take the new lengths.
-- Hold at FF is at least 10 ps in both modes, where release 1.1 had 5.5 ps and 5.9 ps. A flat top reads a block's hold
-  4 to 6 ps worse than the block alone, so the ECO's repair round held it to 12 ps on extraction. The hold buffers are
-  most of the ECO's added cells.
+  850 MHz layout chain 6 grows to 891 flops, 7 to 902 and 8 to 887; in the 1 GHz layout chain 7 grows to 895 and 8 to
+  899. Each layout holds 14,195 scan flops. A chain with an odd count returns its input inverted, and scan test
+  programs must take the new lengths.
+- Hold at FF is +11.3 ps at 850 MHz and +9.6 ps at 1 GHz in both modes, where the grades without the ECO have 5.9 ps
+  and 5.3 ps. A flat top reads a block's hold 4 to 6 ps worse than the block alone, so the ECO's repair round holds it
+  to 12 ps on the flow's extraction; sign-off reads the 1 GHz grade's fast corner 2.4 ps lower, under the 10 ps that
+  the project aims for (no limit of the configuration). The hold buffers are most of the ECO's added cells.
 
 =====================================  ====================================  ====================================
-Figure (sign-off, runs 012 and 013)    850 MHz ECO                           1 GHz ECO
+Figure (sign-off and views, run 023)   850 MHz ECO                           1 GHz ECO
 =====================================  ====================================  ====================================
-setup slack, func, SS                  +140.7 ps (release 1.1: +222.9)       +62.1 ps (release 1.1: +77.8)
-setup slack, shift, SS                 +4.57 ns                              +4.57 ns
-hold slack, FF, both modes             +10.6 ps                              +11.3 ps
-port register skew, SS                 10.1 ps                               13.1 ps
-minimum period in the view, SS         1,062.3 ps (estimate)                 956.5 ps (estimate)
-clock tree path in the view, SS        194.6 to 305.2 ps                     216.5 to 315.6 ps
-``req_valid`` after ``clk``, SS        414.5 ps (early arc)                  440.6 ps (early arc)
-IR drop, worst rail (estimate)         1.64%                                 1.93%
-power in the workload (estimate)       111.6 mW                              131.4 mW
-placed cells                           64,497                                66,616
+setup slack, func, SS                  +69.3 ps (without the ECO: +222.5)    +28.3 ps (without the ECO: +60.2)
+setup slack, shift, SS                 +4.53 ns                              +4.61 ns
+hold slack, FF, both modes             +11.3 ps                              +9.6 ps
+port register skew, SS                 12.5 ps                               16.2 ps
+minimum period in the view, SS         1,137.1 ps (estimate)                 989.8 ps (estimate)
+clock tree path in the view, SS        181.7 to 284.9 ps                     180.9 to 287.8 ps
+``req_valid`` after ``clk``, SS        401.1 ps (early arc)                  462.4 ps (early arc)
+IR drop, worst rail (estimate)         1.65%                                 1.93%
+power in the workload (estimate)       111.9 mW                              131.1 mW
+placed cells                           65,040                                64,814
 =====================================  ====================================  ====================================
 
 Compact derivative
@@ -440,23 +457,24 @@ pins lie 2.256 to 2.304 um apart in the strips and the channels between the sout
 Reserved M7 bands
 ~~~~~~~~~~~~~~~~~
 
-Ten bands of 8.000 um (125 tracks each) hold 1,250 of the 3,753 M7 tracks over the block (33.3%), over its full height,
-with the same rules as the block's: an M7 obstruction in the layout, open in the abstract, nothing of the block drawn in
-them, and the obstructions 16 nm short of each band.
+Ten bands of 8.064 um (126 tracks each) run over the full height of the die and hold 1,260 of its 3,753 M7 tracks
+(33.6%, where a third is 1,251). Their centres are 24.000 or 24.064 um apart. They follow the block's rules: an M7
+obstruction in the layout, open in the abstract, nothing of the derivative drawn in them, and the obstructions 16 nm
+short of each band.
 
 ====  ===========  =========
 Band  From x (um)  To x (um)
 ====  ===========  =========
-1     7.984        15.984
-2     31.984       39.984
-3     56.048       64.048
-4     80.048       88.048
-5     104.048      112.048
-6     128.112      136.112
-7     152.112      160.112
-8     176.112      184.112
-9     200.176      208.176
-10    224.176      232.176
+1     7.984        16.048
+2     31.984       40.048
+3     55.984       64.048
+4     80.048       88.112
+5     104.048      112.112
+6     128.048      136.112
+7     152.048      160.112
+8     176.112      184.176
+9     200.112      208.176
+10    224.112      232.176
 ====  ===========  =========
 
 Power
@@ -480,7 +498,8 @@ VDD and 92 on VSS (the bumps at y = 150 um feed 5 points each), which are the po
 Clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold at FF is at least 10 ps in both modes, as for the ECO, and the configuration holds it as a goal.
+- Hold at FF is at least 10 ps in both modes, as for the ECO, and the configuration holds it as a goal. The flow's last
+  repair round on extraction holds 15 ps.
 - The 16 chains have 887 or 888 flops (14,195 in all), each visiting its flops one clock leaf at a time, and each
   scan port has a buffer of its own. A chain with an odd count returns its input inverted.
 - 648 spare cells in 24 islands with 24 tie cells are named ``spare_NN_KIND_N`` and ``spare_NN_tielo``; their inputs are
@@ -493,38 +512,39 @@ BUFx2, BUFx4 and SDFHx1, and one XOR2x1) and its tie cell. The islands stand, in
 =====================  ==================================================  ==============  ==============
 Islands                Place                                               x (um)          y (um)
 =====================  ==================================================  ==============  ==============
-00, 04, 05, 06         north pair channels (banks 0-1, 2-3, 4-5, 6-7)      40 to 207       127.4 to 130.1
-07, 01, 02, 03         south pair channels (banks 8-9, 10-11, 12-13,       40 to 207       21.9 to 24.8
+00, 04, 05, 06         north pair channels (banks 0-1, 2-3, 4-5, 6-7)      40 to 207       126.9 to 129.9
+07, 01, 02, 03         south pair channels (banks 8-9, 10-11, 12-13,       40 to 207       21.9 to 25.1
                        14-15)
-10, 08                 west strip beside the north and the south row       7.3 to 10.3     as above
-11, 09                 east strip beside the north and the south row       232.6 to 237.5  as above
-12 to 17               band, west to east, below the memory row's middle   24 to 226       56.2 to 61.3
-18 to 23               band, west to east, above the memory row's middle   24 to 226       91.0 to 95.8
+10, 08                 west strip beside the north and the south row       7.6 to 10.4     as above
+11, 09                 east strip beside the north and the south row       232.7 to 237.4  as above
+12 to 17               band, west to east, below the memory row's middle   24 to 225       55.1 to 61.6
+18 to 23               band, west to east, above the memory row's middle   24 to 225       90.7 to 95.6
 =====================  ==================================================  ==============  ==============
 
-An island in a pair channel stands at the channel's middle (x 40.1 to 46.7, 93.9 to 99.6, 146.7 to 153.3 and 201.0
-to 206.8 um); the band's islands stand about 39 um apart, the first in region channel 0 and the last in the filter
-channel. ``reports/asap7/needlefish/base/spare_cells.txt`` in the build folder lists each island's place.
+Positions are the cells' origins. An island in a pair channel stands at the channel's middle (x 40.3 to 46.3, 94.0 to
+99.6, 147.4 to 153.6 and 201.0 to 206.9 um); the band's islands stand about 39 um apart, the first in region channel 0
+and the last in the filter channel. ``reports/asap7/needlefish/base/spare_cells.txt`` in the build folder lists each
+island's place.
 
 Figures
 ~~~~~~~
 
 =====================================  ====================================
-Figure (sign-off and views, run 014)   Compact derivative
+Figure (sign-off and views, run 023)   Compact derivative
 =====================================  ====================================
-setup slack, func, SS                  +211.0 ps
-setup slack, shift, SS                 +4.50 ns
+setup slack, func, SS                  +196.8 ps
+setup slack, shift, SS                 +4.57 ns
 hold slack, FF, both modes             +12.4 ps
-port register skew, SS                 10.3 ps
-minimum period in the view, SS         969.6 ps (estimate)
-clock tree path in the view, SS        194.1 to 291.4 ps
-``req_valid`` after ``clk``, SS        405.4 ps (early arc)
-IR drop, VSS and VDD (estimate)        1.72% (12.0 mV) and 0.72% (5.0 mV)
-power in the workload (estimate)       112.2 mW
-placed cells                           58,810
+port register skew, SS                 8.0 ps
+minimum period in the view, SS         967.1 ps (estimate)
+clock tree path in the view, SS        172.0 to 282.3 ps
+``req_valid`` after ``clk``, SS        393.4 ps (early arc)
+IR drop, VSS and VDD (estimate)        1.71% (12.0 mV) and 0.72% (5.0 mV)
+power in the workload (estimate)       112.3 mW
+placed cells                           58,956
 =====================================  ====================================
 
-The worst VSS point lies at region memory 0 in the west strip, as in the block. The figures of the views come from
+The worst VSS point lies at region memory 0, on the west side as in the block. The figures of the views come from
 ``make GRADE=compact handoff-figures``.
 
 Functional ECO 2
@@ -539,7 +559,8 @@ to its bank. Every CONTROL write now loads the bit, so software that wrote 0xFFF
 The change is metal-only. Every cell, tap and fill cell stands where it stood in the derivative, with its master, and
 the pins, their order, the outline, the M7 bands and the supply grid are the derivative's. Views are written from the
 ECO's layout (``make GRADE=compact eco2-handoff``, ``build/needlefish_compact_eco2/handoff``) and replace the
-derivative's views; the abstract is checked against the derivative's pin for pin and band for band.
+derivative's views. The abstract is checked against the derivative's pin for pin and band for band, and run 023's
+equals it byte for byte.
 
 Masks
 ~~~~~
@@ -551,43 +572,51 @@ item checks against the derivative's final layout.
 Spares
 ~~~~~~
 
-Seven of the 648 spares are used, in two islands. The rest keep their inputs on their islands' tie nets.
+Nine of the 648 spares are used, in four islands. The rest keep their inputs on their islands' tie nets.
 
 ======  ===================================================  ==================================================
 Island  Used                                                 Left
 ======  ===================================================  ==================================================
-22      SDFHx1 (``UPDATE_FIRST``), AO22x1 x2, AOI22x1,       4 INVx2, 3 NAND2x1, 2 NOR2x1, 2 AOI21x1, 2 OAI21x1,
-        NOR2x1: the register, its next state, the read-back  1 AOI22x1, 2 XNOR2x1, 1 XOR2x1, 2 BUFx2, 2 BUFx4,
-                                                             1 SDFHx1 (22 cells)
-20      AO22x1 x2: the two walker-turn gates of the update   every kind but AO22x1 (25 cells)
-        pipes' stall
-others  none                                                 all 27 each (594 cells)
+16      SDFHx1 (``UPDATE_FIRST``), BUFx2, AO22x1, NOR2x1,    3 INVx2, 3 NAND2x1, 2 NOR2x1, 2 AOI21x1, 2 OAI21x1,
+        INVx2: the register, its scan hop, its next state    2 AOI22x1, 1 AO22x1, 2 XNOR2x1, 1 XOR2x1, 1 BUFx2,
+        and the bit for slot 1's walker stall                2 BUFx4, 1 SDFHx1 (22 cells)
+15      AOI22x1: bit 1 of a CONTROL read-back                every kind, one AOI22x1 fewer (26 cells)
+22      AO22x1: response bit 1 with the CONTROL term         every kind, one AO22x1 fewer (26 cells)
+14      AO22x1 x2: the two walker stalls of the update       every kind but AO22x1 (25 cells)
+        pipes
+others  none                                                 all 27 each (540 cells)
 ======  ===================================================  ==================================================
 
 ``reports/asap7/needlefish/eco2/spares_used.txt`` in the ECO's build folder lists each used spare with its place and
-function. The used flop hangs on the settings group's gated clock leaf, beside ENABLE's register, and is stitched into
-chain 11 just ahead of ``u_update.gen_stage[4].pair_q[64]``, which takes that chain from 887 to 888 flops and changes
-its inversion. The 16 chains now hold 887 or 888 flops, 14,196 in all. Timing reports 47 spare flops as unclocked registers, one fewer than the derivative.
+function. The used flop, ``spare_16_flop_0``, hangs on the settings group's gated clock with ENABLE's register. It is
+stitched into chain 11 between ``u_walker1.gen_context[3].page[26]`` and ``u_walker1.gen_context[3].host[5]``, with the
+spare BUFx2 on the hop into it for hold, which takes that chain from 887 to 888 flops and changes its inversion. The 16
+chains now hold 887 or 888 flops, 14,196 in all. Timing reports 47 spare flops as unclocked registers, one fewer than
+the derivative.
 
 Figures
 ~~~~~~~
 
 =====================================  ====================================  ====================================
-Figure (sign-off, run 016)             Compact derivative                    ECO 2
+Figure (run 023)                       Compact derivative                    ECO 2
 =====================================  ====================================  ====================================
-setup slack, func, SS                  +211.0 ps                             +213.4 ps
-setup slack, shift, SS                 +4.50 ns                              +4.51 ns
-hold slack, FF, both modes             +12.4 ps                              +12.4 ps
+setup slack, func, SS, flow's timing   +194.8 ps                             +194.7 ps
+hold slack, FF, flow's timing          +15.0 ps                              +15.0 ps
 cells added, removed, moved, resized   (none)                                0, 0, 0, 0
-nets rerouted                          (none)                                28 (22 with changed pins)
-IR drop, VSS and VDD (estimate)        1.72% and 0.72%                       1.72% (12.0 mV) worst rail
-power in the workload (estimate)       112.2 mW                              112.2 mW
-placed cells                           58,810                                58,810
+nets routed again                      (none)                                26
+minimum period in the view, SS         967.1 ps (estimate)                   967.1 ps (estimate)
+clock tree path in the view, SS        172.0 to 282.3 ps                     172.0 to 282.3 ps
+``req_valid`` after ``clk``, SS        393.4 ps (early arc)                  393.5 ps (early arc)
+placed cells                           58,956                                58,956
 =====================================  ====================================  ====================================
 
-The new paths (the bit into the stall, the next state and the read-back) are timed as ordinary single-cycle paths.
-The update pipes' clock-gate enables, the derivative's worst class inside the block, lose 18 ps through the two stall
-gates and stay above +190 ps on the flow's timing.
+The slacks are the flow's own, on its extraction, and the derivative's sign-off figures are under Compact derivative.
+ECO 2's sign-off figures of run 016 were read on the earlier derivative layout and were not measured again on run 023's,
+so none is given here.
+
+The new paths (the bit into the stall, the next state and the read-back) are timed as ordinary single-cycle paths. On
+run 023's layouts ``make analysis-setup`` at SS finds every endpoint class of the ECO within 1.4 ps of the derivative's,
+with the update pipes' clock-gate enables at +210.6 ps in both.
 
 Estimates
 ---------
@@ -617,51 +646,52 @@ again on both grades.
 Sign-off
 --------
 
-Both grades passed every applicable check of the sign-off command in run 010, after the flow's own checks of the clock
+The sign-off command (signoff 1.6d) was run on both grades' run 023 layouts, after the flow's own checks of the clock
 tree, the M7 bands, the Vt mix, the four-state reset run, the scan shift and the abstract had passed on each. The same
-runs built the views and the constraints of both modes. Each run passed 28 checks, with frozen, antenna, rebuilt, levels
-and faults not applicable, and record not applicable because the run wrote the grade's figures (``--record``) rather
-than comparing them.
+flow runs built the views and the constraints of both modes. Each grade ended SIGNOFF OPEN, 27 checks passing, with
+frozen, antenna, rebuilt, levels and faults not applicable, record not applicable because the run wrote the grade's
+figures (``--record``), and the rtl item open under its pending row (below).
 
-An earlier sign-off run of the 850 MHz part on the same layout failed two items. Its record item compared the layout
-with release 1.0's figures, which the changed layout no longer matches (setup slack +222.9 ps against +138.3 ps). Its
-rtl item found the next state of the filter's two ``filter_hit_q`` registers apart from the RTL's in the
-register-by-register comparison, although the filter's RTL did not change. Release 1.1 listed the two registers as
-retimed. They were not moved, both being plain registers, so release 1.2 listed the item for ``needlefish`` and
-``needlefish_1g`` as a fault of the sign-off command in ``signoff/pending`` instead.
+The rtl item compares the layout with the RTL register by register and finds the next state of the filter's two
+``filter_hit_q`` registers apart from the RTL's, although both are plain registers and neither is retimed.
+``signoff/pending`` lists the item for ``needlefish``, ``needlefish_1g`` and ``needlefish_compact_eco2`` as a fault of
+the sign-off command.
 
 Run 018 found why. The item's verdict on the two registers follows its own random draw, not the netlist. On the same
 final netlist and RTL, some values of ``--seed`` find both registers apart and others prove every register equal, in
-all six configurations. The three that sign-off passes fail the same way under seeds 7 and 8, and ECO 2's synthesized
-netlist fails before layout. The item records no state or input that separates the two designs, and a next state
-compared from matching start states cannot be both proved and found apart. The rows therefore stay as faults of the
-command, with those draws as their evidence. These checks stand in, run on every final netlist of release 1.1 and
-ECO 2 in ``make signoff``:
+all six configurations of that run. The three that sign-off passed then failed the same way under seeds 7 and 8, and
+ECO 2's synthesized netlist fails before layout. The item records no state or input that separates the two designs, and
+a next state compared from matching start states cannot be both proved and found apart. On run 023's final netlists the
+default draw again finds both registers apart on both grades, and ``--seed 1`` proves every register equal on the
+850 MHz part's. The rows therefore stay as faults of the command, with those draws as their evidence. These checks
+stand in, run on the final netlists in ``make signoff``:
 
 - ``make filter-hit-rtl-proof`` proves the netlist's next-state cones of both flags and the enable of their clock gate
   equal to the RTL's own cones, cut at every register, in every state. ``make filter-hit-proof`` proves the same cones
   against a written reference.
 - ``make cosim`` runs the bench with the RTL and the routed netlist in lockstep. It compares both flags and every
   output at each edge, and no run has shown a difference.
-- ``make equiv-final`` proves each routed netlist of release 1.1 equivalent to the RTL. ECO 2's routed netlist is linked
-  through its synthesis instead (``make eco2-equiv-synth`` and sign-off's equiv item), because the checker gets no answer
-  on it directly.
+- ``make equiv-final`` proves the routed netlists of both grades and of B0 equivalent to the RTL. ECO 2's routed
+  netlist is linked through its synthesis instead (``make eco2-equiv-synth`` and sign-off's equiv item), because the
+  checker gets no answer on it directly.
 
 Each of these has a bad case that must fail, and does.
 
 =====================================  ====================================  ====================================
-Figure                                 850 MHz                               1 GHz
+Figure (sign-off, run 023)             850 MHz                               1 GHz
 =====================================  ====================================  ====================================
-setup slack, func, SS                  +222.9 ps (``ev0_valid`` into port    +77.8 ps (``ev0_data[44]`` into port
-                                       1's ready register)                   0's buffer head)
-setup slack, shift, SS                 +4.57 ns                              +4.57 ns
-hold slack, FF, both modes             +5.5 ps (scan hop in the queue of     +5.9 ps (scan hop in the region
-                                       region memory 3)                      tracker's reorder buffer)
-port register skew, SS                 10.7 ps (at most 58.8 ps)             13.7 ps (at most 50 ps)
-power in the workload (estimate)       111.2 mW                              130.9 mW
-DRC                                    0 (115,273 stock markers)             0 (117,124 stock markers)
-mutants caught, all and control        28 of 30, 18 of 20                    28 of 30, 18 of 20
+setup slack, func, SS                  +222.5 ps (``ev0_valid`` into port    +60.2 ps (``ev1_data[43]`` into port
+                                       0's ready register)                   1's buffer head)
+setup slack, shift, SS                 +4.53 ns                              +4.61 ns
+hold slack, FF, both modes             +5.9 ps (scan hop in pattern bank 0)  +5.3 ps (scan hop in the region
+                                                                             tracker's entries)
+port register skew, SS                 13.1 ps (at most 58.8 ps)             16.5 ps (at most 50 ps)
+power in the workload (estimate)       111.4 mW                              130.5 mW
+DRC                                    0 (116,568 stock markers)             0 (114,302 stock markers)
+mutants caught, all and control        26 of 30, 18 of 20                    26 of 30, 18 of 20
 =====================================  ====================================  ====================================
+
+The mutant counts are the design's own bench's, which is what binds at a release.
 
 These items are open for both grades:
 
@@ -669,10 +699,9 @@ These items are open for both grades:
 - The abstract in a chip floorplan. No top has yet routed through the bands or to the pins.
 - The memories are the kit's abstracts, so every result listed under Estimates waits for the real memories.
 - No top has timed scan shift with the constraints by mode.
-- The counters' upper halves at a release. Both sign-off runs of run 010 were made before the second bench
-  (``tests/counter_tb.sv``) joined the configurations, so in them two mutants in the counters' upper halves survive and
-  three lines of the counters are not covered. A mutants run with that bench on the same RTL caught both (20 of 20 in
-  control logic), but at a release only the design's own bench counts, and there they survive.
+- The counters' upper halves at a release. Two control mutants in the counters' upper halves are caught only by the
+  second bench (``tests/counter_tb.sv``), which brings the control logic to 20 of 20, but at a release only the
+  design's own bench counts, and there they survive.
 - Device-level LVS. The kit has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - DRC of the whole die. The deck ran on 92 of the die's 459 windows in each run.
@@ -680,19 +709,17 @@ These items are open for both grades:
 For the 1 GHz grade the memories' power estimates are also open, because the requirements give them at 850 MHz only and
 the grade's figures scale them with the clock. The 850 MHz part has no open item of its own.
 
-The compact derivative passed every applicable check in run 014 (28 passed, with frozen, antenna, rebuilt, levels and
-faults not applicable and record written), the rtl item included. That pass is the default draw's: under seeds 7 and 8
-the item finds ``u_filter.filter_hit_q`` apart on the same netlist (run 018). Its open items are those of the block above,
-with the DRC deck run on 80 of the die's 400 windows, and two of its own: its spares have not been used in a trial
-metal-only ECO, and no top has used its views.
+The compact derivative passed the sign-off command with its release bars on run 023's layout (SIGNOFF PASS, 29 passed,
+with frozen, antenna, rebuilt, levels and faults not applicable). Its open items are those
+of the block above, with the DRC deck run on 80 of the die's 400 windows (run 023),
+and one of its own: no top has used its views.
 
-Functional ECO 2 on the derivative passed 28 checks in run 016, its frozen item included (no cell added, removed, moved
-or resized, pins, their order and the outline unchanged, and V6 to Pad unchanged), and the equivalence item proves its
-netlist equal to the synthesis of the patched RTL. Under the default draw its rtl item finds
-``u_filter.filter_hit_q`` apart from the RTL as in the release 1.1 configurations, and under seeds 3, 5 and 7 it proves
-every register equal (run 018). ``signoff/pending`` lists it with a 'tool:' reason and the checks above stand in, so
-the configuration ends SIGNOFF OPEN, and with the release bars it fails that item alone. Its spares are now tried; its
-other open items are the derivative's, and no top has used its views.
+Functional ECO 2 ended SIGNOFF OPEN on run 023's layout (28 passed, the rtl item open under its pending row), its frozen
+item included. The frozen item checks that no
+cell is added, removed, moved or resized, that the pins, their order and the outline are unchanged, and that V6 to Pad
+are unchanged, and its equivalence item compares its netlist with the synthesis of the patched RTL. Its rtl item is
+listed in ``signoff/pending`` with a 'tool:' reason from run 018's draws, and the checks above stand in. Its other open
+items are the derivative's, and no top has used its views.
 
 B0 revision
 -----------
@@ -701,29 +728,36 @@ The B0 revision carries functional ECO 1's and ECO 2's function (specification, 
 built in full from their RTL in the block's outline (specification, B0 revision). For a top that holds
 ``needlefish_eco1``:
 
-- Nothing changes at the pins or in the obstructions. ``make GRADE=b0 b0-abstract`` found B0's abstract equal to
-  ``needlefish_eco1``'s in size, pins (layer, shape, direction and order) and obstructions (M7 and V7 shape by shape,
-  the other layers by area), and the supply straps and bump feed points are the block's. The views have the same names
-  and stand in ``build/needlefish_b0/handoff``.
+- Nothing changes at the pins or in the obstructions. B0's abstract of run 023 is ``needlefish_eco1``'s byte for
+  byte, and the supply straps and bump feed points are the block's. The views have the same names and stand in
+  ``build/needlefish_b0/handoff``.
 - The Liberty timing and power change, so the top is timed again with B0's views. CONTROL bit 1 (``UPDATE_FIRST``) now
   exists, as in ``needlefish_compact_eco2``, and the event rates and walker wait are ECO 1's while it is clear.
-- The scan chains are rebuilt: 16 chains of 887 and 888 flops, each visiting its flops one clock leaf at a time, so scan
-  test programs must take the new order and lengths. Each odd chain returns its input inverted.
+- The scan chains are rebuilt: 16 chains of 887 and 888 flops (chains 3, 7, 11 and 15 hold 888), each visiting its
+  flops one clock leaf at a time, so scan test programs must take the new order and lengths. A chain with an odd count
+  returns its input inverted.
 - 24 islands of spare cells, 27 cells each, stand over the die for metal-only changes (specification, B0 revision,
   Spare cells).
-- The two-port memories' clocks are gated per port, so their power in the workload fell from 4.72 mW to 1.91 to
-  2.13 mW each. Sign-off carries each at no less than its estimate, which the drop analysis uses too.
+- The two-port memories' clocks are gated per port. Each such memory has a BUFx12f feed buffer of its own that drives
+  both its clock gates, which stand beside the memory. The clock pins of region memories 0 and 3 (west) arrive 37.4 and
+  40.0 ps after the bank pins' mean at SS, within the tolerance of 45 ps, and the other two-port memories' pins arrive
+  within 25 ps of it. The flow's last repair round on extraction holds 15 ps of FF hold, as in the derivative.
+- In the workload the two-port memories draw 1.91 to 2.17 mW each, against 4.72 mW without the gates (sign-off's power
+  item, run 023). Sign-off carries each memory at no less than its estimate, which the drop analysis uses too.
 
 =====================================  ====================================  ====================================
-Figure                                 ``needlefish_b0`` (run 021)           ``needlefish_eco1`` (run 019)
+Figure                                 ``needlefish_b0``                     ``needlefish_eco1``
 =====================================  ====================================  ====================================
-setup slack, func, SS                  +225.2 ps                             +140.7 ps
-hold slack, FF, both modes             +11.3 ps                              +10.6 ps
-minimum period in the view, SS         944.7 ps (estimate)                   1,062.3 ps (estimate)
-clock tree path in the view, SS        213.4 to 307.6 ps                     194.6 to 305.2 ps
-``req_valid`` after ``clk``, SS        425.9 ps (early arc)                  414.5 ps (early arc)
-IR drop, worst rail (estimate)         1.24%                                 1.64%
-power in the workload (estimate)       101.5 mW                              111.6 mW
-standard-cell area                     9,496.0 um2                           10,015.2 um2
-placed cells                           56,725                                64,497
+setup slack, func, SS                  +199.1 ps                             +69.3 ps
+hold slack, FF, both modes             +12.4 ps                              +11.3 ps
+minimum period in the view, SS         979.9 ps (estimate)                   1,137.1 ps (estimate)
+clock tree path in the view, SS        166.7 to 275.0 ps                     181.7 to 284.9 ps
+``req_valid`` after ``clk``, SS        415.2 ps (early arc)                  401.1 ps (early arc)
+IR drop, worst rail (estimate)         1.24%                                 1.65%
+power in the workload (estimate)       101.3 mW                              111.9 mW
+standard-cell area                     9,571.5 um2                           10,039.5 um2
+placed cells                           57,392                                65,040
 =====================================  ====================================  ====================================
+
+Every figure of the table is run 023's. B0 passed the sign-off command with its release bars
+(SIGNOFF PASS, 29 passed, with frozen, antenna, rebuilt, levels and faults not applicable).

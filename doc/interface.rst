@@ -217,7 +217,8 @@ The outcome where requests meet on one address or resource:
   1.1 a full write buffer also drains ahead of a waiting lookup, and a lookup can wait without bound under sustained update
   traffic to its bank. In functional ECO 1 (below) only a drain that a write-back forces goes ahead of a lookup, and every
   lookup waiting at a bank wins it within 8 cycles.
-- Two candidates whose pages share a filter slot (see Learning): the later one replaces the tag when it is enqueued.
+- Two candidates whose pages share a filter tag (the same slot, see Learning): the later one replaces the tag when it
+  is enqueued.
 - A configuration packet takes part in event order as slot 0 of its pair. It sees every event taken before it, and none
   after, port 1's event of the same cycle included. Register writes take effect from the next pair on. Port 1's event in the
   packet's own pair is still taken with the old values, so a write of ENABLE neither starts nor stops that event's walk. A

@@ -3,6 +3,37 @@ Releases
 
 These are the releases of Needlefish-PFE, newest first, each with its commit, the run that released it and what changed.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit aee0e6d, built and signed off by run 023. It mends the filter's placement of its tags, which the
+locked bench's copies between two regions found, and so lays out every configuration again; the derivative's M7 bands
+now hold at least a third of its tracks.
+
+Changes from 1.6
+~~~~~~~~~~~~~~~~
+
+- RTL: the filter places a tag by its page's offset with each bit flipped by the region bit at the mirrored place, so
+  that streams at equal or nearby offsets in different regions keep their tags apart (interface, Learning). The bench is
+  the lock's, with its three copies between two regions.
+- Layout: all seven layouts rebuilt. The block's global route keeps 15% of M3 and M6 in reserve; the derivative's bands
+  are 126 tracks each (1,260 of 3,753), and both band checks fail below a third; the derivative's and B0's last repair
+  round holds 15 ps of FF hold; B0 feeds each two-port memory's gates from a feed buffer of its own; ECO 2 is made again
+  on the new derivative layout, from nine spares, with its taps found by function (``scripts/match_nets.py``).
+- The ECO copies' bench adds ``queue_depth``, which counts the queue's depth with ``req_ready`` held low; it catches the
+  release bars' surviving mutant in the filter's room check.
+- CI makes B0's patched copy and runs its bench, and the band share's bad case.
+- ECO 1's cone search takes witness states from the equivalence checker; the 1 GHz grade's edits take two, without
+  which sign-off's equiv item found update stage 0's clock-gate enable apart from the synthesis.
+- B0's standard-cell power now meets its limit (18.295 mW against 18.3), and its pending row is gone.
+- The interface note says what nine places had left open (latency edge, debug writes, queue depth, candidate buffer,
+  reset of the filter, response order, counter window, ECO 2's execution cycle, the sustained workload).
+
+Run 023 signed off ``needlefish_eco1``, ``needlefish_1g_eco1`` and ``needlefish_compact`` with the release bars (SIGNOFF
+PASS), and ``needlefish_b0`` too, which meets every limit. ``needlefish``, ``needlefish_1g`` and ``needlefish_compact_eco2`` end SIGNOFF OPEN on the rtl
+item that ``signoff/pending`` lists as a fault of the command. No ``make release`` ran from a fresh clone for this
+release; CI passed on fresh clones of commits 029ad94 and aee0e6d.
+
 Release 1.6
 -----------
 

@@ -249,6 +249,18 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - as runs 019 and 021
      - as runs 019 and 021
+   * - 023 every layout with the filter's slot
+     - 338192e to aee0e6d
+     - all seven layouts rebuilt in the working tree as each fix landed; own checks; sign-off with the release bars for
+       ``needlefish_eco1``, ``needlefish_1g_eco1``, ``needlefish_compact`` (pass) and ``needlefish_b0`` (pass), with ``--record`` for the
+       others (open on the listed rtl item)
+     - +10.2 to +216.9 (flow, SS)
+     - 0
+     - +5.4 to +15.0 (flow, FF)
+     - 0 edges
+     - 0 (stock markers only)
+     - 57,392 to 65,040
+     - 54.1% to 65.7%
 
 Each run has a short record beside this table, under its number and title.
 
