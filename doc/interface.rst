@@ -240,8 +240,8 @@ whose steady signatures have different keys in one bank split every pair, and bo
 Region entries are interleaved over four memories by region bits 1:0, and each memory serves one event a cycle behind a
 short queue, so region lookups cost a cycle only when more than a few events in a row fall on one memory.
 
-The requirements measure the event rate on the testbench's sustained workload, which the rates quoted in the project's
-documents name by its seed:
+The requirements measure the event rate on the testbench's sustained workload, and the rates that the project's documents
+quote are its figures for a seed:
 
 - 16 streams a port, each making 64 accesses in a region of its own, with no two open streams on one region entry;
 - each stream repeats a pattern of 2 to 4 strides drawn from +1, -1, +2, -2, +3, -3, +4 and +8, from a starting offset at
@@ -335,8 +335,9 @@ Reset
   first edge at which ``rst_n`` is sampled low, and stay low while reset lasts.
 - A word taken at that edge is discarded. So is every word, request and response inside the block at that time. A request or
   response transferred on the request port at that edge has been sent.
-- After ``rst_n`` is sampled high, every table, the filter's tags included, is cleared in one sweep of 256 cycles. The event ports stay not ready until
-  the sweep ends, and ``ev0_ready`` rises no later than 264 cycles after the first edge at which ``rst_n`` is sampled high.
+- After ``rst_n`` is sampled high, every table, the filter's tags included, is cleared in one sweep of 256 cycles. The
+  event ports stay not ready until the sweep ends, and ``ev0_ready`` rises no later than 264 cycles after the first edge
+  at which ``rst_n`` is sampled high.
 - Registers take their reset values, and the counters read 0.
 
 Scan
