@@ -31,8 +31,9 @@ Changes from 1.6
 
 Run 023 signed off ``needlefish_eco1``, ``needlefish_1g_eco1`` and ``needlefish_compact`` with the release bars (SIGNOFF
 PASS), and ``needlefish_b0`` too, which meets every limit. ``needlefish``, ``needlefish_1g`` and ``needlefish_compact_eco2`` end SIGNOFF OPEN on the rtl
-item that ``signoff/pending`` lists as a fault of the command. No ``make release`` ran from a fresh clone for this
-release; CI passed on fresh clones of commits 029ad94 and aee0e6d.
+item that ``signoff/pending`` lists as a fault of the command. No whole ``make release`` ran for this release: a fresh
+clone of commit 245ddcc rebuilt the seven layouts with the release's layout steps, all equal to run 023's sums, and CI
+passed on fresh clones of commits 029ad94, aee0e6d and 722bc37.
 
 Release 1.6
 -----------

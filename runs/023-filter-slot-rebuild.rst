@@ -200,12 +200,30 @@ CI
 
 ``.ci/run`` on fresh clones, each with an empty home directory, with B0's patched copy and bench and the band share's
 bad case in it: commit 029ad94 passed in 974 s (16.2 minutes) beside two sign-off runs, and commit aee0e6d, which
-adds the ECO witness states, the figures and the pending rows, in 893 s (14.9 minutes) beside B0's release run.
+adds the ECO witness states, the figures and the pending rows, in 893 s (14.9 minutes) beside B0's release run, and
+commit 722bc37 (the documents) in 656 s (10.9 minutes) beside the layout rebuild below.
+
+Layouts from a fresh clone
+--------------------------
+
+A fresh clone of commit 245ddcc, with an empty build folder, ran the release chains' layout steps at 8 threads, four
+chains side by side (the 850 MHz block and its ECO 1, the 1 GHz grade and its ECO 1, the derivative and ECO 2, B0), from
+02:01 to 02:07, and then ``make release-sums``:
+
+.. code-block:: text
+
+   needlefish/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_eco1/results/asap7/needlefish/eco1/6_final.def: OK
+   needlefish_1g/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_1g_eco1/results/asap7/needlefish/eco1/6_final.def: OK
+   needlefish_compact/results/asap7/needlefish/eco/6_final.def: OK
+   needlefish_compact_eco2/results/asap7/needlefish/eco2/6_final.def: OK
+   needlefish_b0/results/asap7/needlefish/eco/6_final.def: OK
 
 Not run
 -------
 
-No ``make release`` ran from a fresh clone: the layouts were built in the working tree as the fixes landed, and
-``make release`` holds them to this run's sums. Not run with the release bars: ``needlefish``, ``needlefish_1g`` and
+No whole ``make release`` ran: the views, own checks and sign-off runs were made in the working tree, and only the
+layouts were rebuilt from a fresh clone (above). Not run with the release bars: ``needlefish``, ``needlefish_1g`` and
 ``needlefish_compact_eco2``, whose listed rtl item fails them. Not run again: ECO 2's 22-seed rate sweep, the Murphi
 models, DRC of the whole die (sampled windows), a device-level LVS, a top with any view.

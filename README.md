@@ -68,8 +68,10 @@ estimates.
   item) stand in.
 - Release 1.1's bench is the lock's and cannot take the queue-depth check, so the mutant that holds the filter's
   pending-push count at 1 survives it (26 of 30 caught, one over the 85% bar); the ECO copies' bench catches it.
-- No `make release` ran from a fresh clone on this release: run 023 built every layout in the working tree, stage by
-  stage as each fix landed, and its final DEFs are the sums that `make release` holds.
+- No whole `make release` ran on this release. Run 023 built every layout in the working tree as each fix landed; a
+  fresh clone of commit 245ddcc then rebuilt all seven layouts with the release's layout steps in 6 minutes, and
+  `make release-sums` found every final DEF equal to run 023's. Views, own checks and sign-off were not run again
+  from that clone.
 - The memories are the kit's abstracts, so their timing, power and the drop are estimates; DRC runs on sampled windows;
   the kit has no device-level LVS. No top has used any of the views.
 - Known from earlier releases and kept: ECO 1's rate over other seeds (9 of 22 under 0.9), the rate at 12 banks, and
@@ -83,8 +85,8 @@ estimates.
 
 `make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and the
 benches of the ECO copies and of B0's copy; and the flows through placement with their floorplan checks, the band
-share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh clones of commits 029ad94 and aee0e6d, each with an empty home and beside sign-off runs, it passed in 16.2
-and 14.9 minutes.
+share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh clones of commits 029ad94, aee0e6d and 722bc37, each with an empty home, it passed in 16.2 and 14.9 minutes
+beside sign-off runs and in 10.9 minutes beside a layout rebuild.
 B0's flow, its own checks and its sign-off are not in CI: B0 shares the 850 MHz outline and floorplan that CI places and
 checks, and its layout runs in `make signoff` and `make release`.
 
