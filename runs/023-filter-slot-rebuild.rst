@@ -11,7 +11,7 @@ landed, with signoff 1.6d; the commits named below hold each change.
 Function
 --------
 
-On the RTL with the slot (commit 338192e), the simulator's runs of the lock's bench all pass, the workload's rate stays
+On the RTL with the slot (commit 338192e), the simulator's runs of the locked bench all pass, the workload's rate stays
 0.9285 on both ports, and sign-off's bench group passes 13 of 13 items. The single-stream run's three copies between two
 regions (random, then one and two regions apart) request no page twice.
 

@@ -18,15 +18,15 @@ and functional ECO 2 on it as a metal-only change (`needlefish_compact_eco2`).
 
 Release 1.7 is commit aee0e6d. The filter now places a page's tag by a slot that flips each offset bit with the region
 bit at the mirrored place, so that streams at equal or nearby offsets in different regions keep their tags apart; the
-lock's bench checks it with copies between two regions. The filter is shared RTL, so run 023 laid out all seven
-configurations again from it and signed each off (doc/releases.rst gives the other changes). The derivative's M7 bands
+locked bench checks it with copies between two regions. The filter is shared RTL, so run 023 laid out all seven
+configurations again from it and signed each off (the release notes give the other changes). The derivative's M7 bands
 now hold 1,260 of its 3,753 tracks, at least a third, and both band checks fail below a third.
 
-With the release bars, sign-off passes `needlefish_eco1`, `needlefish_1g_eco1` and `needlefish_compact`, and
-the B0 revision `needlefish_b0` (29 passed). B0 meets every limit: its cells take 9,571.5 um2 (limit 9,700, `needlefish_eco1` 10,039.5), it draws
-101.3 mW (limit 106.0, 111.9) and its standard cells 18.295 mW (limit 18.3, 19.55), and its abstract equals
-`needlefish_eco1`'s. Release 1.1's two configurations and ECO 2 end SIGNOFF OPEN on the rtl item that `signoff/pending`
-lists as a fault of the command, and were not run with the release bars, which an open item fails.
+With the release bars, sign-off passes `needlefish_eco1`, `needlefish_1g_eco1` and `needlefish_compact`, and the B0
+revision `needlefish_b0` (29 passed). B0 meets every limit: its cells take 9,571.5 um2 (limit 9,700, `needlefish_eco1`
+10,039.5), it draws 101.3 mW (limit 106.0, 111.9) and its standard cells 18.295 mW (limit 18.3, 19.55), and its abstract
+equals `needlefish_eco1`'s. Release 1.1's two configurations and ECO 2 end SIGNOFF OPEN on the rtl item that
+`signoff/pending` lists as a fault of the command, and were not run with the release bars, which an open item fails.
 
 | Figure | Target | `_b0` | `_eco1` | `_1g_eco1` | `_compact` | `_compact_eco2` | `needlefish` | `_1g` |
 |---|---|---|---|---|---|---|---|---|
@@ -66,7 +66,7 @@ estimates.
   apart under its default draw and equal under others (runs 018 and 023), so `signoff/pending` lists it with a 'tool:'
   reason, and `filter-hit-rtl-proof`, `cosim` and `equiv-final` (for ECO 2, `eco2-equiv-synth` with sign-off's equiv
   item) stand in.
-- Release 1.1's bench is the lock's and cannot take the queue-depth check, so the mutant that holds the filter's
+- Release 1.1's bench is the locked one and cannot take the queue-depth check, so the mutant that holds the filter's
   pending-push count at 1 survives it (26 of 30 caught, one over the 85% bar); the ECO copies' bench catches it.
 - No whole `make release` ran on this release. Run 023 built every layout in the working tree as each fix landed; a
   fresh clone of commit 245ddcc then rebuilt all seven layouts with the release's layout steps in 6 minutes, and
@@ -83,12 +83,13 @@ estimates.
     make GRADE=b0 signoff-grade   # B0 from the RTL to GDS, views, own checks and sign-off, in build/needlefish_b0
     make release                  # all seven configurations from an empty build folder, with the release bars
 
-`make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and the
-benches of the ECO copies and of B0's copy; and the flows through placement with their floorplan checks, the band
-share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh clones of commits 029ad94, aee0e6d and 722bc37, each with an empty home, it passed in 16.2 and 14.9 minutes
-beside sign-off runs and in 10.9 minutes beside a layout rebuild.
-B0's flow, its own checks and its sign-off are not in CI: B0 shares the 850 MHz outline and floorplan that CI places and
-checks, and its layout runs in `make signoff` and `make release`.
+`make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and
+the benches of the ECO copies and of B0's copy; and the flows through placement with their floorplan checks, the band
+share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh
+clones of commits 029ad94, aee0e6d and 722bc37, each with an empty home, it passed in 16.2 and 14.9 minutes beside
+sign-off runs and in 10.9 minutes beside a layout rebuild. B0's flow, its own checks and its sign-off are not in CI: B0
+shares the 850 MHz outline and floorplan that CI places and checks, and its layout runs in `make signoff` and
+`make release`.
 
 `GRADE` is `850` (default), `1g`, `compact` or `b0`, each building in `build/NAME`; `build/` may be a link to a scratch
 folder. A stage is redone when the content of its inputs changes, the thread count included, and figures repeat exactly
@@ -102,8 +103,8 @@ only at a fixed count (8 for every released layout). `make release` runs four ch
 | b0 | `needlefish_b0`, its memories' power against their estimates, then its abstract against `needlefish_eco1`'s |
 
 It ends by holding the seven layouts' final DEFs to run 023's SHA-256 sums (`runs/023-def-sums.txt`). Other
-targets: `make bench`, `make sim` (both simulators), `make place`, `make layout`, `make early`, `make analysis`,
-`make analysis-setup`, `make handoff-figures`, the ECOs' `eco1-*` and `eco2-*` targets, and B0's checks `b0-memory-feeds`,
+targets: `make bench`, `make sim` (both simulators), `make place`, `make layout`, `make early`, `make analysis`, `make
+analysis-setup`, `make handoff-figures`, the ECOs' `eco1-*` and `eco2-*` targets, and B0's checks `b0-memory-feeds`,
 `b0-memory-power`, `b0-abstract`, `b0-cosim-gate-bad` and `b0-equiv-gate-bad`. The checks that stand in for sign-off's
 rtl item are `filter-hit-rtl-proof`, `cosim` and `equiv-final`. ECO 2's patch for release 1.5's derivative layout, which
 the new layout no longer takes, runs at commit 9c81990 (release 1.6).
