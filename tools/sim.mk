@@ -110,6 +110,33 @@ bench-sim: $(SIM_BUILD)/files.f
 	  $(call sim_verdict,sim); \
 	done; exit $$failed
 
+# INTERFACE PROBE
+# Measurements for the run records: a packet's response time and two regions' shared filter slots. The probe prints
+# FIGURE lines and judges nothing; a run fails only where it could not run as meant.
+PROBE_BUILD ?= $(SIM_BUILD)/probe
+PROBE_RUNS ?= packet_latency slot_share
+PROBE_BENCH = tests/interface_probe_tb.sv
+
+.PHONY: interface-probe
+
+$(PROBE_BUILD)/files.f: $(SIM_RTL) $(SIM_MODELS) $(PROBE_BENCH) $(SIM_CELLS)
+	mkdir -p $(PROBE_BUILD)
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(PROBE_BENCH) $(SIM_CELLS) > $@
+
+interface-probe: $(PROBE_BUILD)/files.f
+	mkdir -p $(PROBE_BUILD)/logs $(SIM_BUILD)/sim-cache
+	@failed=0; for run in $(PROBE_RUNS); do \
+	  log=$(PROBE_BUILD)/logs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_EXE) sim -f $(PROBE_BUILD)/files.f --top interface_probe_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/sim-cache +test=$$run +period_ns=$(SIM_PERIOD_NS) \
+	    > $$log 2>&1; status=$$?; \
+	  $(sim_seconds); \
+	  grep -E '^(FIGURE|ERROR)' $$log || true; \
+	  if [ $$status -eq 0 ] && grep -q "^PROBE DONE $$run" $$log; then echo "probe $$run ran in $$seconds s"; \
+	  else echo "probe $$run did not run as meant (see $$log)"; failed=1; fi; \
+	done; exit $$failed
+
 # FOUR-STATE CHECK
 # The xcheck run of the bench from unknown register contents, then with the design in two
 # states from random contents. The bench fails on any unknown control output after reset.
