@@ -77,8 +77,9 @@ Changes in release 1.7
 ----------------------
 
 - The page filter places each tag in a slot that flips each bit of the page's offset with the region bit at the
-  mirrored place (slot bit i is page bit i xor page bit 17-i), so streams at equal offsets in different regions no
-  longer evict each other's tags. Ports, registers, latencies and rates in cycles are unchanged.
+  mirrored place (slot bit i is page bit i xor page bit 17-i), so streams at equal offsets in regions whose bits 8:0
+  differ no longer evict each other's tags. Some offsets of two regions still share a slot (interface notes,
+  Learning). Ports, registers, latencies and rates in cycles are unchanged.
 - Every layout is rebuilt from that RTL in run 023, and its views replace the earlier ones. The scan chains are
   stitched again on each new placement, so scan test programs must be made again from the new netlists (see Scan and
   Functional ECO 1).

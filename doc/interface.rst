@@ -183,8 +183,17 @@ that page with the signature ``{S[8:0], 3'b000} xor {2'b00, delta[9:0]}``. Other
 A candidate whose page the filter holds is dropped (FILTER_HITS). The filter holds 512 page tags in two memories, and
 records a page only when it enters the queue. A page's tag is its region (page bits 39:9), and its slot is its offset with
 each bit flipped by the region bit at the mirrored place: slot bit i is page bit i xor page bit 17 - i, for i from 0 to 8.
-Equal and nearby offsets of different regions, neighbouring regions included, thus fall in different slots. Slot bit 0
-chooses the filter memory and slot bits 8:1 its row.
+Slot bit 0 chooses the filter memory and slot bits 8:1 its row. Region A's page at offset o therefore shares its slot with
+region B's page at offset o xor X, where X is bits 8:0 of A xor B in reverse bit order:
+
+- Equal offsets of two regions whose bits 8:0 differ fall in different slots.
+- Two regions whose bits 8:0 differ only in their high bits share slots at nearby offsets: regions 256 apart (bit 8
+  alone differs) share offsets o and o xor 1, and regions that differ in bits 8 and 7 alone share o and o xor 3.
+- Two regions whose bit 0 differs, neighbouring regions among them, share a slot only between an offset below 256 and
+  one at 256 or above (where bit 0 alone differs: o and o xor 256).
+- Two regions with equal bits 8:0 share the slot of every offset. They also share a region entry.
+
+Two requested pages that share a slot replace each other's tag (see Event order), so either may be requested again.
 
 Walker 1's candidate passes a two-entry candidate buffer whenever walker 0's candidate of that cycle uses the same filter
 memory or the buffer is not empty, and the buffer's head goes on when walker 0's candidate does not use its memory. A
@@ -292,11 +301,14 @@ sets UPDATE_FIRST, and a write that only means to change ENABLE must give bit 1 
   exactly at, release 1.1's rate: 0.9263 events a cycle on each port in the sustained workload. A walker lookup under
   sustained update traffic to its bank can wait without bound. Updates still apply strictly in arrival order.
 - A write to CONTROL takes effect when its packet is executed, in cycle t_e as it leaves the update pipes. Without
-  contention a packet is executed 14 cycles after the cycle in which it is taken, as an event gives its trigger. Its
-  response is offered on the request port in cycle t_e + 3, unless an earlier response, or a word that a low
-  ``req_ready`` holds on the port, is ahead of it. Pairs held or let go at the head of the update pipes
-  from cycle t_e + 1 on follow the new value. Pairs that reached the head by t_e, including some taken after the
-  packet, follow the old one.
+  contention a packet is executed 11 cycles after the cycle in which it is taken. Where its address is a region debug
+  address, or port 1 takes an event in the same cycle (a word with host ID 127 does not count), the pair waits for a
+  region memory read, and the packet is executed after 14 cycles, as an event gives its trigger. A packet is executed
+  only after the pair taken ahead of it, so one cycle behind an event it is executed after 14 cycles too, two cycles
+  behind one after 13 and three behind after 12. Its response is offered on the request port in cycle t_e + 3, unless
+  an earlier response, or a word that a low ``req_ready`` holds on the port, is ahead of it. Pairs held or let go at
+  the head of the update pipes from cycle t_e + 1 on follow the new value. Pairs that reached the head by t_e,
+  including some taken after the packet, follow the old one.
 - After a write that clears the bit, a walker lookup whose request reaches a bank in cycle n is taken by the bank no
   later than cycle max(n, t_e + 1) + 8, provided that no write setting the bit again is executed before that. A lookup
   that was already waiting when the bit was cleared therefore waits at most 8 more cycles.

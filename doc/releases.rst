@@ -14,8 +14,8 @@ Changes from 1.6
 ~~~~~~~~~~~~~~~~
 
 - RTL: the filter places a tag by its page's offset with each bit flipped by the region bit at the mirrored place, so
-  that streams at equal or nearby offsets in different regions keep their tags apart (interface, Learning). The bench is
-  the locked one, with its three copies between two regions.
+  that streams at equal offsets in regions whose bits 8:0 differ keep their tags apart (interface, Learning, which gives
+  the offsets that two regions share). The bench is the locked one, with its three copies between two regions.
 - Layout: all seven layouts rebuilt. The block's global route keeps 15% of M3 and M6 in reserve; the derivative's bands
   are 126 tracks each (1,260 of 3,753), and both band checks fail below a third; the derivative's and B0's last repair
   round holds 15 ps of FF hold; B0 feeds each two-port memory's gates from a feed buffer of its own; ECO 2 is made again

@@ -51,8 +51,8 @@ match on the key, so two signatures that share an entry (with fewer than 16 bank
 
 Each update gives a trigger to the walker of its pipe. A walker follows the most confident delta for up to DEPTH steps, and
 sends each predicted page through the filter to the queue. The filter holds a page's region as its tag, in a slot that is
-the page's offset with each bit flipped by the region bit at the mirrored place (the interface note, Learning), so that
-streams at equal or nearby offsets in different regions, neighbouring regions included, keep their tags apart.
+the page's offset with each bit flipped by the region bit at the mirrored place, so that streams at equal offsets in
+regions whose bits 8:0 differ keep their tags apart. The interface note (Learning) gives which offsets two regions share.
 
 Update ordering
 ---------------

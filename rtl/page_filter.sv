@@ -22,9 +22,9 @@ module page_filter
 
   // SLOT
   // A tag's slot is its page's offset in the region with each bit flipped by the region bit at the mirrored place,
-  // so that equal and nearby offsets of different regions, neighbouring regions included, fall in different slots.
-  // Slot bit 0 chooses the memory and bits 8:1 the row. The tag is the region number, which names the page with its
-  // slot.
+  // so equal offsets of regions whose bits 8:0 differ fall in different slots; the interface note gives the offsets
+  // that two regions share. Slot bit 0 chooses the memory and bits 8:1 the row. The tag is the region number, which
+  // names the page with its slot.
   function automatic logic [OFFSET_BITS-1:0] filter_slot(input logic [PAGE_BITS-1:0] page);
     logic [OFFSET_BITS-1:0] slot;
     for (int i = 0; i < OFFSET_BITS; i++) slot[i] = page[i] ^ page[2 * OFFSET_BITS - 1 - i];

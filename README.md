@@ -17,10 +17,11 @@ and functional ECO 2 on it as a metal-only change (`needlefish_compact_eco2`).
 ## Release 1.7
 
 Release 1.7 is commit aee0e6d. The filter now places a page's tag by a slot that flips each offset bit with the region
-bit at the mirrored place, so that streams at equal or nearby offsets in different regions keep their tags apart; the
-locked bench checks it with copies between two regions. The filter is shared RTL, so run 023 laid out all seven
-configurations again from it and signed each off (the release notes give the other changes). The derivative's M7 bands
-now hold 1,260 of its 3,753 tracks, at least a third, and both band checks fail below a third.
+bit at the mirrored place, so that streams at equal offsets in regions whose bits 8:0 differ keep their tags apart (the
+interface note, Learning, gives which offsets two regions share); the locked bench checks it with copies between two
+regions. The filter is shared RTL, so run 023 laid out all seven configurations again from it and signed each off (the
+release notes give the other changes). The derivative's M7 bands now hold 1,260 of its 3,753 tracks, at least a third,
+and both band checks fail below a third.
 
 With the release bars, sign-off passes `needlefish_eco1`, `needlefish_1g_eco1` and `needlefish_compact`, and the B0
 revision `needlefish_b0` (29 passed). B0 meets every limit: its cells take 9,571.5 um2 (limit 9,700, `needlefish_eco1`
