@@ -261,6 +261,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - 57,392 to 65,040
      - 54.1% to 65.7%
+   * - 024 the interface probe: a packet's response time and shared filter slots
+     - 315f378
+     - the interface probe in the simulator on the RTL and the ECO and B0 copies (no layout; the interface note
+       corrected)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Each run has a short record beside this table, under its number and title.
 
