@@ -272,6 +272,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - n/a
      - n/a
      - n/a
+   * - 025 the whole release from a fresh clone
+     - 315f378
+     - ``make release`` from an empty build folder: all seven layouts, views, own checks and sign-off with the release
+       bars (four pass; three fail on the listed rtl item); final DEFs equal run 023's
+     - as run 023
+     - 0
+     - as run 023
+     - 0 edges
+     - 0 (stock markers only)
+     - as run 023
+     - as run 023
 
 Each run has a short record beside this table, under its number and title.
 

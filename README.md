@@ -43,7 +43,8 @@ equals `needlefish_eco1`'s. Release 1.1's two configurations and ECO 2 end SIGNO
 | static drop, worst rail | <= 3% | 1.24% | 1.65% | 1.93% | 1.71% | 1.71% | 1.65% | 1.93% |
 | verdict | SIGNOFF PASS | PASS (release bars) | PASS (release bars) | PASS (release bars) | PASS (release bars) | OPEN (rtl, tool) | OPEN (rtl, tool) | OPEN (rtl, tool) |
 
-Each figure is sign-off's (signoff 1.6d) on run 023's layout, whose final DEFs `runs/023-def-sums.txt` holds. Power and
+Each figure is sign-off's (signoff 1.6d) on run 023's layout, whose final DEFs `runs/023-def-sums.txt` holds; run 025's
+whole `make release` from a fresh clone of commit 315f378 gave the same DEFs and every figure again. Power and
 drop are estimates, since the memories are the kit's abstracts with figures from their Liberty and the specification's
 estimates.
 
@@ -69,10 +70,11 @@ estimates.
   item) stand in.
 - Release 1.1's bench is the locked one and cannot take the queue-depth check, so the mutant that holds the filter's
   pending-push count at 1 survives it (26 of 30 caught, one over the 85% bar); the ECO copies' bench catches it.
-- No whole `make release` ran on this release. Run 023 built every layout in the working tree as each fix landed; a
-  fresh clone of commit 245ddcc then rebuilt all seven layouts with the release's layout steps in 6 minutes, and
-  `make release-sums` found every final DEF equal to run 023's. Views, own checks and sign-off were not run again
-  from that clone.
+- `make release` cannot pass while the three rtl rows and `b0-equiv-gate-bad` stand. From a fresh clone of commit
+  315f378, whose RTL differs from release 1.7's only in a comment, it ran in 1 h 56 min (run 025) and ended in
+  failure on those four alone; the other four sign-off runs passed with the release bars, every other check passed
+  and all seven final DEFs equal run 023's. The clone had no lock beside it, so its lock item was not applicable;
+  in the working tree the lock item passes for all seven configurations.
 - The memories are the kit's abstracts, so their timing, power and the drop are estimates; DRC runs on sampled windows;
   the kit has no device-level LVS. No top has used any of the views.
 - Known from earlier releases and kept: ECO 1's rate over other seeds (9 of 22 under 0.9), the rate at 12 banks, and
@@ -87,8 +89,9 @@ estimates.
 `make ci` runs three streams side by side on 15 cores: the bench with coverage and mutants; the bench at 12 banks and
 the benches of the ECO copies and of B0's copy; and the flows through placement with their floorplan checks, the band
 share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh
-clones of commits 029ad94, aee0e6d and 722bc37, each with an empty home, it passed in 16.2 and 14.9 minutes beside
-sign-off runs and in 10.9 minutes beside a layout rebuild. B0's flow, its own checks and its sign-off are not in CI: B0
+clones, each with an empty home, it passed in 16.2 and 14.9 minutes beside sign-off runs (commits 029ad94 and
+aee0e6d), in 10.9 minutes beside a layout rebuild (722bc37) and in 15.7 minutes beside a whole `make release`
+(7810212). B0's flow, its own checks and its sign-off are not in CI: B0
 shares the 850 MHz outline and floorplan that CI places and checks, and its layout runs in `make signoff` and
 `make release`.
 
@@ -103,12 +106,13 @@ only at a fixed count (8 for every released layout). `make release` runs four ch
 | compact | `needlefish_compact`, then `needlefish_compact_eco2` on its layout |
 | b0 | `needlefish_b0`, its memories' power against their estimates, then its abstract against `needlefish_eco1`'s |
 
-It ends by holding the seven layouts' final DEFs to run 023's SHA-256 sums (`runs/023-def-sums.txt`). Other
-targets: `make bench`, `make sim` (both simulators), `make place`, `make layout`, `make early`, `make analysis`, `make
-analysis-setup`, `make handoff-figures`, the ECOs' `eco1-*` and `eco2-*` targets, and B0's checks `b0-memory-feeds`,
-`b0-memory-power`, `b0-abstract`, `b0-cosim-gate-bad` and `b0-equiv-gate-bad`. The checks that stand in for sign-off's
-rtl item are `filter-hit-rtl-proof`, `cosim` and `equiv-final`. ECO 2's patch for release 1.5's derivative layout, which
-the new layout no longer takes, runs at commit 9c81990 (release 1.6).
+It ends by holding the seven layouts' final DEFs to run 023's SHA-256 sums (`runs/023-def-sums.txt`). Other targets:
+`make bench`, `make sim` (both simulators), `make place`, `make layout`, `make early`, `make analysis`, `make
+analysis-setup`, `make handoff-figures`, `make interface-probe` (run 024's measurements, which judge nothing), the ECOs'
+`eco1-*` and `eco2-*` targets, and B0's checks `b0-memory-feeds`, `b0-memory-power`, `b0-abstract`, `b0-cosim-gate-bad`
+and `b0-equiv-gate-bad`. The checks that stand in for sign-off's rtl item are `filter-hit-rtl-proof`, `cosim` and
+`equiv-final`. ECO 2's patch for release 1.5's derivative layout, which the new layout no longer takes, runs at commit
+9c81990 (release 1.6).
 
 ## Tools
 
