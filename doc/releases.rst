@@ -30,10 +30,12 @@ Changes from 1.6
   reset of the filter, response order, counter window, ECO 2's execution cycle, the sustained workload).
 
 Run 023 signed off ``needlefish_eco1``, ``needlefish_1g_eco1`` and ``needlefish_compact`` with the release bars (SIGNOFF
-PASS), and ``needlefish_b0`` too, which meets every limit. ``needlefish``, ``needlefish_1g`` and ``needlefish_compact_eco2`` end SIGNOFF OPEN on the rtl
-item that ``signoff/pending`` lists as a fault of the command. No whole ``make release`` ran for this release: a fresh
-clone of commit 245ddcc rebuilt the seven layouts with the release's layout steps, all equal to run 023's sums, and CI
-passed on fresh clones of commits 029ad94, aee0e6d and 722bc37.
+PASS), and ``needlefish_b0`` too, which meets every limit. ``needlefish``, ``needlefish_1g`` and
+``needlefish_compact_eco2`` end SIGNOFF OPEN on the rtl item that ``signoff/pending`` lists as a fault of the command.
+The release's own build ran in the working tree; a whole ``make release`` then ran from a fresh clone of commit 315f378,
+which adds to the release documents, the interface probe and a comment in the filter's RTL (run 025). It gave the same
+final DEFs and figures, the same four passes with the release bars, and the three others' failure on that rtl item. CI
+passed on fresh clones of commits 029ad94, aee0e6d, 722bc37 and 7810212.
 
 Release 1.6
 -----------
