@@ -77,6 +77,8 @@ estimates.
   in the working tree the lock item passes for all seven configurations.
 - The memories are the kit's abstracts, so their timing, power and the drop are estimates; DRC runs on sampled windows;
   the kit has no device-level LVS. No top has used any of the views.
+- No test holds a packet's response time to the interface note's figures (11 cycles to execution, 14 beside or
+  behind an event): `make interface-probe` measured them in run 024 and judges nothing.
 - Known from earlier releases and kept: ECO 1's rate over other seeds (9 of 22 under 0.9), the rate at 12 banks, and
   the frozen bench's workload, which draws its random source in an order that differs between simulators (run 018).
 
