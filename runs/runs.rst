@@ -283,6 +283,17 @@ uncertainty, in ps; hold is at the fast corner unless noted. Cells count every s
      - 0 (stock markers only)
      - as run 023
      - as run 023
+   * - 026 CI's stop in B0's bench compile, and the rtl rows tried again
+     - 368d866
+     - CI on a fresh clone with memory and disk sampled (pass, 787 s); sign-off's rtl item alone on run 023's three
+       open layouts (the same two filter flags apart; no layout step)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Each run has a short record beside this table, under its number and title.
 

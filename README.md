@@ -65,7 +65,8 @@ estimates.
 - The equivalence checker gives no answer on B0's bad case with a filter memory's gate on the other memory's enable
   (`b0-equiv-gate-bad` fails with exit 2); the lockstep runs catch it (`b0-cosim-gate-bad`).
 - Release 1.1's two configurations and ECO 2 are not signed off: sign-off's rtl item finds `u_filter.filter_hit_q`
-  apart under its default draw and equal under others (runs 018 and 023), so `signoff/pending` lists it with a 'tool:'
+  apart under its default draw and equal under others (runs 018 and 023; the same under the default draw again in
+  run 026), so `signoff/pending` lists it with a 'tool:'
   reason, and `filter-hit-rtl-proof`, `cosim` and `equiv-final` (for ECO 2, `eco2-equiv-synth` with sign-off's equiv
   item) stand in.
 - Release 1.1's bench is the locked one and cannot take the queue-depth check, so the mutant that holds the filter's
@@ -93,7 +94,8 @@ the benches of the ECO copies and of B0's copy; and the flows through placement 
 share's bad case, equivalence and early sign-off for the 850 MHz part, the 1 GHz grade and the derivative. On fresh
 clones, each with an empty home, it passed in 16.2 and 14.9 minutes beside sign-off runs (commits 029ad94 and
 aee0e6d), in 10.9 minutes beside a layout rebuild (722bc37) and in 15.7 minutes beside a whole `make release`
-(7810212). B0's flow, its own checks and its sign-off are not in CI: B0
+(7810212), and in 13.1 minutes alone (368d866, run 026). CI needs about 3.1 GB of disk for its checkout and
+prints the free disk and memory before it starts. B0's flow, its own checks and its sign-off are not in CI: B0
 shares the 850 MHz outline and floorplan that CI places and checks, and its layout runs in `make signoff` and
 `make release`.
 
